@@ -153,7 +153,11 @@ pixel follows from LX (and RY from LY alike).
    otherwise         RX = ((256 + (LX mod 256)) << (LX div 256)) >> 8
 
 The margin of 48/256 in log2 covers the error of lg and of the inverse, so
-RX is at least the true half-width of the ellipse. Subtile column sx
+RX is at least the true half-width of the ellipse. Note that the footprint
+bounds the exponent before the saturation of its terms at 65535 (section
+3.6). Far along the long axis of a thin, rotated splat, that saturation can
+make q smaller than the true exponent, but such pixels lie outside the box and
+are never evaluated. Subtile column sx
 (0 to 3) and subtile row sy (0 to 7) belong to the footprint when these hold,
 with cx and cy the record's centre.
 
@@ -178,8 +182,9 @@ subtile k of its footprint box. A record that is not culled goes into bucket
 
    bucket = min(31, depth >> BUCKET_SCALE)
 
-A tile holds at most 512 records that are not culled. Later records of the
-tile are dropped and counted in ``OVERFLOW``.
+A tile holds at most 512 records that are not culled. Every record is first
+tested for the cull, and a record that passes the cull after the tile's 512th
+is dropped and counted in ``OVERFLOW``.
 
 3.5 Walk order
 --------------

@@ -1,0 +1,577 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# make_cases.py: test case generator for the sorter testbench
+# ==============================================================================
+
+import math
+import random
+import shutil
+import struct
+import sys
+from dataclasses import replace
+from functools import lru_cache
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from vsu_model import (DEFAULT_BUCKET_SCALE, REG_BUCKET_SCALE, REG_THRESHOLD, SUBTILES,
+                       Splat, box_subtiles, footprint, run, sort_tile, write_folder)
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+FAR        = 0xffffff
+DEPTH_TOP  = 1 << 24
+BUCKET_LOW = 1 << DEFAULT_BUCKET_SCALE
+
+
+# ==============================================================================
+# Encoding helpers
+# ==============================================================================
+
+def fp16(value):
+    return struct.unpack("<H", struct.pack("<e", value))[0]
+
+
+def conic(sigma_u, sigma_v, angle):
+    """Invert a rotated 2D covariance into (a, b, c), with b the off-diagonal term."""
+    cos, sin = math.cos(angle), math.sin(angle)
+    var_u, var_v = sigma_u * sigma_u, sigma_v * sigma_v
+    xx = cos * cos * var_u + sin * sin * var_v
+    yy = sin * sin * var_u + cos * cos * var_v
+    xy = cos * sin * (var_u - var_v)
+    det = xx * yy - xy * xy
+    return yy / det, -xy / det, xx / det
+
+
+def gaussian(ident, depth, opacity, cx, cy, sigma_u, sigma_v, angle=0.0):
+    """A splat centred at (cx, cy) in pixels, from its covariance."""
+    a, b, c = conic(sigma_u, sigma_v, angle)
+    return Splat(ident=ident & 0xffff, depth=depth, opacity=opacity,
+                 conic_a=fp16(a), conic_b=fp16(b), conic_c=fp16(c),
+                 center_x=round(cx * 16), center_y=round(cy * 16))
+
+
+def depth_word(pixels):
+    word = 0
+    for p, value in enumerate(pixels):
+        word |= (value & 0xffffff) << (24 * p)
+    return word
+
+
+def pixel_xy(k, p):
+    return 4 * (k % 4) + p % 4, 2 * (k // 4) + p // 4
+
+
+def far_of(words):
+    return [max((word >> (24 * p)) & 0xffffff for p in range(8)) for word in words]
+
+
+def box_size(splat):
+    box = footprint(splat)
+    return 0 if box is None else len(box_subtiles(box))
+
+
+def is_culled(splat, far):
+    box = footprint(splat)
+    return box is None or all(splat.depth >= far[k] for k in box_subtiles(box))
+
+
+def pixel_centre(k):
+    """Centre of subtile k in pixels."""
+    return 4 * (k % 4) + 2.0, 2 * (k // 4) + 1.0
+
+
+# ==============================================================================
+# Depth tiles
+# ==============================================================================
+
+def scene_depth(rng, objects=None):
+    """Opaque rectangles with planar depth over a far background."""
+    if objects is None:
+        objects = rng.choice([0, 1, 2, 2, 3, 3, 4])
+    background = FAR if rng.random() < 0.6 else rng.randrange(0xc00000, FAR)
+    shapes = []
+    for _ in range(objects):
+        x0, y0 = rng.randrange(-4, 16), rng.randrange(-4, 16)
+        x1, y1 = x0 + rng.randrange(2, 14), y0 + rng.randrange(2, 14)
+        base = rng.randrange(0x040000, 0xe00000)
+        gx, gy = rng.randrange(-0x8000, 0x8000), rng.randrange(-0x8000, 0x8000)
+        shapes.append((x0, x1, y0, y1, base, gx, gy))
+
+    words = []
+    for k in range(SUBTILES):
+        pixels = []
+        for p in range(8):
+            x, y = pixel_xy(k, p)
+            value = background
+            for x0, x1, y0, y1, base, gx, gy in shapes:
+                if x0 <= x < x1 and y0 <= y < y1:
+                    value = min(value, max(1, min(FAR, base + gx * x + gy * y)))
+            pixels.append(value)
+        words.append(depth_word(pixels))
+    return words
+
+
+def noise_depth(rng):
+    """Pixel depths drawn at random, with the extremes frequent."""
+    words = []
+    for _ in range(SUBTILES):
+        pixels = [rng.choice([0, 1, FAR, FAR - 1, rng.randrange(DEPTH_TOP), rng.randrange(DEPTH_TOP)])
+                  for _ in range(8)]
+        words.append(depth_word(pixels))
+    return words
+
+
+# ==============================================================================
+# Splat sources
+# ==============================================================================
+
+class Ids:
+    def __init__(self, rng):
+        self.next = rng.randrange(0x10000)
+
+    def __call__(self):
+        self.next = (self.next + 1) & 0xffff
+        return self.next
+
+
+def scene_splat(rng, ident, sigma=(0.3, 6.0), reach=(-6.0, 22.0), opacity=(20, 255),
+                depth=(0, DEPTH_TOP)):
+    low, high = math.log(sigma[0]), math.log(sigma[1])
+    return gaussian(ident, rng.randrange(*depth), rng.randint(*opacity),
+                    rng.uniform(*reach), rng.uniform(*reach),
+                    math.exp(rng.uniform(low, high)), math.exp(rng.uniform(low, high)),
+                    rng.uniform(0.0, math.pi))
+
+
+def hidden_splat(rng, ident, far):
+    """A splat that is culled: behind the depth of its whole box, or off the tile."""
+    while True:
+        if rng.random() < 0.3:
+            splat = scene_splat(rng, ident, sigma=(0.3, 1.0), reach=(-30.0, -12.0))
+        else:
+            splat = scene_splat(rng, ident, sigma=(0.3, 2.0), reach=(0.0, 16.0))
+            box = footprint(splat)
+            if box is None:
+                continue
+            behind = max(far[k] for k in box_subtiles(box))
+            if behind == FAR:
+                continue
+            splat = replace(splat, depth=rng.randrange(behind, DEPTH_TOP))
+        if is_culled(splat, far):
+            return splat
+
+
+def scene_tile(rng, ids, survivors, far, culled_share=0.06, largest=16, **shape):
+    """Splats of a scene tile with exactly `survivors` records that are not culled."""
+    splats, kept = [], 0
+    while kept < survivors:
+        if rng.random() < culled_share:
+            splats.append(hidden_splat(rng, ids(), far))
+            continue
+        splat = scene_splat(rng, ids(), **shape)
+        if not 1 <= box_size(splat) <= largest:
+            continue
+        splats.append(splat)
+        kept += not is_culled(splat, far)
+    return splats
+
+
+def pile(rng, ids, count, far):
+    """Opaque splats heaped on one spot, deep enough for THRESHOLD to matter."""
+    cx, cy = rng.uniform(3.0, 13.0), rng.uniform(3.0, 13.0)
+    splats = []
+    while len(splats) < count:
+        splat = gaussian(ids(), rng.randrange(0, 0xa00000), rng.randint(180, 255),
+                         cx + rng.uniform(-1.0, 1.0), cy + rng.uniform(-1.0, 1.0),
+                         rng.uniform(1.0, 2.5), rng.uniform(1.0, 2.5), rng.uniform(0.0, math.pi))
+        if not is_culled(splat, far):
+            splats.append(splat)
+    return splats
+
+
+# ==============================================================================
+# Case assembly
+# ==============================================================================
+
+class Case:
+    def __init__(self):
+        self.west = []
+        self.north = []
+
+    def write(self, address, data):
+        self.west.append(("C", address, data))
+
+    def cfg_reset(self):
+        self.west.append(("X",))
+
+    def splats(self, splats):
+        self.west.extend(("R", splat.to_bits()) for splat in splats)
+        self.west.append(("E",))
+
+    def depth(self, words):
+        self.north.extend((index == SUBTILES - 1, word) for index, word in enumerate(words))
+
+    def tile(self, splats, words):
+        self.depth(words)
+        self.splats(splats)
+
+
+def save(name, case, note, registers=None):
+    result = run(case.west, case.north, registers)
+    write_folder(CASES_DIR / name, case.west, case.north, result, note)
+    return result
+
+
+def fresh(name):
+    shutil.rmtree(CASES_DIR / name, ignore_errors=True)
+
+
+# ==============================================================================
+# Cases
+# ==============================================================================
+
+def make_workload():
+    rng = random.Random(0x5701)
+    ids = Ids(rng)
+    case = Case()
+    case.write(REG_THRESHOLD, 0)
+    for survivors in [512, 300, 457, 388, 421, 346, 480]:
+        words = scene_depth(rng, objects=rng.choice([2, 3, 4]))
+        case.tile(scene_tile(rng, ids, survivors, far_of(words)), words)
+    return save("workload", case, "seven scene tiles, THRESHOLD 0")
+
+
+def make_backpressure():
+    rng = random.Random(0x5702)
+    ids = Ids(rng)
+    case = Case()
+    for survivors in [118, 43, 76]:
+        words = scene_depth(rng)
+        case.tile(scene_tile(rng, ids, survivors, far_of(words)), words)
+    return save("backpressure", case, "three scene tiles")
+
+
+def make_overflow_empty():
+    rng = random.Random(0x5703)
+    ids = Ids(rng)
+    case = Case()
+
+    # 600 records that survive, culled ones mixed in before and after the 512th
+    words = scene_depth(rng, objects=2)
+    far = far_of(words)
+    splats = scene_tile(rng, ids, 600, far, culled_share=0.04, largest=4, sigma=(0.3, 1.2))
+    survivors = [index for index, splat in enumerate(splats) if not is_culled(splat, far)]
+    assert any(is_culled(splat, far) for splat in splats[survivors[511]:])
+    case.tile(splats, words)
+
+    # empty tile
+    case.tile([], scene_depth(rng))
+
+    # every record culled
+    words = [depth_word([rng.randrange(0x180000, 0x200000) for _ in range(8)])
+             for _ in range(SUBTILES)]
+    far = far_of(words)
+    splats = [hidden_splat(rng, ids(), far) for _ in range(40)]
+    splats += [scene_splat(rng, ids(), opacity=(0, 1), depth=(0, 0x100000)) for _ in range(4)]
+    assert all(is_culled(splat, far) for splat in splats)
+    case.tile(splats, words)
+
+    words = scene_depth(rng)
+    case.tile(scene_tile(rng, ids, 64, far_of(words)), words)
+    result = save("overflow_empty", case, "600 survivors, empty tile, all culled, normal tile")
+    assert result.tiles[0].overflow == 88
+    assert result.tiles[2].culled == len(splats) and result.tiles[2].pairs == 0
+    return result
+
+
+@lru_cache(maxsize=None)
+def compact_shape(k):
+    """The widest conic centred on subtile k whose footprint is subtile k alone."""
+    cx, cy = pixel_centre(k)
+    best = None
+    for step_x in range(24):
+        for step_y in range(24):
+            splat = gaussian(0, 0, 255, cx, cy, 0.3 + 0.1 * step_x, 0.3 + 0.1 * step_y)
+            if footprint(splat) == (k % 4, k % 4, k // 4, k // 4):
+                if best is None or step_x + step_y > best[0]:
+                    best = (step_x + step_y, splat)
+    return best[1]
+
+
+def compact_splat(ident, depth, opacity, k):
+    return replace(compact_shape(k), ident=ident, depth=depth, opacity=opacity)
+
+
+def saturation_tile(rng, ids, target, between, opacity):
+    """A stack that saturates subtile `target`, `between` one-pair records, then a record on it.
+
+    Every subtile other than the target is opaque in the middle of the sequence bucket, so
+    the wide splats of the stack form one pair each, and the records in front stay visible.
+    """
+    base = 5 * BUCKET_LOW
+    words = [depth_word([base + rng.randrange(0x20000, 0x40000) for _ in range(8)])
+             for _ in range(SUBTILES)]
+    words[target] = depth_word([FAR] * 8)
+    far = far_of(words)
+
+    # records in front, the sequence, then records that touch the saturated subtile
+    before = scene_tile(rng, ids, 30, far, largest=8, depth=(0, base))
+    others = rng.sample([k for k in range(SUBTILES) if k != target], between)
+    middle = [compact_splat(ids(), base + rng.randrange(0x1000, 0x10000), rng.randint(60, 200), k)
+              for k in others]
+    cover = compact_splat(ids(), base + 0x100, 255, target)
+    after = scene_tile(rng, ids, 12, far, largest=8, depth=(base + 0x80000, DEPTH_TOP))
+
+    tower = [gaussian(ids(), base + 0x60000 + i, opacity, 8.0, 8.0, 40.0, 40.0) for i in range(24)]
+    for height in range(1, len(tower) + 1):
+        splats = before + tower[:height] + middle + [cover] + after
+        events = sort_tile(splats, words, 0x010, DEFAULT_BUCKET_SCALE).events
+        last = len(before) + height - 1
+        place = [i for i, event in enumerate(events) if event.record == last]
+        if len(place) == 1 and events[place[0]].saturates:
+            break
+    else:
+        raise RuntimeError("stack never saturates")
+
+    # check the spacing of the sequence
+    start = place[0]
+    gap = events[start + 1:start + 1 + between]
+    assert [event.record for event in gap] == list(range(last + 1, last + 1 + between))
+    assert all(not event.skipped and event.subtile != target for event in gap)
+    final = events[start + 1 + between]
+    assert final.record == last + 1 + between and final.subtile == target and final.skipped
+    return splats, words
+
+
+def make_saturate():
+    rng = random.Random(0x5704)
+    ids = Ids(rng)
+    case = Case()
+
+    # saturating pair, then 11 pairs, then a pair on the subtile 12 cycles later
+    case.tile(*saturation_tile(rng, ids, 13, 11, 255))
+
+    # nine back-to-back pairs on one subtile up to saturation, the pair on it 11 cycles later
+    case.tile(*saturation_tile(rng, ids, 6, 10, 120))
+
+    # wide opaque splats stacked over the whole tile
+    words = scene_depth(rng, objects=1)
+    words[9] = depth_word([0x008000] + [FAR] * 7)
+    splats = [gaussian(ids(), 0x010000 + i, 255, 8.0, 8.0, 40.0, 40.0) for i in range(4)]
+    splats += scene_tile(rng, ids, 60, far_of(words), depth=(0x020000, DEPTH_TOP))
+    case.tile(splats, words)
+
+    # opaque splats of mixed size piled on one subtile, in one bucket
+    words = scene_depth(rng, objects=1)
+    cx, cy = pixel_centre(21)
+    splats = [gaussian(ids(), 0x300000 + rng.randrange(0x1000), 255,
+                       cx + rng.uniform(-0.5, 0.5), cy + rng.uniform(-0.5, 0.5),
+                       rng.uniform(1.0, 3.0), rng.uniform(1.0, 3.0), rng.uniform(0, math.pi))
+              for _ in range(30)]
+    splats += scene_tile(rng, ids, 50, far_of(words))
+    case.tile(splats, words)
+
+    result = save("saturate", case, "saturation at the default THRESHOLD")
+    assert any(all(t < 0x010 for t in row) for row in result.tiles[2].residual)
+    return result
+
+
+def reset_pair(name, seed, threshold, scale, sizes0, sizes1, note):
+    rng = random.Random(seed)
+    ids = Ids(rng)
+
+    first = Case()
+    first.write(REG_THRESHOLD, threshold)
+    first.write(REG_BUCKET_SCALE, scale)
+    for survivors in sizes0:
+        words = scene_depth(rng)
+        far = far_of(words)
+        first.tile(scene_tile(rng, ids, survivors, far, largest=12) + pile(rng, ids, 8, far), words)
+    result = save(f"{name}/p0", first, f"{note}, before the core reset")
+
+    second = Case()
+    for survivors in sizes1:
+        words = scene_depth(rng)
+        far = far_of(words)
+        second.tile(scene_tile(rng, ids, survivors, far, largest=12) + pile(rng, ids, 8, far), words)
+    save(f"{name}/p1", second, f"{note}, after the core reset", result.registers)
+
+
+def make_reset_core():
+    reset_pair("reset_core", 0x5705, 0x0c0, 0x11, [48, 70, 35, 90], [60, 25, 80],
+               "THRESHOLD 0x0c0, BUCKET_SCALE 0x11")
+
+
+def make_reset_midcycle():
+    reset_pair("reset_midcycle", 0x5707, 0x003, 0x16, [6, 10, 4, 12, 8], [5, 9, 3],
+               "THRESHOLD 0x003, BUCKET_SCALE 0x16")
+
+
+def make_reset_cfg():
+    rng = random.Random(0x5706)
+    ids = Ids(rng)
+    case = Case()
+
+    # one set of records replayed under each configuration
+    words = scene_depth(rng, objects=2)
+    far = far_of(words)
+    splats = scene_tile(rng, ids, 70, far, largest=12) + pile(rng, ids, 12, far)
+    rng.shuffle(splats)
+    case.write(REG_THRESHOLD, 0x300)
+    case.write(REG_BUCKET_SCALE, 0x0e)
+    case.tile(splats, words)
+    other = scene_depth(rng)
+    case.tile(scene_tile(rng, ids, 50, far_of(other)), other)
+
+    case.cfg_reset()
+    case.tile(splats, words)
+    other = scene_depth(rng)
+    case.tile(scene_tile(rng, ids, 50, far_of(other)), other)
+
+    case.write(REG_THRESHOLD, 0x000)
+    case.write(REG_BUCKET_SCALE, 0x16)
+    case.tile(splats, words)
+    result = save("reset_cfg", case, "register writes, cfg reset, register writes")
+    assert result.tiles[0].beats != result.tiles[2].beats != result.tiles[4].beats
+    for threshold in [0x300, 0x010]:
+        assert sort_tile(splats, words, threshold, 0x13).beats != sort_tile(splats, words, 0, 0x13).beats
+    return result
+
+
+def make_config_depth():
+    rng = random.Random(0x5708)
+    ids = Ids(rng)
+    case = Case()
+
+    # one set of records, near depths included, replayed under each bucket scale
+    words = scene_depth(rng, objects=2)
+    far = far_of(words)
+    splats = scene_tile(rng, ids, 60, far, largest=12) + pile(rng, ids, 12, far)
+    splats += [scene_splat(rng, ids(), sigma=(0.5, 1.5), reach=(2.0, 14.0), depth=(0, 31))
+               for _ in range(6)]
+    rng.shuffle(splats)
+    bad = [depth_word([0] * 8) for _ in range(40)]
+
+    case.tile(splats, words)
+    case.write(REG_BUCKET_SCALE, 0x10)
+    case.tile(splats, words)
+
+    # dp_last on beat 17
+    case.north.extend((index == 16, word) for index, word in enumerate(bad[:17]))
+    case.write(REG_BUCKET_SCALE, 0x17)
+    case.tile(splats, words)
+
+    # no dp_last on beat 32, six more beats up to a dp_last
+    case.north.extend((index == 37, word) for index, word in enumerate(bad[:38]))
+    case.write(REG_THRESHOLD, 0x200)
+    case.write(REG_BUCKET_SCALE, 0x00)
+    case.tile(splats, words)
+
+    # upper bits and registers that ignore writes
+    case.write(REG_THRESHOLD, 0xfffff020)
+    case.write(REG_BUCKET_SCALE, 0xffffffe5)
+    case.write(0x2, 0x12345678)
+    case.write(0x4, 0x0000ffff)
+    case.tile(splats, words)
+
+    case.write(REG_BUCKET_SCALE, DEFAULT_BUCKET_SCALE)
+    for survivors in [40, 55]:
+        other = scene_depth(rng)
+        case.tile(scene_tile(rng, ids, survivors, far_of(other)), other)
+    result = save("config_depth", case, "register changes between tiles, two malformed depth tiles")
+
+    orders = [[beat.ident for beat in tile.beats] for tile in result.tiles[:5]]
+    assert len({tuple(order) for order in orders}) == 5
+    assert result.status.depth_err == 2
+    assert [tile.scale for tile in result.tiles[:5]] == [0x13, 0x10, 0x17, 0x00, 0x05]
+    assert result.tiles[4].threshold == 0x020
+    assert sort_tile(splats, words, 0x200, 0).beats != sort_tile(splats, words, 0x010, 0).beats
+    return result
+
+
+def make_light_tiles():
+    rng = random.Random(0x5709)
+    ids = Ids(rng)
+    case = Case()
+    sizes = [0, 1, 2, 3, 4, 5, 6, 7, 8, 8, 0, 3]
+    rng.shuffle(sizes)
+    for survivors in sizes:
+        words = scene_depth(rng)
+        case.tile(scene_tile(rng, ids, survivors, far_of(words), culled_share=0.1), words)
+    return save("light_tiles", case, "twelve light tiles")
+
+
+def edge_splats(rng, ids):
+    """Records at the limits of every field."""
+    splats = []
+    one, tiny, huge = fp16(1.0), 0x0001, 0x7bff
+    for cx, cy in [(-32768, 128), (32767, -32768), (-6000, 100), (100, 6000), (-2100, -2100),
+                   (4000, 4000), (-2047, 128), (300, 128)]:
+        splats.append(Splat(ids(), rng.randrange(0x800000), 255, tiny, 0, tiny, cx, cy))
+        splats.append(Splat(ids(), rng.randrange(0x800000), 200, fp16(0.002), fp16(-0.001),
+                            fp16(0.003), cx, cy))
+    for a, b, c in [(huge, 0, huge), (0x7c00, 0, 0x7c00), (0x7e01, 0x7e01, 0x7c00),
+                    (0, 0, one), (one, 0, 0), (tiny, tiny, tiny), (0x03ff, 0x8200, 0x03ff),
+                    (0x8000 | one, 0, 0x8000 | fp16(0.25)), (one, fp16(0.999), one),
+                    (one, fp16(-0.999), one), (one, fp16(1.0), one), (one, fp16(1.5), one),
+                    (fp16(0.02), fp16(0.0195), fp16(0.02)), (fp16(0.02), fp16(-0.0195), fp16(0.02)),
+                    (fp16(40.0), fp16(-39.0), fp16(40.0)), (fp16(0.05), 0x8000, fp16(5.0))]:
+        cx, cy = rng.randrange(-64, 320), rng.randrange(-64, 320)
+        splats.append(Splat(ids(), rng.randrange(DEPTH_TOP), rng.choice([2, 128, 255]),
+                            a, b, c, cx, cy))
+    for opacity in [0, 1, 2, 255]:
+        for depth in [0, FAR, rng.randrange(DEPTH_TOP)]:
+            splats.append(Splat(ids(), depth, opacity, fp16(0.3), fp16(rng.uniform(-0.2, 0.2)),
+                                fp16(0.4), rng.randrange(0, 256), rng.randrange(0, 256)))
+    return splats
+
+
+def make_random():
+    rng = random.Random(0x570a)
+    ids = Ids(rng)
+    case = Case()
+    edges = edge_splats(rng, ids)
+    rng.shuffle(edges)
+    share = (len(edges) + 4) // 5
+    for number in range(5):
+        if number == 3:
+            case.write(REG_THRESHOLD, rng.randrange(0x1000))
+            case.write(REG_BUCKET_SCALE, rng.randrange(32))
+        words = noise_depth(rng) if number % 2 else scene_depth(rng)
+        splats = edges[number * share:(number + 1) * share]
+        splats += [Splat.from_bits(rng.getrandbits(128)) for _ in range(25)]
+        splats += [scene_splat(rng, ids(), sigma=(0.2, 12.0), reach=(-20.0, 36.0), opacity=(0, 255))
+                   for _ in range(30)]
+        rng.shuffle(splats)
+        case.tile(splats, words)
+    return save("random", case, "random records and the limits of every field")
+
+
+CASES = {
+    "workload":       make_workload,
+    "backpressure":   make_backpressure,
+    "overflow_empty": make_overflow_empty,
+    "saturate":       make_saturate,
+    "reset_core":     make_reset_core,
+    "reset_cfg":      make_reset_cfg,
+    "reset_midcycle": make_reset_midcycle,
+    "config_depth":   make_config_depth,
+    "light_tiles":    make_light_tiles,
+    "random":         make_random,
+}
+
+
+def main(names):
+    for name in names or CASES:
+        if name not in CASES:
+            print(f"unknown case {name}")
+            return 2
+        fresh(name)
+        CASES[name]()
+        print(f"wrote {CASES_DIR / name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

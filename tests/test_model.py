@@ -1,0 +1,517 @@
+# ==============================================================================
+# test_model.py: checks of the sorter reference model
+# ==============================================================================
+
+import math
+import random
+import struct
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from vsu_model import (GAUSS, RECORDS_PER_TILE, Registers, Splat, Status, alphas,  # noqa: E402
+                       box_subtiles, check_case, cutoff, decode_fp16,
+                       exponents, footprint, footprint_bits, frame_depth, lg, main, radii,
+                       radius, read_north, read_west, run, scaled, unpack12, write_folder)
+
+CASE_NAMES = ["workload", "backpressure", "overflow_empty", "saturate", "reset_core",
+              "reset_cfg", "reset_midcycle", "config_depth", "light_tiles", "random"]
+
+FAR = 0xffffff
+ONE = 0x3c00
+
+
+def depth_tile(value=FAR):
+    word = 0
+    for p in range(8):
+        word |= value << (24 * p)
+    return [word] * 32
+
+
+def north(*tiles):
+    return [(index == 31, word) for words in tiles for index, word in enumerate(words)]
+
+
+def west(*tiles):
+    items = []
+    for splats in tiles:
+        items.extend(("R", splat.to_bits()) for splat in splats)
+        items.append(("E",))
+    return items
+
+
+def unit_splat(ident=1, depth=0x10, opacity=255):
+    """a = c = 1, b = 0, centred on the corner of pixels (7, 7) and (8, 8)."""
+    return Splat(ident, depth, opacity, ONE, 0, ONE, 128, 128)
+
+
+def fp16_value(half):
+    return struct.unpack("<e", struct.pack("<H", half))[0]
+
+
+# ==============================================================================
+# Conic decode
+# ==============================================================================
+
+@pytest.mark.parametrize("half, mantissa, exponent", [
+    (0x0000, 0, 1),        # zero
+    (0x8000, 0, 1),        # negative zero
+    (0x0001, 1, 1),        # smallest subnormal
+    (0x03ff, 1023, 1),     # largest subnormal
+    (0x0400, 1024, 1),     # smallest normal
+    (0x3c00, 1024, 15),    # 1.0
+    (0xbc00, 1024, 15),    # -1.0
+    (0x3555, 1365, 13),    # 0.333
+    (0x7bff, 2047, 30),    # 65504
+    (0x7c00, 2047, 30),    # infinity
+    (0xfc00, 2047, 30),    # negative infinity
+    (0x7e00, 2047, 30),    # NaN
+])
+def test_decode_fp16(half, mantissa, exponent):
+    assert decode_fp16(half) == (mantissa, exponent)
+
+
+def test_decode_magnitude_matches_fp16():
+    for half in range(0x0000, 0x7c00, 37):
+        mantissa, exponent = decode_fp16(half)
+        assert mantissa * 2.0 ** (exponent - 25) == fp16_value(half)
+
+
+# ==============================================================================
+# Tables and log arithmetic
+# ==============================================================================
+
+def test_cutoff_table():
+    assert cutoff(2) == 22
+    assert cutoff(20) == 95
+    assert cutoff(100) == 147
+    assert cutoff(255) == 177
+
+
+def test_gauss_table():
+    assert len(GAUSS) == 512
+    assert GAUSS[0] == 255
+    assert GAUSS[1] == 247
+    assert GAUSS[8] == 199
+    assert GAUSS[49] == 55
+    assert GAUSS[199] == 1
+    assert GAUSS[200:] == [0] * 312
+
+
+def test_lg():
+    assert lg(1) == 0
+    assert lg(2) == 256
+    assert lg(3) == 384
+    assert lg(147) == 1830
+    assert lg(177) == 1890
+    assert lg(255) == 2046
+    assert lg(1 << 20) == 5120
+    assert lg(786432) == 4992
+
+
+def test_radius():
+    assert radius(-1) == 0
+    assert radius(0) == 1
+    assert radius(1505) == 60
+    assert radius(1795) == 129
+    assert radius(13 * 256 - 1) == 8176
+    assert radius(13 * 256) == 8191
+
+
+def test_scaled_shifts_are_floors():
+    assert scaled(5, 2) == 20
+    assert scaled(5, -1) == 2
+    assert scaled(7, -3) == 0
+
+
+# ==============================================================================
+# Footprint and pair arithmetic on typed-in records
+# ==============================================================================
+
+def test_footprint_unit_conic():
+    # Dm = 2^20, LX = ((1890 + 2560 - 5120 + 256 * 14) >>> 1) + 48 = 1505
+    splat = unit_splat()
+    assert radii(splat) == (60, 60)
+    assert footprint(splat) == (1, 2, 2, 5)
+    assert box_subtiles(footprint(splat)) == [9, 10, 13, 14, 17, 18, 21, 22]
+
+
+def test_footprint_mixed_exponents():
+    # a = 0.25, b = -0.5, c = 4, opacity 100: Dm = 786432, LX = 1795, LY = 1283
+    splat = Splat(1, 0x10, 100, 0x3400, 0xb800, 0x4400, 64, 200)
+    assert radii(splat) == (129, 32)
+    assert footprint(splat) == (0, 2, 5, 7)
+    assert footprint_bits(footprint(splat)) == 0x3d8
+
+
+def test_no_footprint():
+    assert footprint(unit_splat(opacity=0)) is None
+    assert footprint(unit_splat(opacity=1)) is None
+    assert footprint(unit_splat(opacity=2)) is not None
+    assert footprint(Splat(1, 0, 255, 0, 0, ONE, 128, 128)) is None           # a = 0
+    assert footprint(Splat(1, 0, 255, ONE, ONE, ONE, 128, 128)) is None       # ac = b^2
+    assert footprint(Splat(1, 0, 255, ONE, 0x3e00, ONE, 128, 128)) is None    # b = 1.5
+    assert footprint(Splat(1, 0, 255, ONE, 0, ONE, -2000, 128)) is None       # far left
+
+
+def test_pair_exponents_by_hand():
+    splat = Splat(1, 0x10, 100, 0x3400, 0xb800, 0x4400, 64, 200)
+    q = exponents(splat, 25)
+    # p0: DX 8, DY 0, A = 1024 * 64 >> 13
+    assert q[0] == 8
+    # p3: DX 56, DY 0, A = 1024 * 3136 >> 13
+    assert q[3] == 392
+    # p5: DX 24, DY 16, 72 + 512 - 192
+    assert q[5] == 392
+    assert alphas(splat, 25)[0] == 96
+    assert alphas(splat, 25)[5] == 21
+
+
+def test_cross_term_sign():
+    positive = Splat(1, 0x10, 255, ONE, 0x3800, ONE, 128, 128)
+    negative = Splat(1, 0x10, 255, ONE, 0xb800, ONE, 128, 128)
+    # pixel (8, 7) is p4 of subtile 14: DX 8, DY -8, B = 32
+    assert exponents(positive, 14)[4] == 32
+    assert exponents(negative, 14)[4] == 96
+    # pixel (8, 8) is p0 of subtile 18: DX 8, DY 8
+    assert exponents(positive, 18)[0] == 96
+    assert exponents(negative, 18)[0] == 32
+
+
+def test_distance_clamp():
+    near = Splat(1, 0x10, 255, 0x0001, 0, 0x0001, -2039, 8)
+    far = Splat(1, 0x10, 255, 0x0001, 0, 0x0001, -30000, 8)
+    assert exponents(near, 0)[0] == exponents(far, 0)[0]
+    assert exponents(near, 0)[1] == exponents(far, 0)[1]
+
+
+def test_transmittance_by_hand():
+    # alpha at pixel (8, 8) is (199 * 255) >> 8 = 198
+    splats = [unit_splat(ident=7), unit_splat(ident=8)]
+    result = run([("C", 0, 0x100)] + west(splats), north(depth_tile()))
+    pairs = [beat for beat in result.beats if not beat.residual and beat.subtile == 18]
+    assert [beat.ident for beat in pairs] == [7, 8]
+    assert unpack12(pairs[0].weight)[0] == 3167
+    assert unpack12(pairs[1].weight)[0] == 717
+    residual = result.beats[-32 + 18]
+    assert residual.residual and unpack12(residual.weight)[0] == 211
+
+
+def test_done_pixels_stop_blending():
+    # after two passes pixel (8, 8) is below THRESHOLD 0x100, so the third gives it nothing
+    splats = [unit_splat(ident=i) for i in range(3)]
+    result = run([("C", 0, 0x100)] + west(splats), north(depth_tile()))
+    third = [beat for beat in result.beats if beat.ident == 2 and beat.subtile == 18]
+    assert unpack12(third[0].weight)[0] == 0
+    assert unpack12(third[0].weight)[1] != 0
+
+
+def test_depth_test_is_strict():
+    result = run(west([unit_splat(depth=0x400)]), north(depth_tile(0x400)))
+    assert result.status.culled == 1
+    result = run(west([unit_splat(depth=0x3ff)]), north(depth_tile(0x400)))
+    assert result.status.culled == 0 and len(result.beats) == 32 + 8
+
+
+def test_zero_pairs_are_not_sent():
+    # b = 0.5 at opacity 20 leaves the corners 9 and 22 of the box without a lit pixel
+    splat = Splat(1, 0x10, 20, ONE, 0x3800, ONE, 128, 128)
+    result = run([("C", 0, 0)] + west([splat]), north(depth_tile()))
+    assert footprint(splat) == (1, 2, 2, 5)
+    assert result.pairs == 8
+    assert [beat.subtile for beat in result.beats if not beat.residual] == [10, 13, 14, 17, 18, 21]
+
+
+def test_walk_order_and_bucket_scale():
+    splats = [unit_splat(ident=1, depth=0x300000), unit_splat(ident=2, depth=0x100000),
+              unit_splat(ident=3, depth=0x300001)]
+    default = run(west(splats), north(depth_tile()))
+    assert [beat.ident for beat in default.beats if beat.subtile == 13][:3] == [2, 1, 3]
+    flat = run([("C", 1, 31)] + west(splats), north(depth_tile()))
+    assert [beat.ident for beat in flat.beats if beat.subtile == 13][:3] == [1, 2, 3]
+    assert [beat.subtile for beat in flat.beats if beat.ident == 1] == [9, 10, 13, 14, 17, 18, 21, 22]
+
+
+# ==============================================================================
+# Footprint against a brute-force exponent over the tile
+# ==============================================================================
+
+def exact_exponent(splat, x, y):
+    """q of pixel (x, y) without the 65535 limit of each term."""
+    ma, ea = decode_fp16(splat.conic_a)
+    mb, eb = decode_fp16(splat.conic_b)
+    mc, ec = decode_fp16(splat.conic_c)
+    dx = max(-2047, min(2047, 16 * x + 8 - splat.center_x))
+    dy = max(-2047, min(2047, 16 * y + 8 - splat.center_y))
+    cross = scaled(mb * abs(dx) * abs(dy), eb - 25)
+    negative = (splat.conic_b >> 15) ^ (dx < 0) ^ (dy < 0)
+    return scaled(ma * dx * dx, ea - 26) + scaled(mc * dy * dy, ec - 26) + (-cross if negative else cross)
+
+
+def random_conic_splat(rng, smallest, largest):
+    while True:
+        low, high = math.log(smallest), math.log(largest)
+        sigma_u, sigma_v = math.exp(rng.uniform(low, high)), math.exp(rng.uniform(low, high))
+        angle = rng.uniform(0.0, math.pi)
+        cos, sin = math.cos(angle), math.sin(angle)
+        xx = cos * cos * sigma_u ** 2 + sin * sin * sigma_v ** 2
+        yy = sin * sin * sigma_u ** 2 + cos * cos * sigma_v ** 2
+        xy = cos * sin * (sigma_u ** 2 - sigma_v ** 2)
+        det = xx * yy - xy * xy
+        try:
+            a, b, c = (struct.unpack("<H", struct.pack("<e", value))[0]
+                       for value in (yy / det, -xy / det, xx / det))
+        except OverflowError:
+            continue
+        if fp16_value(a) * fp16_value(c) - fp16_value(b) ** 2 <= 0:
+            continue
+        return Splat(1, 0, rng.randint(2, 255), a, b, c,
+                     rng.randrange(-640, 900), rng.randrange(-640, 900))
+
+
+@pytest.mark.parametrize("smallest, largest, count", [(0.3, 6.0, 400), (0.05, 60.0, 200)])
+def test_footprint_contains_every_lit_pixel(smallest, largest, count):
+    rng = random.Random(int(smallest * 1000) + count)
+    lit_outside = []
+    for _ in range(count):
+        splat = random_conic_splat(rng, smallest, largest)
+        box = footprint(splat)
+        inside = set(box_subtiles(box)) if box else set()
+        for y in range(16):
+            for x in range(16):
+                if (y // 2) * 4 + x // 4 in inside:
+                    continue
+                q = max(0, min(4095, exact_exponent(splat, x, y)))
+                if (GAUSS[q >> 3] * splat.opacity) >> 8:
+                    lit_outside.append((splat, x, y))
+    assert lit_outside == []
+
+
+def test_exponent_matches_pair_arithmetic_below_the_limit():
+    rng = random.Random(5)
+    for _ in range(200):
+        splat = random_conic_splat(rng, 0.5, 6.0)
+        for k in range(32):
+            for p, q in enumerate(exponents(splat, k)):
+                exact = exact_exponent(splat, 4 * (k % 4) + p % 4, 2 * (k // 4) + p // 4)
+                if 0 <= exact < 4096 and q < 4095:
+                    assert q == exact
+
+
+# ==============================================================================
+# Depth framing
+# ==============================================================================
+
+def beats(count, last_at=None, tag=0):
+    return [(index + 1 == last_at, tag << 8 | index) for index in range(count)]
+
+
+def test_framing_good_tiles():
+    framing = frame_depth(beats(32, 32, 1) + beats(32, 32, 2))
+    assert framing.errors == 0 and framing.leftover == 0
+    assert [tile[0] >> 8 for tile in framing.tiles] == [1, 2]
+
+
+def test_framing_early_last():
+    framing = frame_depth(beats(17, 17, 9) + beats(32, 32, 1))
+    assert framing.errors == 1
+    assert len(framing.tiles) == 1 and framing.tiles[0][0] == 1 << 8
+
+
+def test_framing_last_on_first_beat():
+    framing = frame_depth(beats(1, 1, 9) + beats(32, 32, 1))
+    assert framing.errors == 1 and framing.tiles[0][0] == 1 << 8
+
+
+def test_framing_missing_last():
+    framing = frame_depth(beats(38, 38, 9) + beats(32, 32, 1))
+    assert framing.errors == 1
+    assert len(framing.tiles) == 1 and framing.tiles[0][0] == 1 << 8
+
+
+def test_framing_missing_last_swallows_a_whole_tile():
+    # the 32 beats after an overrun start are discarded up to the next dp_last
+    framing = frame_depth(beats(32, None, 9) + beats(32, 32, 1) + beats(32, 32, 2))
+    assert framing.errors == 1
+    assert [tile[0] >> 8 for tile in framing.tiles] == [2]
+
+
+def test_framing_errors_in_a_row():
+    framing = frame_depth(beats(5, 5, 9) + beats(40, 40, 8) + beats(31, 31, 7) + beats(32, 32, 1))
+    assert framing.errors == 3 and len(framing.tiles) == 1
+
+
+def test_malformed_depth_tile_is_not_used():
+    bad = [(index == 16, 0) for index in range(17)]
+    result = run(west([unit_splat()]), bad + north(depth_tile()))
+    assert result.status.depth_err == 1
+    assert result.status.culled == 0
+
+
+def test_splat_tile_without_depth_tile_is_an_error():
+    with pytest.raises(ValueError):
+        run(west([unit_splat()], []), north(depth_tile()))
+
+
+# ==============================================================================
+# Intake limits and status
+# ==============================================================================
+
+def test_overflow_counts_survivors_only():
+    kept = [unit_splat(ident=i, depth=i) for i in range(RECORDS_PER_TILE + 3)]
+    culled = [unit_splat(ident=0xf000 + i, opacity=0) for i in range(5)]
+    splats = kept[:500] + culled[:2] + kept[500:] + culled[2:]
+    result = run(west(splats), north(depth_tile()))
+    assert (result.status.culled, result.status.overflow) == (5, 3)
+    assert result.tiles[0].kept == list(range(500)) + list(range(502, 514))
+
+
+def test_empty_and_culled_tiles_give_full_residuals():
+    result = run(west([], [unit_splat(depth=0x500)]), north(depth_tile(), depth_tile(0x400)))
+    assert len(result.beats) == 64
+    assert all(beat.residual and unpack12(beat.weight) == [4095] * 8 for beat in result.beats)
+    assert [beat.subtile for beat in result.beats] == list(range(32)) * 2
+    assert result.status.line() == "S 0002 0001 0000 0000"
+
+
+def test_counters_wrap():
+    status = Status(tiles=0xffff)
+    status.add("tiles")
+    assert status.tiles == 0
+    splats = [unit_splat(opacity=0)] * 0x10001
+    result = run(west(splats), north(depth_tile()))
+    assert result.status.culled == 1
+
+
+# ==============================================================================
+# Registers
+# ==============================================================================
+
+def test_write_applies_from_the_next_tile():
+    splats = [unit_splat(ident=1, depth=0x300000), unit_splat(ident=2, depth=0x100000)]
+    items = west(splats)
+    items.insert(1, ("C", 1, 31))
+    items += west(splats)
+    result = run(items, north(depth_tile(), depth_tile()))
+    assert [tile.scale for tile in result.tiles] == [0x13, 31]
+
+
+def test_cfg_reset_restores_defaults():
+    items = [("C", 0, 0x123), ("C", 1, 4)] + west([]) + [("X",)] + west([])
+    result = run(items, north(depth_tile(), depth_tile()))
+    assert [(tile.threshold, tile.scale) for tile in result.tiles] == [(0x123, 4), (0x010, 0x13)]
+
+
+def test_register_masks_and_ignored_writes():
+    registers = Registers()
+    registers.write(0, 0xfffff020)
+    registers.write(1, 0xffffffe5)
+    registers.write(2, 0x12345678)
+    registers.write(4, 0xffff)
+    assert (registers.threshold, registers.scale) == (0x020, 0x05)
+
+
+def test_pairs_reported_only_without_threshold():
+    assert run(west([unit_splat()]), north(depth_tile())).pairs == -1
+    assert run([("C", 0, 0)] + west([unit_splat()]), north(depth_tile())).pairs == 8
+
+
+# ==============================================================================
+# Case files
+# ==============================================================================
+
+def small_case(folder):
+    splats = [unit_splat(ident=i, depth=0x40000 * i) for i in range(6)]
+    items = [("C", 0, 0x040)] + west(splats, [], splats[:2])
+    depth = north(depth_tile(), depth_tile(), depth_tile(0x80000))
+    write_folder(folder, items, depth, run(items, depth))
+
+
+def test_case_files_round_trip(tmp_path):
+    small_case(tmp_path)
+    assert check_case(tmp_path) == []
+    assert (tmp_path / "bl.txt").read_text().startswith("# generated by model/make_cases.py")
+    lines = (tmp_path / "bl.txt").read_text().splitlines()
+    assert lines[-1].startswith("T 1f ")
+    assert all(len(line.split()) == 4 for line in lines if line.startswith("P "))
+
+
+def test_corrupted_weight_fails(tmp_path):
+    small_case(tmp_path)
+    path = tmp_path / "bl.txt"
+    lines = path.read_text().splitlines()
+    index = next(i for i, line in enumerate(lines) if line.startswith("P "))
+    digit = lines[index][-1]
+    lines[index] = lines[index][:-1] + ("0" if digit != "0" else "1")
+    path.write_text("\n".join(lines) + "\n")
+    assert check_case(tmp_path) != []
+    assert main([str(tmp_path)]) == 1
+
+
+def test_missing_beat_fails(tmp_path):
+    small_case(tmp_path)
+    path = tmp_path / "bl.txt"
+    lines = path.read_text().splitlines()
+    path.write_text("\n".join(lines[:-1]) + "\n")
+    assert check_case(tmp_path) != []
+
+
+def test_corrupted_status_fails(tmp_path):
+    small_case(tmp_path)
+    (tmp_path / "status.txt").write_text("# generated by model/make_cases.py, do not edit\n"
+                                         "S 0003 0000 0000 0001\n")
+    assert check_case(tmp_path) != []
+
+
+def test_unparsed_line_fails(tmp_path):
+    small_case(tmp_path)
+    with open(tmp_path / "sp.txt", "a") as handle:
+        handle.write("R 1234\n")
+    with pytest.raises(ValueError):
+        read_west(tmp_path / "sp.txt")
+    assert main([str(tmp_path)]) == 1
+
+
+def test_reset_case_inherits_registers(tmp_path):
+    first = [("C", 0, 0x080), ("C", 1, 0x0a)] + west([unit_splat()])
+    second = west([unit_splat(ident=i) for i in range(4)])
+    depth = north(depth_tile())
+    start = run(first, depth)
+    write_folder(tmp_path / "p0", first, depth, start)
+    write_folder(tmp_path / "p1", second, depth, run(second, depth, start.registers))
+    assert check_case(tmp_path) == []
+    write_folder(tmp_path / "p1", second, depth, run(second, depth))
+    assert check_case(tmp_path) != []
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_generated_case_matches_model(name):
+    folder = ROOT / "tests" / "cases" / name
+    assert folder.is_dir(), f"{folder} is missing, run model/make_cases.py"
+    assert check_case(folder) == []
+
+
+def test_workload_figures():
+    folder = ROOT / "tests" / "cases" / "workload"
+    result = run(read_west(folder / "sp.txt"), read_north(folder / "dp.txt"))
+    assert len(result.tiles) >= 6
+    assert 15000 <= result.pairs <= 25000
+    for tile in result.tiles:
+        assert 300 <= len(tile.kept) <= RECORDS_PER_TILE and tile.culled > 0
+    splats = [Splat.from_bits(item[1]) for item in read_west(folder / "sp.txt") if item[0] == "R"]
+    sizes = {len(box_subtiles(footprint(splat))) for splat in splats if footprint(splat)}
+    assert min(sizes) == 1 and max(sizes) == 16
+
+
+def test_generator_reproduces_the_cases(tmp_path, monkeypatch):
+    import make_cases
+    monkeypatch.setattr(make_cases, "CASES_DIR", tmp_path)
+    assert make_cases.main([]) == 0
+    for name in CASE_NAMES:
+        for path in sorted((tmp_path / name).rglob("*.txt")):
+            committed = ROOT / "tests" / "cases" / name / path.relative_to(tmp_path / name)
+            assert committed.is_file() and committed.read_text() == path.read_text(), committed
