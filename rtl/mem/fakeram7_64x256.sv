@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram7_64x256.sv
+// Behavioural model of the fakeram7_64x256 macro
+// ============================================================================
+
+// Single port. A write leaves rd_out unchanged, and rd_out only moves on a
+// read, as the macro does.
+module fakeram7_64x256 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [5:0]     addr_in,
+  input  logic [255:0]   wd_in,
+  output logic [255:0]   rd_out
+);
+
+  logic [255:0] mem [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) mem[addr_in] <= wd_in;
+      else       rd_out       <= mem[addr_in];
+    end
+  end
+
+endmodule

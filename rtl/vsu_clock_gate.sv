@@ -1,0 +1,20 @@
+// ============================================================================
+// vsu_clock_gate.sv
+// Clock gate wrapper around the ASAP7 ICG cell
+// ============================================================================
+
+module vsu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,302 @@
+// ============================================================================
+// vsu_pair_pipe.sv
+// Pair pipeline from R1 to the east port
+// ============================================================================
+
+module vsu_pair_pipe (
+  input  logic         core_clk,
+  input  logic         core_reset,
+  input  logic         core_open,
+  input  logic         scan_en,
+
+  input  logic         iss_valid,
+  input  logic         iss_tile_end,
+  input  logic         iss_parity,
+  input  logic [4:0]   iss_subtile,
+  input  logic [127:0] iss_record,
+  input  logic [11:0]  iss_threshold,
+
+  input  logic [191:0] r1_pix_depth,
+
+  output logic         credit_ok,
+  output logic         sat_valid,
+  output logic         sat_parity,
+  output logic [4:0]   sat_subtile,
+  output logic         resid_done,
+  output logic         tile_sent,
+
+  output logic         bl_valid,
+  input  logic         bl_ready,
+  output logic         bl_kind,
+  output logic         bl_last,
+  output logic [4:0]   bl_subtile,
+  output logic [15:0]  bl_id,
+  output logic [95:0]  bl_weight
+);
+
+  // The word layout of the store and the axis fan-out assume one lane per
+  // pixel of the 4x2 subtile
+  localparam int LANES = vsu_pkg::LANES;
+
+  if (LANES != 8) begin : g_lanes_check
+    $error("vsu_pair_pipe: LANES = %0d is not supported, only 8", LANES);
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot pipeline
+  // --------------------------------------------------------------------------
+
+  // Index 0 is R1 and index 9 is W. A pair issued in cycle t is in stage S
+  // in cycle t + 1 + S.
+  localparam int R1 = 0;
+  localparam int A1 = 1;
+  localparam int A2 = 2;
+  localparam int A3 = 3;
+  localparam int P1 = 4;
+  localparam int P2 = 5;
+  localparam int E1 = 6;
+  localparam int E2 = 7;
+  localparam int U  = 8;
+  localparam int W  = 9;
+  localparam int STAGES = 10;
+
+  logic                    resid_issue;
+  logic                    resid_parity;
+  logic [4:0]              resid_subtile;
+
+  logic                    issue_slot;
+  logic [STAGES-1:0]       slot_valid;
+  logic [STAGES-1:0]       slot_pair;
+  logic [STAGES-1:0]       slot_parity;
+  logic [STAGES-1:0][4:0]  slot_subtile;
+  logic [STAGES-1:0][15:0] slot_id;
+
+  assign issue_slot = iss_valid | resid_issue;
+
+  logic clk_control;
+
+  vsu_clock_gate u_gate_control (
+    .clk         (core_clk),
+    .enable      (core_reset | issue_slot | (|slot_valid)),
+    .test_enable (scan_en),
+    .gclk        (clk_control)
+  );
+
+  always_ff @(posedge clk_control) begin
+    if (core_reset) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= {slot_valid[STAGES-2:0], issue_slot};
+    end
+  end
+
+  always_ff @(posedge clk_control) begin
+    slot_pair    <= {slot_pair[STAGES-2:0], iss_valid};
+    slot_parity  <= {slot_parity[STAGES-2:0], iss_valid ? iss_parity : resid_parity};
+    slot_subtile <= {slot_subtile[STAGES-2:0], iss_valid ? iss_subtile : resid_subtile};
+    slot_id      <= {slot_id[STAGES-2:0], iss_record[127:112]};
+  end
+
+  logic [STAGES-1:0] slot_has_pair;
+  assign slot_has_pair = slot_valid & slot_pair;
+
+  // --------------------------------------------------------------------------
+  // Tile threshold
+  // --------------------------------------------------------------------------
+
+  logic [1:0][11:0] threshold;
+  logic [11:0]      e2_threshold;
+
+  always_ff @(posedge clk_control) begin
+    if (iss_valid || iss_tile_end)
+      threshold[iss_parity] <= iss_threshold;
+    e2_threshold <= threshold[slot_parity[E1]];
+  end
+
+  // --------------------------------------------------------------------------
+  // Forward selects
+  // --------------------------------------------------------------------------
+
+  // Registered one stage ahead. A residual read never writes and is a
+  // destination only.
+  logic e1_matches_u;
+  logic e1_matches_w;
+  logic e2_matches_u;
+
+  assign e1_matches_u = slot_valid[E1] & slot_has_pair[U]
+                      & (slot_subtile[E1] == slot_subtile[U]) & (slot_parity[E1] == slot_parity[U]);
+  assign e1_matches_w = slot_valid[E1] & slot_has_pair[W]
+                      & (slot_subtile[E1] == slot_subtile[W]) & (slot_parity[E1] == slot_parity[W]);
+  assign e2_matches_u = slot_valid[E2] & slot_has_pair[U]
+                      & (slot_subtile[E2] == slot_subtile[U]) & (slot_parity[E2] == slot_parity[U]);
+
+  logic e2_from_w;
+  logic e2_from_w2;
+  logic u_from_w;
+
+  always_ff @(posedge clk_control) begin
+    e2_from_w  <= e1_matches_u;
+    e2_from_w2 <= e1_matches_w;
+    u_from_w   <= e2_matches_u;
+  end
+
+  // --------------------------------------------------------------------------
+  // Axis
+  // --------------------------------------------------------------------------
+
+  logic [1:0][21:0] a2_cross_factor;
+  logic [3:0][10:0] a2_dx_magnitude;
+  logic [7:0]       a2_cross_negative;
+  logic [7:0]       a2_in_front;
+  logic [4:0]       a2_cross_shift;
+  logic [3:0][15:0] p1_column_term;
+  logic [1:0][15:0] p1_row_term;
+  logic [7:0]       p1_opacity;
+
+  vsu_axis u_axis (
+    .core_clk          (core_clk),
+    .scan_en           (scan_en),
+    .load_r1           (iss_valid),
+    .load_a1           (slot_has_pair[R1]),
+    .load_a2           (slot_has_pair[A1]),
+    .load_a3           (slot_has_pair[A2]),
+    .load_p1           (slot_has_pair[A3]),
+    .iss_record        (iss_record[111:0]),
+    .iss_subtile       (iss_subtile),
+    .r1_pix_depth      (r1_pix_depth),
+    .a2_cross_factor   (a2_cross_factor),
+    .a2_dx_magnitude   (a2_dx_magnitude),
+    .a2_cross_negative (a2_cross_negative),
+    .a2_in_front       (a2_in_front),
+    .a2_cross_shift    (a2_cross_shift),
+    .p1_column_term    (p1_column_term),
+    .p1_row_term       (p1_row_term),
+    .p1_opacity        (p1_opacity)
+  );
+
+  logic [7:0] p2_opacity;
+
+  always_ff @(posedge clk_control) begin
+    p2_opacity <= p1_opacity;
+  end
+
+  // --------------------------------------------------------------------------
+  // Transmittance store
+  // --------------------------------------------------------------------------
+
+  logic [103:0] e2_stored;
+  logic [103:0] w_word;
+
+  vsu_trans_store u_trans_store (
+    .core_clk      (core_clk),
+    .core_reset    (core_reset),
+    .scan_en       (scan_en),
+    .e1_read       (slot_valid[E1]),
+    .e1_parity     (slot_parity[E1]),
+    .e1_subtile    (slot_subtile[E1]),
+    .e2_stored     (e2_stored),
+    .w_write       (slot_has_pair[W]),
+    .w_release     (slot_valid[W] & ~slot_pair[W]),
+    .w_parity      (slot_parity[W]),
+    .w_subtile     (slot_subtile[W]),
+    .w_word        (w_word),
+    .iss_tile_end  (iss_tile_end),
+    .iss_parity    (iss_parity),
+    .credit_ok     (credit_ok),
+    .resid_issue   (resid_issue),
+    .resid_parity  (resid_parity),
+    .resid_subtile (resid_subtile),
+    .resid_done    (resid_done)
+  );
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+
+  logic [LANES-1:0][11:0] w_transmittance;
+  logic [LANES-1:0]       w_done;
+  logic [LANES-1:0][11:0] w_beat_value;
+  logic [LANES-1:0]       w_changed;
+
+  for (genvar pixel = 0; pixel < LANES; pixel++) begin : g_lane
+    vsu_lane u_lane (
+      .core_clk          (core_clk),
+      .scan_en           (scan_en),
+      .load_a3           (slot_has_pair[A2]),
+      .load_p1           (slot_has_pair[A3]),
+      .load_p2           (slot_has_pair[P1]),
+      .load_e1           (slot_has_pair[P2]),
+      .load_e2           (slot_has_pair[E1]),
+      .load_u            (slot_valid[E2]),
+      .load_w            (slot_valid[U]),
+      .load_w2           (slot_valid[W]),
+      .a2_cross_factor   (a2_cross_factor[pixel / 4]),
+      .a2_dx_magnitude   (a2_dx_magnitude[pixel % 4]),
+      .a2_cross_negative (a2_cross_negative[pixel]),
+      .a2_in_front       (a2_in_front[pixel]),
+      .a2_cross_shift    (a2_cross_shift),
+      .p1_column_term    (p1_column_term[pixel % 4]),
+      .p1_row_term       (p1_row_term[pixel / 4]),
+      .p2_opacity        (p2_opacity),
+      .e2_from_w         (e2_from_w),
+      .e2_from_w2        (e2_from_w2),
+      .e2_stored         (e2_stored[13*pixel +: 13]),
+      .e2_threshold      (e2_threshold),
+      .u_from_w          (u_from_w),
+      .w_pair            (slot_pair[W]),
+      .w_transmittance   (w_transmittance[pixel]),
+      .w_done            (w_done[pixel]),
+      .w_beat_value      (w_beat_value[pixel]),
+      .w_changed         (w_changed[pixel])
+    );
+
+    assign w_word[13*pixel +: 13] = {w_done[pixel], w_transmittance[pixel]};
+  end
+
+  // --------------------------------------------------------------------------
+  // Saturation
+  // --------------------------------------------------------------------------
+
+  assign sat_valid   = slot_has_pair[W] & (&w_done);
+  assign sat_parity  = slot_parity[W];
+  assign sat_subtile = slot_subtile[W];
+
+  // --------------------------------------------------------------------------
+  // Output
+  // --------------------------------------------------------------------------
+
+  vsu_out u_out (
+    .core_clk     (core_clk),
+    .core_reset   (core_reset),
+    .core_open    (core_open),
+    .scan_en      (scan_en),
+    .slot_issue   (issue_slot),
+    .credit_ok    (credit_ok),
+    .w_valid      (slot_valid[W]),
+    .w_pair       (slot_pair[W]),
+    .w_subtile    (slot_subtile[W]),
+    .w_id         (slot_id[W]),
+    .w_beat_value (w_beat_value),
+    .w_changed    (w_changed),
+    .tile_sent    (tile_sent),
+    .bl_valid     (bl_valid),
+    .bl_ready     (bl_ready),
+    .bl_kind      (bl_kind),
+    .bl_last      (bl_last),
+    .bl_subtile   (bl_subtile),
+    .bl_id        (bl_id),
+    .bl_weight    (bl_weight)
+  );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    if (!core_reset) begin
+      assert (!(iss_valid && resid_issue))
+        else $error("vsu_pair_pipe: pair issued with a tile-end marker or residual read");
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// ============================================================================
+// vsu_ram_256x128.sv
+// Record memory wrapper around fakeram_256x128
+// ============================================================================
+
+module vsu_ram_256x128 (
+  input  logic           clk,
+  input  logic           enable,
+  input  logic           write,
+  input  logic [7:0]     addr,
+  input  logic [127:0]   wdata,
+  output logic [127:0]   rdata
+);
+
+  fakeram_256x128 macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
