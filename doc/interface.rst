@@ -177,8 +177,11 @@ cfg_rst_n     ``cfg_ack`` falls as the reset asserts, so no request completes at
               again within 32 ``cfg_clk`` cycles after the release.
 ============  ==========================================================================
 
-A request on ``cfg_req`` in the first cycle after ``cfg_rst_n`` is released
-is acknowledged as usual. A beat offered in the first cycle after
+A domain leaves reset at the fourth rising edge of its clock after its reset
+input rises: two edges for the synchronizer and two for the delayed reset. A
+request on ``cfg_req`` held from the first cycle after ``cfg_rst_n`` is
+released is therefore acknowledged after the fifth edge and completes at the
+sixth. A beat offered in the first cycle after
 ``core_rst_n`` is released is accepted once ``sp_ready`` or ``dp_ready``
 rises.
 
