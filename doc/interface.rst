@@ -109,7 +109,11 @@ No ``dp_last`` on beat 32          The 32 beats and every following beat up to
 -----------------------------
 
 Splat tile n is accepted only after depth tile n is complete, so
-``sp_ready`` stays low until then. The depth source may run up to two tiles
+``sp_ready`` stays low until then. Because ``sp_ready`` comes from a flop,
+the sorter cannot see a tile's first beat coming. While the next tile cannot
+yet be taken, ``sp_ready`` is therefore high in every other cycle only, so
+records arrive at one per two cycles. Once the next tile can be taken,
+``sp_ready`` stays high and records arrive at one per cycle. The depth source may run up to two tiles
 ahead of the walker, so ``dp_ready`` stays low while both depth buffers
 hold tiles that have pairs left to issue. The output order is fixed by
 doc/plan.rst, section 3.8, whatever the timing of the three streams and of

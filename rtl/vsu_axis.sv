@@ -34,7 +34,7 @@ module vsu_axis (
 );
 
   // --------------------------------------------------------------------------
-  // Helpers
+  // Functions
   // --------------------------------------------------------------------------
 
   function automatic logic [10:0] half_mantissa(input logic [14:0] magnitude);
@@ -108,7 +108,7 @@ module vsu_axis (
   vsu_clock_gate u_gate_p1 (.clk(core_clk), .enable(load_p1), .test_enable(scan_en), .gclk(clk_p1));
 
   // --------------------------------------------------------------------------
-  // R1  conic decode, distances, depth test
+  // R1  conic decode, distances
   // --------------------------------------------------------------------------
 
   logic [23:0] r1_depth;
@@ -135,7 +135,6 @@ module vsu_axis (
   logic [3:0]       r1_dx_negative;
   logic [1:0][10:0] r1_dy_magnitude;
   logic [1:0]       r1_dy_negative;
-  logic [7:0]       r1_in_front;
 
   // Pixel centres in 1/16 pixel are {sx, column, 4'b1000} and {sy, row, 4'b1000}
   for (genvar column = 0; column < 4; column++) begin : g_r1_column
@@ -148,12 +147,8 @@ module vsu_axis (
         clamped_distance({r1_subtile[4:2], 1'(row), 4'b1000}, r1_center_y);
   end
 
-  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_r1_pixel
-    assign r1_in_front[pixel] = r1_depth < r1_pix_depth[24*pixel +: 24];
-  end
-
   // --------------------------------------------------------------------------
-  // A1  squares and cross-term factor
+  // A1  squares, cross-term factor, depth test
   // --------------------------------------------------------------------------
 
   logic [10:0]      a1_mantissa_a, a1_mantissa_b, a1_mantissa_c;
@@ -163,11 +158,13 @@ module vsu_axis (
   logic [3:0]       a1_dx_negative;
   logic [1:0][10:0] a1_dy_magnitude;
   logic [1:0]       a1_dy_negative;
-  logic [7:0]       a1_in_front;
+  logic [23:0]      a1_depth;
+  logic [191:0]     a1_pixel_depth;
   logic [7:0]       a1_opacity;
 
   // Right shifts of scale_term: 31 - Ea for the column and row terms and
-  // 30 - Eb for the cross term
+  // 30 - Eb for the cross term. The pixel depths are registered before the
+  // test because they arrive late from the depth macros.
   always_ff @(posedge clk_a1) begin
     a1_mantissa_a   <= half_mantissa(r1_conic_a);
     a1_mantissa_b   <= half_mantissa(r1_conic_b[14:0]);
@@ -180,7 +177,8 @@ module vsu_axis (
     a1_dx_negative  <= r1_dx_negative;
     a1_dy_magnitude <= r1_dy_magnitude;
     a1_dy_negative  <= r1_dy_negative;
-    a1_in_front     <= r1_in_front;
+    a1_depth        <= r1_depth;
+    a1_pixel_depth  <= r1_pix_depth;
     a1_opacity      <= r1_opacity;
   end
 
@@ -188,6 +186,7 @@ module vsu_axis (
   logic [1:0][21:0] a1_dy_square;
   logic [1:0][21:0] a1_cross_factor;
   logic [7:0]       a1_cross_negative;
+  logic [7:0]       a1_in_front;
 
   for (genvar column = 0; column < 4; column++) begin : g_a1_column
     assign a1_dx_square[column] = 22'(a1_dx_magnitude[column]) * 22'(a1_dx_magnitude[column]);
@@ -200,6 +199,7 @@ module vsu_axis (
 
   for (genvar pixel = 0; pixel < 8; pixel++) begin : g_a1_pixel
     assign a1_cross_negative[pixel] = a1_sign_b ^ a1_dx_negative[pixel % 4] ^ a1_dy_negative[pixel / 4];
+    assign a1_in_front[pixel]       = a1_depth < a1_pixel_depth[24*pixel +: 24];
   end
 
   // --------------------------------------------------------------------------

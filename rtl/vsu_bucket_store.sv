@@ -141,17 +141,35 @@ module vsu_bucket_store
     end
   end
 
-  // The bucket of the next record is looked up a cycle ahead, with the
-  // append of this cycle forwarded.
-  logic       lookup_hit;
-  logic       append_linked;
-  logic [8:0] append_tail;
-
-  assign lookup_hit = append_valid & (append_parity == lookup_parity) & (append_bucket == lookup_bucket);
+  // The bucket of a record is decoded two stages ahead of its append and
+  // looked up one stage ahead, with the append of that cycle forwarded.
+  logic [63:0] lookup_select;
+  logic        lookup_parity_q;
+  logic [4:0]  lookup_bucket_q;
+  logic        lookup_hit;
+  logic [8:0]  lookup_tail;
+  logic        append_linked;
+  logic [8:0]  append_tail;
 
   always_ff @(posedge core_clk) begin
-    append_linked <= lookup_hit | head_valid[32*lookup_parity + lookup_bucket];
-    append_tail   <= lookup_hit ? append_addr : tail_addr[9*(32*lookup_parity + lookup_bucket) +: 9];
+    lookup_select   <= 64'd1 << {lookup_parity, lookup_bucket};
+    lookup_parity_q <= lookup_parity;
+    lookup_bucket_q <= lookup_bucket;
+  end
+
+  assign lookup_hit = append_valid & (append_parity == lookup_parity_q) & (append_bucket == lookup_bucket_q);
+
+  for (genvar j = 0; j < 9; j++) begin : g_lookup_tail
+    logic [63:0] column;
+    for (genvar i = 0; i < 64; i++) begin : g_bucket
+      assign column[i] = tail_addr[9*i + j];
+    end
+    assign lookup_tail[j] = |(lookup_select & column);
+  end
+
+  always_ff @(posedge core_clk) begin
+    append_linked <= lookup_hit | (|(lookup_select & head_valid));
+    append_tail   <= lookup_hit ? append_addr : lookup_tail;
   end
 
   // ==========================================================================

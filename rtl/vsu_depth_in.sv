@@ -181,7 +181,7 @@ module vsu_depth_in
   // ==========================================================================
   // Farthest depth per subtile
   // ==========================================================================
-  // Two compare stages ahead of the far flops
+  // Three compare stages ahead of the far flops
   function automatic logic [23:0] larger(input logic [23:0] a, input logic [23:0] b);
     return depth_less(b, a) ? a : b;
   endfunction
@@ -196,15 +196,21 @@ module vsu_depth_in
   logic [4:0]  max2_index;
   logic        max2_complete;
   logic [47:0] max2;
+  logic        far_valid;
+  logic        far_parity;
+  logic [4:0]  far_index;
+  logic        far_complete;
   logic [23:0] far_value;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       max4_valid <= 1'b0;
       max2_valid <= 1'b0;
+      far_valid  <= 1'b0;
     end else begin
       max4_valid <= write_beat;
       max2_valid <= max4_valid;
+      far_valid  <= max2_valid;
     end
   end
 
@@ -218,9 +224,12 @@ module vsu_depth_in
     max2_index    <= max4_index;
     max2_complete <= max4_complete;
     for (int i = 0; i < 2; i++) max2[24*i +: 24] <= larger(max4[48*i +: 24], max4[48*i + 24 +: 24]);
-  end
 
-  assign far_value = larger(max2[23:0], max2[47:24]);
+    far_parity   <= max2_parity;
+    far_index    <= max2_index;
+    far_complete <= max2_complete;
+    far_value    <= larger(max2[23:0], max2[47:24]);
+  end
 
   // One clock gate per word, so the far flops need no enable mux
   for (genvar p = 0; p < 2; p++) begin : g_far_buffer
@@ -229,7 +238,7 @@ module vsu_depth_in
 
       vsu_clock_gate gate (
         .clk         (core_clk),
-        .enable      (max2_valid & (max2_parity == 1'(p)) & (max2_index == 5'(k))),
+        .enable      (far_valid & (far_parity == 1'(p)) & (far_index == 5'(k))),
         .test_enable (scan_en),
         .gclk        (word_clk)
       );
@@ -251,7 +260,7 @@ module vsu_depth_in
         buffer_state[p] <= BUF_FREE;
       end else begin
         case (buffer_state[p])
-          BUF_FREE:  if (max2_valid && max2_complete && max2_parity == 1'(p)) buffer_state[p] <= BUF_FULL;
+          BUF_FREE:  if (far_valid && far_complete && far_parity == 1'(p))    buffer_state[p] <= BUF_FULL;
           BUF_FULL:  if (take_valid && take_parity == 1'(p))                  buffer_state[p] <= BUF_TAKEN;
           BUF_TAKEN: if (release_valid && release_parity == 1'(p))            buffer_state[p] <= BUF_FREE;
           default:                                                            buffer_state[p] <= BUF_FREE;

@@ -45,7 +45,7 @@ module vsu_lane (
 );
 
   // --------------------------------------------------------------------------
-  // Arithmetic helpers
+  // Arithmetic functions
   // --------------------------------------------------------------------------
 
   // The U stage closes the transmittance loop in one cycle. It is built from

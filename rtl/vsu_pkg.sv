@@ -1,6 +1,6 @@
 // ============================================================================
 // vsu_pkg.sv
-// Shared sizes, defaults and arithmetic helpers
+// Sizes, defaults and arithmetic functions
 // ============================================================================
 
 package vsu_pkg;

@@ -453,8 +453,8 @@ module vsu_splat_in
   assign append_footprint = f10_footprint;
   assign append_record    = f10_record;
 
-  assign lookup_parity    = stage_parity[STAGES-1];
-  assign lookup_bucket    = stage_bucket[STAGES-1];
+  assign lookup_parity    = stage_parity[STAGES-2];
+  assign lookup_bucket    = stage_bucket[STAGES-2];
 
   assign close_valid      = f10_valid & f10_eot;
   assign close_parity     = f10_parity;

@@ -56,8 +56,12 @@ module vsu_walker
   // Records held from the visit to the pop from the head
   localparam int QUEUE = 6;
 
+  // Lowest set bit, with the OR of the bits below formed by doubling
   function automatic logic [31:0] lowest_one(input logic [31:0] bits);
-    return bits & (~bits + 32'd1);
+    logic [31:0] below;
+    below = bits << 1;
+    for (int shift = 1; shift < 32; shift = shift * 2) below = below | (below << shift);
+    return bits & ~below;
   endfunction
 
   function automatic logic [4:0] encode(input logic [31:0] onehot);
@@ -429,18 +433,21 @@ module vsu_walker
       head_mask <= head_mask & ~chosen;
   end
 
-  // Occupancy, counted from the visit to the pop from the head
-  logic [2:0] reserved_next;
+  // Occupancy, counted from the visit to the pop from the head. Both
+  // outcomes are formed ahead of the late pop, which only selects.
+  logic [2:0] reserved_kept;
+  logic [2:0] reserved_popped;
 
-  assign reserved_next = reserved + 3'(visit | end_push) - 3'(head_pop);
+  assign reserved_kept   = reserved + 3'(visit | end_push);
+  assign reserved_popped = reserved_kept - 3'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       reserved <= '0;
       room     <= 1'b1;
     end else begin
-      reserved <= reserved_next;
-      room     <= reserved_next < 3'(QUEUE);
+      reserved <= head_pop ? reserved_popped : reserved_kept;
+      room     <= head_pop ? (reserved_popped < 3'(QUEUE)) : (reserved_kept < 3'(QUEUE));
     end
   end
 
