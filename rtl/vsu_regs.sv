@@ -42,7 +42,10 @@ module vsu_regs
   logic [15:0] status_depth_error;
   logic [31:0] read_value;
 
-  assign request_done = cfg_req & ack_q & cfg_open;
+  // The write enable takes the delayed reset, not the port gate. The port gate
+  // falls asynchronously, and a write enable caught inside its setup window
+  // could leave a register half written and then send it to the core.
+  assign request_done = cfg_req & ack_q & ~cfg_reset;
   assign cfg_ack      = ack_q & cfg_open;
 
   always_comb begin
