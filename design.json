@@ -69,7 +69,8 @@
       "+test=random +seed=7",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_midcycle"
+      "+test=reset_midcycle",
+      "+test=depth_compare"
     ]
   },
   "spec": "doc/plan.rst",

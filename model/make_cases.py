@@ -15,7 +15,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from vsu_model import (DEFAULT_BUCKET_SCALE, REG_BUCKET_SCALE, REG_THRESHOLD, SUBTILES,
-                       Splat, box_subtiles, footprint, run, sort_tile, write_folder)
+                       Splat, alphas, box_subtiles, cutoff, footprint, lg, radii, run,
+                       sort_tile, write_folder)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -177,6 +178,58 @@ def scene_tile(rng, ids, survivors, far, culled_share=0.06, largest=16, **shape)
     return splats
 
 
+# Even opacities whose cut-off log differs from that of the next odd one
+STEP_OPACITIES = [op for op in range(2, 256, 2) if lg(cutoff(op)) != lg(cutoff(op | 1))]
+
+
+def gap_window(rng, narrow, wide, low, high):
+    """A centre whose reach crosses one subtile edge with the wide radius only.
+
+    The edge at `low` is reached from below and the one at `high` from above.
+    """
+    if rng.random() < 0.5:
+        return rng.randint(low - wide, low - narrow - 1)
+    return rng.randint(high + narrow + 1, high + wide)
+
+
+def cutoff_step_splat(rng, ident, far):
+    """A record culled at its even opacity but kept at the next odd one."""
+    while True:
+        opacity = rng.choice(STEP_OPACITIES)
+        splat = scene_splat(rng, ident, sigma=(0.3, 3.0), opacity=(opacity, opacity))
+        narrow, wide = radii(splat), radii(replace(splat, opacity=opacity | 1))
+        if narrow is None:
+            continue
+
+        # centre in the gap between the two radii, on a column or a row edge
+        column, row = rng.randrange(4), rng.randrange(8)
+        cx, cy = rng.randint(-16, 272), rng.randint(-16, 272)
+        if rng.random() < 0.5:
+            if narrow[0] == wide[0]:
+                continue
+            cx = gap_window(rng, narrow[0], wide[0], 64 * column + 8, 64 * column + 56)
+        else:
+            if narrow[1] == wide[1]:
+                continue
+            cy = gap_window(rng, narrow[1], wide[1], 32 * row + 8, 32 * row + 24)
+        splat = replace(splat, center_x=cx, center_y=cy)
+        wider = replace(splat, opacity=opacity | 1)
+        if footprint(wider) is None:
+            continue
+
+        # behind the whole narrow box, in front somewhere in the wide one
+        box = footprint(splat)
+        if box is None:
+            reach = max(far[k] for k in box_subtiles(footprint(wider)))
+            if reach == 0:
+                continue
+            splat = replace(splat, depth=rng.randrange(reach))
+        else:
+            splat = replace(splat, depth=max(far[k] for k in box_subtiles(box)))
+        if is_culled(splat, far) and not is_culled(replace(splat, opacity=opacity | 1), far):
+            return splat
+
+
 def pile(rng, ids, count, far):
     """Opaque splats heaped on one spot, deep enough for THRESHOLD to matter."""
     cx, cy = rng.uniform(3.0, 13.0), rng.uniform(3.0, 13.0)
@@ -257,12 +310,21 @@ def make_overflow_empty():
     ids = Ids(rng)
     case = Case()
 
+    # Records that are culled at their even opacity but would be kept at the
+    # next odd one come from their own generator, so the rest of the case stays
+    # as it was. Ahead of the 512th survivor, any of them kept by mistake also
+    # pushes a survivor past the limit.
+    step_rng = random.Random(0x5713)
+    step_ids = Ids(step_rng)
+
     # 600 records that survive, culled ones mixed in before and after the 512th
     words = scene_depth(rng, objects=2)
     far = far_of(words)
     splats = scene_tile(rng, ids, 600, far, culled_share=0.04, largest=4, sigma=(0.3, 1.2))
     survivors = [index for index, splat in enumerate(splats) if not is_culled(splat, far)]
     assert any(is_culled(splat, far) for splat in splats[survivors[511]:])
+    for _ in range(16):
+        splats.insert(step_rng.randrange(400), cutoff_step_splat(step_rng, step_ids(), far))
     case.tile(splats, words)
 
     # empty tile
@@ -274,6 +336,8 @@ def make_overflow_empty():
     far = far_of(words)
     splats = [hidden_splat(rng, ids(), far) for _ in range(40)]
     splats += [scene_splat(rng, ids(), opacity=(0, 1), depth=(0, 0x100000)) for _ in range(4)]
+    for _ in range(16):
+        splats.insert(step_rng.randrange(len(splats) + 1), cutoff_step_splat(step_rng, step_ids(), far))
     assert all(is_culled(splat, far) for splat in splats)
     case.tile(splats, words)
 
@@ -527,6 +591,28 @@ def edge_splats(rng, ids):
     return splats
 
 
+def clamped_splats(rng, ids, count):
+    """Splats far off the tile on one axis, with the smallest conic exponent on that axis.
+
+    Every distance on that axis clamps at 2047, so the term reaches 2^32 before it is
+    scaled, and it scales to a value that still leaves a weight above zero.
+    """
+    splats = []
+    while len(splats) < count:
+        flat = 4 << 10 | rng.randint(2, 40)
+        other = fp16(rng.uniform(0.004, 0.02))
+        off = rng.choice([rng.randint(-2300, -2040), rng.randint(2296, 2500)])
+        near = rng.randint(0, 255)
+        if rng.random() < 0.5:
+            splat = Splat(ids(), rng.randrange(0x100000), rng.randint(128, 255), other, 0, flat, near, off)
+        else:
+            splat = Splat(ids(), rng.randrange(0x100000), rng.randint(128, 255), flat, 0, other, off, near)
+        box = footprint(splat)
+        if box is not None and any(any(alphas(splat, k)) for k in box_subtiles(box)):
+            splats.append(splat)
+    return splats
+
+
 def make_random():
     rng = random.Random(0x570a)
     ids = Ids(rng)
@@ -545,7 +631,137 @@ def make_random():
                    for _ in range(30)]
         rng.shuffle(splats)
         case.tile(splats, words)
+
+    # own generator, so the tiles above stay as they were
+    clamp_rng = random.Random(0x5714)
+    case.tile(clamped_splats(clamp_rng, Ids(clamp_rng), 24), [depth_word([FAR] * 8)] * SUBTILES)
     return save("random", case, "random records and the limits of every field")
+
+
+def dot_splat(ident, depth, opacity, k, p):
+    """A splat whose box is subtile k and whose weight falls on pixel p alone."""
+    x, y = pixel_xy(k, p)
+    return gaussian(ident, depth, opacity, x + 0.5, y + 0.5, 0.25, 0.25)
+
+
+def below(rng, value, bit):
+    """value with `bit` cleared and random bits under it, so the two differ first at `bit`."""
+    high = (value >> (bit + 1)) << (bit + 1)
+    return high | rng.getrandbits(bit) if bit else high
+
+
+def above(rng, value, bit):
+    """value with the clear `bit` set, and under it below() at the next set bit, if any.
+
+    The bits under `bit` then compare the other way, which a compare that loses track of
+    the higher bits gets wrong.
+    """
+    under = [b for b in range(bit) if value >> b & 1]
+    if not under:
+        return value | 1 << bit
+    return below(rng, value, under[-1]) | 1 << bit
+
+
+def rival(rng, top, bit, wrong_way):
+    """top with `bit` cleared, its lower bits above those of top when `wrong_way` is set."""
+    if not wrong_way:
+        return below(rng, top, bit)
+    low = top & ((1 << bit) - 1)
+    clear = [b for b in range(bit) if not low >> b & 1]
+    if clear:
+        low = above(rng, low, clear[-1])
+    return (top >> (bit + 1)) << (bit + 1) | low
+
+
+def far_tree_tile(rng, ids, tile, tops):
+    """Subtile words whose far(k) is decided at a chosen bit on every level of the max tree.
+
+    Pixel p holds the largest depth M. Its rival at the pair, quad and word level is M with
+    one bit cleared. A record at the largest rival depth is kept and blends on pixel p only
+    when every compare on the way picks M, and a record at M itself is culled. The second
+    half of the tiles repeats the first with the free bits of M inverted.
+    """
+    words, splats = [], []
+    for k in range(SUBTILES):
+        p, bit = k % 8, 4 * (tile % 6) + k // 8
+        bits = [bit, (bit + 7) % 24, (bit + 17) % 24]
+        top = tops[k] ^ (0xffffff if tile >= 6 else 0)
+        for b in bits:
+            top |= 1 << b
+        # M is the second input of the compare where its index bit is set
+        rivals = [rival(rng, top, b, p >> level & 1) for level, b in enumerate(bits)]
+        pixels = [0] * 8
+        pixels[p] = top
+        pixels[p ^ 1] = rivals[0]
+        pair = [q for q in range(8) if q // 2 == (p ^ 2) // 2]
+        quad = [q for q in range(8) if q // 4 != p // 4]
+        lead = rng.choice(pair)
+        for q in pair:
+            pixels[q] = rivals[1] if q == lead else rng.randint(0, rivals[1])
+        lead = rng.choice(quad)
+        for q in quad:
+            pixels[q] = rivals[2] if q == lead else rng.randint(0, rivals[2])
+        words.append(depth_word(pixels))
+        splats.append(dot_splat(ids(), max(rivals), rng.randint(32, 255), k, p))
+        splats.append(dot_splat(ids(), top, rng.randint(32, 255), k, p))
+    rng.shuffle(splats)
+    return splats, words
+
+
+def compare_tiles(rng, ids, levels):
+    """Two tiles over the far depths `levels`, one of records in front, one behind.
+
+    Every pixel of subtile k lies at levels[k]. A record in front differs from it first at
+    one of its set bits, a record behind first at one of its clear bits, and one record lies
+    at the depth itself.
+    """
+    words = [depth_word([level] * 8) for level in levels]
+    front, behind = [], []
+    for k, level in enumerate(levels):
+        near = [below(rng, level, bit) for bit in range(24) if level >> bit & 1]
+        far = [above(rng, level, bit) for bit in range(24) if not level >> bit & 1]
+        if level & 1:
+            near.append(level - 1)
+        far.append(level)
+        front += [dot_splat(ids(), depth, rng.randint(32, 255), k, index % 8)
+                  for index, depth in enumerate(near)]
+        behind += [dot_splat(ids(), depth, rng.randint(32, 255), k, index % 8)
+                   for index, depth in enumerate(far)]
+    rng.shuffle(front)
+    rng.shuffle(behind)
+    return (front, words), (behind, words)
+
+
+def make_depth_compare():
+    rng = random.Random(0x570c)
+    ids = Ids(rng)
+    case = Case()
+
+    # far(k) decided at every bit of every node of the max tree
+    tops = [[rng.getrandbits(24) for _ in range(SUBTILES)] for _ in range(6)]
+    for tile in range(12):
+        case.tile(*far_tree_tile(rng, ids, tile, tops[tile % 6]))
+
+    # Records against far(k) at every bit, in both buffers. Bit 0 is set in both sets of
+    # levels, so every other bit is clear in one of them with a set bit under it.
+    levels = [rng.getrandbits(24) | 1 for _ in range(SUBTILES)]
+    kept = []
+    for values in [levels, [level ^ 0xfffffe for level in levels]]:
+        front, behind = compare_tiles(rng, ids, values)
+        for tile in [front, behind, behind, front]:
+            case.tile(*tile)
+            kept.append(tile is front)
+
+    result = save("depth_compare", case, "depth compares decided at every bit")
+    for number, tile in enumerate(result.tiles):
+        records = len(tile.kept) + tile.culled
+        if number < 12:
+            assert tile.culled == SUBTILES and tile.pairs == SUBTILES == len(tile.beats) - SUBTILES
+        elif kept[number - 12]:
+            assert tile.culled == 0 and tile.pairs == records == len(tile.beats) - SUBTILES
+        else:
+            assert tile.culled == records and tile.pairs == 0
+    return result
 
 
 CASES = {
@@ -559,6 +775,7 @@ CASES = {
     "config_depth":   make_config_depth,
     "light_tiles":    make_light_tiles,
     "random":         make_random,
+    "depth_compare":  make_depth_compare,
 }
 
 

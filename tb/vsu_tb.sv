@@ -22,7 +22,7 @@ module vsu_tb;
   localparam int  STATUS_QUIET       = 40;     // cfg_clk cycles before the final status read
   localparam int  STATUS_WINDOW      = 36;     // status copy latency allowed, cfg_clk cycles
   localparam int  ACK_EDGES          = 2;
-  localparam int  ACK_EDGES_RELEASE  = 12;     // first request after a cfg reset release
+  localparam int  ACK_EDGES_RELEASE  = 6;      // request held from the first cycle after release
   localparam int  RESET_CLOSED_EDGES = 4;      // synchronizer and delayed reset
   localparam int  POWER_ON_CFG_HOLD  = 12;     // cfg_clk cycles of cfg reset after core release
   localparam int  TILE_END_HOLD      = 200;
@@ -219,6 +219,7 @@ module vsu_tb;
   bit           background_enabled;
   longint       cfg_requests;
   bit           ack_previous;
+  int unsigned  junk_state;
   logic [11:0]  hw_threshold;
   logic [4:0]   hw_scale;
   longint       status_holdoff_until;
@@ -649,10 +650,37 @@ module vsu_tb;
     cfg_busy = 1'b0;
   endtask
 
-  // One request. A chained request starts at once with cfg_req still high
-  // from the previous completion; otherwise it starts after the next edge.
+  // Junk fields on an idle port
+  function automatic int unsigned junk_next();
+    junk_state = junk_state ^ (junk_state << 13);
+    junk_state = junk_state ^ (junk_state >> 17);
+    junk_state = junk_state ^ (junk_state << 5);
+    return junk_state;
+  endfunction
+
+  // While cfg_req is low the other fields are free, so they carry writes to
+  // the writable registers more often than not. Any edge that took one of
+  // them shows up in the next read back or in the tiles that follow.
+  task automatic cfg_drop_request();
+    int unsigned word;
+
+    word      = junk_next();
+    cfg_req   = 1'b0;
+    cfg_we    = (word[1:0] != 2'b00);
+    cfg_addr  = word[2] ? {3'b000, word[3]} : word[7:4];
+    cfg_wdata = junk_next();
+  endtask
+
+  always @(negedge cfg_clk) begin
+    if (!cfg_req)
+      cfg_drop_request();
+  end
+
+  // One request, which must complete at exactly the given edge. A chained
+  // request starts at once with cfg_req still high from the previous
+  // completion; otherwise it starts after the next edge.
   task automatic cfg_access(input bit write, input logic [3:0] address, input logic [31:0] wdata,
-                            input bit chained, input bit keep_request, input int max_edges,
+                            input bit chained, input bit keep_request, input int expected_edges,
                             output logic [31:0] rdata);
     int    edges;
     string action;
@@ -674,19 +702,18 @@ module vsu_tb;
       edges++;
       if (cfg_req && cfg_ack && cfg_rst_n)
         break;
-      if (edges >= max_edges)
-        fail($sformatf("%s of address %0h not acknowledged within %0d cfg_clk cycles",
-                       action, address, max_edges));
+      if (edges >= expected_edges)
+        fail($sformatf("%s of address %0h not complete at cfg_clk edge %0d", action, address, edges));
     end
     rdata = cfg_rdata;
     cfg_requests++;
-    if (edges < ACK_EDGES || (max_edges == ACK_EDGES && edges != ACK_EDGES))
-      fail($sformatf("%s of address %0h completed after %0d cfg_clk edges, expected %0d",
-                     action, address, edges, ACK_EDGES));
+    if (edges != expected_edges)
+      fail($sformatf("%s of address %0h completed at cfg_clk edge %0d, expected edge %0d",
+                     action, address, edges, expected_edges));
 
     #(CFG_DRIVE_NS);
     if (!keep_request)
-      cfg_req = 1'b0;
+      cfg_drop_request();
   endtask
 
   function automatic bit status_settled();
@@ -1137,7 +1164,7 @@ module vsu_tb;
       if (cfg_req && cfg_ack)
         fail("request completed at the cfg_clk edge after cfg_rst_n asserted");
       #(CFG_DRIVE_NS);
-      cfg_req = 1'b0;
+      cfg_drop_request();
       repeat (CFG_RESET_EDGES - 1)
         @(posedge cfg_clk);
       #(CFG_DRIVE_NS);
@@ -1265,6 +1292,7 @@ module vsu_tb;
       "reset_core":     begin two_phase = 1'b1; gap_pct = 15; ready_pct = 80; end
       "reset_cfg":      begin gap_pct = 10; ready_pct = 100; end
       "reset_midcycle": begin two_phase = 1'b1; midcycle_reset = 1'b1; gap_pct = 0; ready_pct = 100; end
+      "depth_compare":  begin gap_pct = 10; ready_pct = 90; end
       default: begin
         handle = $fopen({case_dir, "/p0/sp.txt"}, "r");
         two_phase = (handle != 0);
@@ -1308,6 +1336,9 @@ module vsu_tb;
     rng_state    = seed * 32'h9e37_79b9 + 32'h6d2b_79f5;
     if (rng_state == 0)
       rng_state = 1;
+    junk_state   = seed * 32'h85eb_ca6b + 32'hc2b2_ae35;
+    if (junk_state == 0)
+      junk_state = 1;
     case_dir = {"tests/cases/", test_name};
     note($sformatf("RUN test=%s seed=%0d core_clk %.3f ns cfg_clk %.3f ns", test_name, seed, core_period, CFG_PERIOD_NS));
 

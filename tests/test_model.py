@@ -6,6 +6,7 @@ import math
 import random
 import struct
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import pytest
@@ -19,7 +20,8 @@ from vsu_model import (GAUSS, RECORDS_PER_TILE, Registers, Splat, Status, alphas
                        radius, read_north, read_west, run, scaled, unpack12, write_folder)
 
 CASE_NAMES = ["workload", "backpressure", "overflow_empty", "saturate", "reset_core",
-              "reset_cfg", "reset_midcycle", "config_depth", "light_tiles", "random"]
+              "reset_cfg", "reset_midcycle", "config_depth", "light_tiles", "random",
+              "depth_compare"]
 
 FAR = 0xffffff
 ONE = 0x3c00
@@ -493,6 +495,56 @@ def test_generated_case_matches_model(name):
     folder = ROOT / "tests" / "cases" / name
     assert folder.is_dir(), f"{folder} is missing, run model/make_cases.py"
     assert check_case(folder) == []
+
+
+def case_tiles(name):
+    """(depth words, records) of every tile of a committed case."""
+    folder = ROOT / "tests" / "cases" / name
+    framing = frame_depth(read_north(folder / "dp.txt"))
+    tiles, records = [], []
+    for item in read_west(folder / "sp.txt"):
+        if item[0] == "R":
+            records.append(Splat.from_bits(item[1]))
+        elif item[0] == "E":
+            tiles.append((framing.tiles[len(tiles)], records))
+            records = []
+    return tiles
+
+
+def culled(splat, words):
+    far = [max((word >> (24 * p)) & 0xffffff for p in range(8)) for word in words]
+    box = footprint(splat)
+    return box is None or all(splat.depth >= far[k] for k in box_subtiles(box))
+
+
+def test_overflow_case_holds_cutoff_steps():
+    tiles = case_tiles("overflow_empty")
+    steps = []
+    for words, records in tiles:
+        steps.append([index for index, splat in enumerate(records)
+                      if splat.opacity % 2 == 0 and culled(splat, words) and
+                      not culled(replace(splat, opacity=splat.opacity | 1), words)])
+    words, records = tiles[0]
+    survivors = [index for index, splat in enumerate(records) if not culled(splat, words)]
+    assert len([index for index in steps[0] if index < survivors[511]]) >= 16
+    assert len(steps[2]) >= 16
+
+
+def test_depth_compare_decides_at_every_bit():
+    decided = {}
+    for number, (words, records) in enumerate(case_tiles("depth_compare")):
+        far = [max((word >> (24 * p)) & 0xffffff for p in range(8)) for word in words]
+        for splat in records:
+            (k,) = box_subtiles(footprint(splat))
+            difference = splat.depth ^ far[k]
+            side = "equal" if not difference else "front" if splat.depth < far[k] else "behind"
+            bit = difference.bit_length() - 1
+            decided.setdefault((number % 2, k, side), set()).add(bit)
+    for parity in range(2):
+        for k in range(32):
+            assert decided[(parity, k, "front")] == set(range(24))
+            assert decided[(parity, k, "behind")] >= set(range(1, 24))
+            assert (parity, k, "equal") in decided
 
 
 def test_workload_figures():
