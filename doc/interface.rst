@@ -177,10 +177,11 @@ cfg_rst_n     ``cfg_ack`` falls as the reset asserts, so no request completes at
               next edge. THRESHOLD and BUCKET_SCALE return to their defaults, which
               are sent to the core and used from the first tile whose first beat is
               accepted 16 ``cfg_clk`` cycles or more after the release. The core
-              keeps running meanwhile, and a tile that starts earlier uses the
-              values held before the reset, or the value of a write whose last
-              cycle met the reset's assertion. It never uses a mixture. The status registers read the core's counters
-              again within 32 ``cfg_clk`` cycles after the release.
+              keeps running meanwhile. A tile that starts earlier, during the
+              reset included, uses the values held before the reset, the
+              defaults, or the value of a write whose last cycle met the reset's
+              assertion, never a mixture. The status registers read the core's
+              counters again within 32 ``cfg_clk`` cycles after the release.
 ============  ==========================================================================
 
 A domain leaves reset at the fourth rising edge of its clock after its reset
