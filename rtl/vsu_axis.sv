@@ -18,13 +18,12 @@ module vsu_axis (
   input  logic [111:0]     iss_record,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0]       iss_subtile,
-  input  logic [191:0]     r1_pix_depth,
 
-  // A2, to the lanes
+  // lane operands
+  output logic [23:0]      r1_depth,
   output logic [1:0][21:0] a2_cross_factor,
   output logic [3:0][10:0] a2_dx_magnitude,
   output logic [7:0]       a2_cross_negative,
-  output logic [7:0]       a2_in_front,
   output logic [4:0]       a2_cross_shift,
 
   // broadcast register
@@ -88,11 +87,16 @@ module vsu_axis (
     return {high ^ addend ^ {generates, 1'b0}, low[10:0]};
   endfunction
 
-  // floor(value * 2^(5 - shift)) saturated at 65535
+  // floor(value * 2^(5 - shift)) saturated at 65535. The overflow test masks
+  // the value with a bound decoded from the shift, so it runs beside the
+  // shifter rather than after it.
   function automatic logic [15:0] scale_term(input logic [32:0] value, input logic [4:0] shift);
-    logic [37:0] shifted;
-    shifted = {value, 5'd0} >> shift;
-    return (|shifted[37:16]) ? 16'hFFFF : shifted[15:0];
+    logic [15:0] shifted;
+    logic [32:0] overflow_bits;
+    shifted = 16'({value, 5'd0} >> shift);
+    for (int position = 0; position < 33; position++)
+      overflow_bits[position] = value[position] & (position >= 32'(shift) + 11);
+    return (|overflow_bits) ? 16'hFFFF : shifted;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -111,7 +115,6 @@ module vsu_axis (
   // R1  conic decode, distances
   // --------------------------------------------------------------------------
 
-  logic [23:0] r1_depth;
   logic [7:0]  r1_opacity;
   logic [14:0] r1_conic_c;
   logic [15:0] r1_conic_b;
@@ -148,26 +151,21 @@ module vsu_axis (
   end
 
   // --------------------------------------------------------------------------
-  // A1  squares, cross-term factor, depth test
+  // A1  squares, cross-term factor
   // --------------------------------------------------------------------------
 
-  logic [10:0]      a1_mantissa_a, a1_mantissa_b, a1_mantissa_c;
+  logic [10:0]      a1_mantissa_a, a1_mantissa_c;
   logic [4:0]       a1_shift_a, a1_shift_c, a1_shift_b;
   logic             a1_sign_b;
   logic [3:0][10:0] a1_dx_magnitude;
   logic [3:0]       a1_dx_negative;
-  logic [1:0][10:0] a1_dy_magnitude;
   logic [1:0]       a1_dy_negative;
-  logic [23:0]      a1_depth;
-  logic [191:0]     a1_pixel_depth;
   logic [7:0]       a1_opacity;
 
   // Right shifts of scale_term: 31 - Ea for the column and row terms and
-  // 30 - Eb for the cross term. The pixel depths are registered before the
-  // test because they arrive late from the depth macros.
+  // 30 - Eb for the cross term
   always_ff @(posedge clk_a1) begin
     a1_mantissa_a   <= half_mantissa(r1_conic_a);
-    a1_mantissa_b   <= half_mantissa(r1_conic_b[14:0]);
     a1_mantissa_c   <= half_mantissa(r1_conic_c);
     a1_shift_a      <= 5'd31 - half_exponent(r1_conic_a[14:10]);
     a1_shift_c      <= 5'd31 - half_exponent(r1_conic_c[14:10]);
@@ -175,46 +173,51 @@ module vsu_axis (
     a1_sign_b       <= r1_conic_b[15];
     a1_dx_magnitude <= r1_dx_magnitude;
     a1_dx_negative  <= r1_dx_negative;
-    a1_dy_magnitude <= r1_dy_magnitude;
     a1_dy_negative  <= r1_dy_negative;
-    a1_depth        <= r1_depth;
-    a1_pixel_depth  <= r1_pix_depth;
     a1_opacity      <= r1_opacity;
+  end
+
+  logic [1:0][10:0] a1_dy_operand;
+  logic [1:0][10:0] a1_dy_magnitude;
+  logic [1:0][10:0] a1_mantissa_b;
+
+  // Copies for fan-out only. The squares and the cross-term factors read
+  // their own registers, and keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk_a1) begin
+    a1_dy_operand   <= r1_dy_magnitude;
+    a1_dy_magnitude <= r1_dy_magnitude;
+    a1_mantissa_b   <= {2{half_mantissa(r1_conic_b[14:0])}};
   end
 
   logic [3:0][21:0] a1_dx_square;
   logic [1:0][21:0] a1_dy_square;
   logic [1:0][21:0] a1_cross_factor;
   logic [7:0]       a1_cross_negative;
-  logic [7:0]       a1_in_front;
 
   for (genvar column = 0; column < 4; column++) begin : g_a1_column
     assign a1_dx_square[column] = 22'(a1_dx_magnitude[column]) * 22'(a1_dx_magnitude[column]);
   end
 
   for (genvar row = 0; row < 2; row++) begin : g_a1_row
-    assign a1_dy_square[row]    = 22'(a1_dy_magnitude[row]) * 22'(a1_dy_magnitude[row]);
-    assign a1_cross_factor[row] = 22'(a1_mantissa_b) * 22'(a1_dy_magnitude[row]);
+    assign a1_dy_square[row]    = 22'(a1_dy_operand[row]) * 22'(a1_dy_operand[row]);
+    assign a1_cross_factor[row] = 22'(a1_mantissa_b[row]) * 22'(a1_dy_magnitude[row]);
   end
 
   for (genvar pixel = 0; pixel < 8; pixel++) begin : g_a1_pixel
     assign a1_cross_negative[pixel] = a1_sign_b ^ a1_dx_negative[pixel % 4] ^ a1_dy_negative[pixel / 4];
-    assign a1_in_front[pixel]       = a1_depth < a1_pixel_depth[24*pixel +: 24];
   end
 
   // --------------------------------------------------------------------------
   // A2  mantissa products in halves of the square, lane operands
   // --------------------------------------------------------------------------
 
-  logic [10:0]      a2_mantissa_a, a2_mantissa_c;
   logic [4:0]       a2_shift_a, a2_shift_c;
   logic [3:0][21:0] a2_dx_square;
   logic [1:0][21:0] a2_dy_square;
   logic [7:0]       a2_opacity;
 
   always_ff @(posedge clk_a2) begin
-    a2_mantissa_a     <= a1_mantissa_a;
-    a2_mantissa_c     <= a1_mantissa_c;
     a2_shift_a        <= a1_shift_a;
     a2_shift_c        <= a1_shift_c;
     a2_dx_square      <= a1_dx_square;
@@ -223,21 +226,31 @@ module vsu_axis (
     a2_cross_factor   <= a1_cross_factor;
     a2_dx_magnitude   <= a1_dx_magnitude;
     a2_cross_negative <= a1_cross_negative;
-    a2_in_front       <= a1_in_front;
     a2_cross_shift    <= a1_shift_b;
+  end
+
+  logic [3:0][1:0][10:0] a2_column_mantissa;
+  logic [1:0][1:0][10:0] a2_row_mantissa;
+
+  // Copies for fan-out only, one mantissa register per half product. Keep
+  // stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk_a2) begin
+    a2_column_mantissa <= {8{a1_mantissa_a}};
+    a2_row_mantissa    <= {4{a1_mantissa_c}};
   end
 
   logic [3:0][21:0] a2_column_low, a2_column_high;
   logic [1:0][21:0] a2_row_low, a2_row_high;
 
   for (genvar column = 0; column < 4; column++) begin : g_a2_column
-    assign a2_column_low[column]  = 22'(a2_mantissa_a) * 22'(a2_dx_square[column][10:0]);
-    assign a2_column_high[column] = 22'(a2_mantissa_a) * 22'(a2_dx_square[column][21:11]);
+    assign a2_column_low[column]  = 22'(a2_column_mantissa[column][0]) * 22'(a2_dx_square[column][10:0]);
+    assign a2_column_high[column] = 22'(a2_column_mantissa[column][1]) * 22'(a2_dx_square[column][21:11]);
   end
 
   for (genvar row = 0; row < 2; row++) begin : g_a2_row
-    assign a2_row_low[row]  = 22'(a2_mantissa_c) * 22'(a2_dy_square[row][10:0]);
-    assign a2_row_high[row] = 22'(a2_mantissa_c) * 22'(a2_dy_square[row][21:11]);
+    assign a2_row_low[row]  = 22'(a2_row_mantissa[row][0]) * 22'(a2_dy_square[row][10:0]);
+    assign a2_row_high[row] = 22'(a2_row_mantissa[row][1]) * 22'(a2_dy_square[row][21:11]);
   end
 
   // --------------------------------------------------------------------------
@@ -246,7 +259,6 @@ module vsu_axis (
 
   logic [3:0][21:0] a3_column_low, a3_column_high;
   logic [1:0][21:0] a3_row_low, a3_row_high;
-  logic [4:0]       a3_shift_a, a3_shift_c;
   logic [7:0]       a3_opacity;
 
   always_ff @(posedge clk_a3) begin
@@ -254,21 +266,30 @@ module vsu_axis (
     a3_column_high <= a2_column_high;
     a3_row_low     <= a2_row_low;
     a3_row_high    <= a2_row_high;
-    a3_shift_a     <= a2_shift_a;
-    a3_shift_c     <= a2_shift_c;
     a3_opacity     <= a2_opacity;
+  end
+
+  logic [3:0][4:0] a3_column_shift;
+  logic [1:0][4:0] a3_row_shift;
+
+  // Copies for fan-out only, one shift register per term. Keep stops
+  // synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk_a3) begin
+    a3_column_shift <= {4{a2_shift_a}};
+    a3_row_shift    <= {2{a2_shift_c}};
   end
 
   logic [3:0][15:0] a3_column_term;
   logic [1:0][15:0] a3_row_term;
 
   for (genvar column = 0; column < 4; column++) begin : g_a3_column
-    assign a3_column_term[column] =
-        scale_term(join_halves(a3_column_high[column], a3_column_low[column]), a3_shift_a);
+    assign a3_column_term[column] = scale_term(join_halves(a3_column_high[column], a3_column_low[column]),
+                                               a3_column_shift[column]);
   end
 
   for (genvar row = 0; row < 2; row++) begin : g_a3_row
-    assign a3_row_term[row] = scale_term(join_halves(a3_row_high[row], a3_row_low[row]), a3_shift_c);
+    assign a3_row_term[row] = scale_term(join_halves(a3_row_high[row], a3_row_low[row]), a3_row_shift[row]);
   end
 
   // --------------------------------------------------------------------------

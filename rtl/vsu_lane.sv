@@ -7,35 +7,42 @@ module vsu_lane (
   input  logic        core_clk,
   input  logic        scan_en,
 
+  input  logic        load_a1,
+  input  logic        load_a2,
   input  logic        load_a3,
   input  logic        load_p1,
   input  logic        load_p2,
   input  logic        load_e1,
   input  logic        load_e2,
+  input  logic        load_select,
   input  logic        load_u,
   input  logic        load_w,
   input  logic        load_w2,
+
+  // R1, from the axis and the depth read
+  input  logic [23:0] r1_depth,
+  input  logic [23:0] r1_pix_depth,
 
   // A2, from the axis
   input  logic [21:0] a2_cross_factor,
   input  logic [10:0] a2_dx_magnitude,
   input  logic        a2_cross_negative,
-  input  logic        a2_in_front,
   input  logic [4:0]  a2_cross_shift,
 
-  // P1, from the broadcast register
+  // P1, from the axis
   input  logic [15:0] p1_column_term,
   input  logic [15:0] p1_row_term,
 
   input  logic [7:0]  p2_opacity,
 
+  // forward matches, registered here as selects
+  input  logic        e1_matches_u,
+  input  logic        e1_matches_w,
+  input  logic        e2_matches_u,
+
   // E2 transmittance merge
-  input  logic        e2_from_w,
-  input  logic        e2_from_w2,
   input  logic [12:0] e2_stored,
   input  logic [11:0] e2_threshold,
-
-  input  logic        u_from_w,
 
   input  logic        w_pair,
   output logic [11:0] w_transmittance,
@@ -75,6 +82,23 @@ module vsu_lane (
     return a ^ b ^ {generates[19:0], 1'b0};
   endfunction
 
+  // a + b + carry, Kogge-Stone
+  function automatic logic [18:0] carry_sum(input logic [18:0] a, input logic [18:0] b, input logic carry);
+    logic [18:0] generates;
+    logic [18:0] propagates;
+    generates    = a & b;
+    propagates   = a ^ b;
+    generates[0] = generates[0] | (propagates[0] & carry);
+    for (int distance = 1; distance < 19; distance = distance * 2) begin
+      for (int position = 18; position >= distance; position--) begin
+        generates[position]  = generates[position]
+                             | (propagates[position] & generates[position - distance]);
+        propagates[position] = propagates[position] & propagates[position - distance];
+      end
+    end
+    return a ^ b ^ {generates[17:0], carry};
+  endfunction
+
   // high * 2^11 + low for the two halves of an 11x22 product, which fits
   // 33 bits. A prefix carry keeps the scaling after it within the stage.
   function automatic logic [32:0] join_halves(input logic [21:0] high, input logic [21:0] low);
@@ -94,6 +118,18 @@ module vsu_lane (
     return {high ^ addend ^ {generates, 1'b0}, low[10:0]};
   endfunction
 
+  // floor(value * 2^(5 - shift)) saturated at 65535. The overflow test masks
+  // the value with a bound decoded from the shift, so it runs beside the
+  // shifter rather than after it.
+  function automatic logic [15:0] scale_term(input logic [32:0] value, input logic [4:0] shift);
+    logic [15:0] shifted;
+    logic [32:0] overflow_bits;
+    shifted = 16'({value, 5'd0} >> shift);
+    for (int position = 0; position < 33; position++)
+      overflow_bits[position] = value[position] & (position >= 32'(shift) + 11);
+    return (|overflow_bits) ? 16'hFFFF : shifted;
+  endfunction
+
   // Each Booth row is biased by 2^14 to drop its sign extension. The sum of
   // the biases is taken back here, and 255 rounds the kept transmittance up.
   localparam logic [20:0] KEEP_OFFSET = 21'd255 - 21'h154000;
@@ -102,100 +138,142 @@ module vsu_lane (
   // Clock gates
   // --------------------------------------------------------------------------
 
-  logic clk_a3, clk_p1, clk_p2, clk_e1, clk_e2, clk_u, clk_w, clk_w2;
+  logic clk_a1, clk_a2, clk_a3, clk_p1, clk_p2, clk_e1, clk_e2, clk_select, clk_u, clk_w, clk_w2;
 
-  vsu_clock_gate u_gate_a3 (.clk(core_clk), .enable(load_a3), .test_enable(scan_en), .gclk(clk_a3));
-  vsu_clock_gate u_gate_p1 (.clk(core_clk), .enable(load_p1), .test_enable(scan_en), .gclk(clk_p1));
-  vsu_clock_gate u_gate_p2 (.clk(core_clk), .enable(load_p2), .test_enable(scan_en), .gclk(clk_p2));
-  vsu_clock_gate u_gate_e1 (.clk(core_clk), .enable(load_e1), .test_enable(scan_en), .gclk(clk_e1));
-  vsu_clock_gate u_gate_e2 (.clk(core_clk), .enable(load_e2), .test_enable(scan_en), .gclk(clk_e2));
-  vsu_clock_gate u_gate_u  (.clk(core_clk), .enable(load_u),  .test_enable(scan_en), .gclk(clk_u));
-  vsu_clock_gate u_gate_w  (.clk(core_clk), .enable(load_w),  .test_enable(scan_en), .gclk(clk_w));
-  vsu_clock_gate u_gate_w2 (.clk(core_clk), .enable(load_w2), .test_enable(scan_en), .gclk(clk_w2));
-
-  // --------------------------------------------------------------------------
-  // A2  cross-term product in two halves
-  // --------------------------------------------------------------------------
-
-  logic [21:0] a2_cross_high;
-  logic [21:0] a2_cross_low;
-
-  assign a2_cross_high = 22'(a2_cross_factor[21:11]) * 22'(a2_dx_magnitude);
-  assign a2_cross_low  = 22'(a2_cross_factor[10:0]) * 22'(a2_dx_magnitude);
+  vsu_clock_gate u_gate_a1     (.clk(core_clk), .enable(load_a1),     .test_enable(scan_en), .gclk(clk_a1));
+  vsu_clock_gate u_gate_a2     (.clk(core_clk), .enable(load_a2),     .test_enable(scan_en), .gclk(clk_a2));
+  vsu_clock_gate u_gate_a3     (.clk(core_clk), .enable(load_a3),     .test_enable(scan_en), .gclk(clk_a3));
+  vsu_clock_gate u_gate_p1     (.clk(core_clk), .enable(load_p1),     .test_enable(scan_en), .gclk(clk_p1));
+  vsu_clock_gate u_gate_p2     (.clk(core_clk), .enable(load_p2),     .test_enable(scan_en), .gclk(clk_p2));
+  vsu_clock_gate u_gate_e1     (.clk(core_clk), .enable(load_e1),     .test_enable(scan_en), .gclk(clk_e1));
+  vsu_clock_gate u_gate_e2     (.clk(core_clk), .enable(load_e2),     .test_enable(scan_en), .gclk(clk_e2));
+  vsu_clock_gate u_gate_select (.clk(core_clk), .enable(load_select), .test_enable(scan_en), .gclk(clk_select));
+  vsu_clock_gate u_gate_u      (.clk(core_clk), .enable(load_u),      .test_enable(scan_en), .gclk(clk_u));
+  vsu_clock_gate u_gate_w      (.clk(core_clk), .enable(load_w),      .test_enable(scan_en), .gclk(clk_w));
+  vsu_clock_gate u_gate_w2     (.clk(core_clk), .enable(load_w2),     .test_enable(scan_en), .gclk(clk_w2));
 
   // --------------------------------------------------------------------------
-  // A3  cross term scaled and saturated
+  // A1  depth test
   // --------------------------------------------------------------------------
 
-  logic [21:0] a3_cross_high;
-  logic [21:0] a3_cross_low;
+  logic [23:0] a1_depth;
+  logic [23:0] a1_pixel_depth;
+
+  // The pixel depth is registered before the test because it arrives late
+  // from the depth macro
+  always_ff @(posedge clk_a1) begin
+    a1_depth       <= r1_depth;
+    a1_pixel_depth <= r1_pix_depth;
+  end
+
+  logic a1_in_front;
+
+  assign a1_in_front = a1_depth < a1_pixel_depth;
+
+  // --------------------------------------------------------------------------
+  // A2  depth result
+  // --------------------------------------------------------------------------
+
+  logic a2_in_front;
+
+  always_ff @(posedge clk_a2) begin
+    a2_in_front <= a1_in_front;
+  end
+
+  // --------------------------------------------------------------------------
+  // A3  cross-term product in two halves
+  // --------------------------------------------------------------------------
+
+  // The factor arrives from a register in the axis and is registered again
+  // here, so the long route to the lane has a stage of its own
+  logic [21:0] a3_cross_factor;
   logic [4:0]  a3_cross_shift;
   logic        a3_cross_negative;
   logic        a3_in_front;
 
-  // The shift is registered in every lane to keep its fan-out local
   always_ff @(posedge clk_a3) begin
-    a3_cross_high     <= a2_cross_high;
-    a3_cross_low      <= a2_cross_low;
+    a3_cross_factor   <= a2_cross_factor;
     a3_cross_shift    <= a2_cross_shift;
     a3_cross_negative <= a2_cross_negative;
     a3_in_front       <= a2_in_front;
   end
 
-  logic [32:0] a3_cross_product;
-  logic [37:0] a3_cross_shifted;
-  logic [15:0] a3_cross_term;
+  logic [1:0][10:0] a3_dx_magnitude;
 
-  assign a3_cross_product = join_halves(a3_cross_high, a3_cross_low);
-  assign a3_cross_shifted = {a3_cross_product, 5'd0} >> a3_cross_shift;
-  assign a3_cross_term    = (|a3_cross_shifted[37:16]) ? 16'hFFFF : a3_cross_shifted[15:0];
+  // Copies for fan-out only, one |DX| register per half product. Keep stops
+  // synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk_a3) begin
+    a3_dx_magnitude <= {2{a2_dx_magnitude}};
+  end
+
+  logic [21:0] a3_cross_high;
+  logic [21:0] a3_cross_low;
+
+  assign a3_cross_high = 22'(a3_cross_factor[21:11]) * 22'(a3_dx_magnitude[1]);
+  assign a3_cross_low  = 22'(a3_cross_factor[10:0]) * 22'(a3_dx_magnitude[0]);
 
   // --------------------------------------------------------------------------
-  // P1  exponent sum
+  // P1  cross term scaled and saturated, column and row sum
   // --------------------------------------------------------------------------
 
-  logic [15:0] p1_cross_term;
+  logic [21:0] p1_cross_high;
+  logic [21:0] p1_cross_low;
+  logic [4:0]  p1_cross_shift;
   logic        p1_cross_negative;
   logic        p1_in_front;
 
   always_ff @(posedge clk_p1) begin
-    p1_cross_term     <= a3_cross_term;
+    p1_cross_high     <= a3_cross_high;
+    p1_cross_low      <= a3_cross_low;
+    p1_cross_shift    <= a3_cross_shift;
     p1_cross_negative <= a3_cross_negative;
     p1_in_front       <= a3_in_front;
   end
 
-  logic [18:0] p1_axis_sum;
-  logic [15:0] p1_exponent_step;
+  logic [15:0] p1_cross_term;
+  logic [16:0] p1_axis_sum;
 
-  // Only q >> 3 is kept
-  assign p1_axis_sum      = 19'(p1_column_term) + 19'(p1_row_term);
-  assign p1_exponent_step = 16'((p1_cross_negative ? p1_axis_sum - 19'(p1_cross_term)
-                                                   : p1_axis_sum + 19'(p1_cross_term)) >> 3);
+  assign p1_cross_term = scale_term(join_halves(p1_cross_high, p1_cross_low), p1_cross_shift);
+  assign p1_axis_sum   = 17'(p1_column_term) + 17'(p1_row_term);
 
   // --------------------------------------------------------------------------
-  // P2  clamp and exponential table
+  // P2  exponent, exponential table
   // --------------------------------------------------------------------------
 
-  logic [15:0] p2_exponent_step;
+  // A negative cross term is registered inverted and its +1 goes in as the
+  // carry of the final sum
+  logic [16:0] p2_axis_sum;
+  logic [18:0] p2_cross_addend;
+  logic        p2_cross_negative;
   logic        p2_in_front;
 
   always_ff @(posedge clk_p2) begin
-    p2_exponent_step <= p1_exponent_step;
-    p2_in_front      <= p1_in_front;
+    p2_axis_sum       <= p1_axis_sum;
+    p2_cross_addend   <= 19'(p1_cross_term) ^ {19{p1_cross_negative}};
+    p2_cross_negative <= p1_cross_negative;
+    p2_in_front       <= p1_in_front;
   end
 
-  // Q = clamp(q, 0, 4095) in steps of 8
-  logic [8:0] p2_table_index;
+  // Only q >> 3 is kept
+  logic [15:0] p2_exponent_step;
+
+  assign p2_exponent_step = 16'(carry_sum(19'(p2_axis_sum), p2_cross_addend, p2_cross_negative) >> 3);
+
+  // Q = clamp(q, 0, 4095) in steps of 8. The table is read with the low bits
+  // while the sign and overflow are still settling, and its end values
+  // G(0) = 255 and G(511) = 0 replace the result afterwards.
+  logic [7:0] p2_table_entry;
   logic [7:0] p2_table_value;
 
-  assign p2_table_index = p2_exponent_step[15]      ? 9'd0
-                        : (|p2_exponent_step[14:9]) ? 9'd511
-                        :                             p2_exponent_step[8:0];
-
   vsu_exp_table u_exp_table (
-    .index (p2_table_index),
-    .value (p2_table_value)
+    .index (p2_exponent_step[8:0]),
+    .value (p2_table_entry)
   );
+
+  assign p2_table_value = p2_exponent_step[15]      ? 8'd255
+                        : (|p2_exponent_step[14:9]) ? 8'd0
+                        :                             p2_table_entry;
 
   // --------------------------------------------------------------------------
   // E1  alpha
@@ -244,6 +322,14 @@ module vsu_lane (
     assign e2_digit_double[digit]   = (group == 3'b011) | (group == 3'b100);
   end
 
+  logic e2_from_w;
+  logic e2_from_w2;
+
+  always_ff @(posedge clk_select) begin
+    e2_from_w  <= e1_matches_u;
+    e2_from_w2 <= e1_matches_w;
+  end
+
   // Newest first: the pair now in W, then the one that wrote at the same
   // edge as the read, then the store
   logic [11:0] w_transmittance_q;
@@ -272,9 +358,11 @@ module vsu_lane (
   logic        u_in_front;
   logic [11:0] u_stored_transmittance;
   logic        u_stored_done;
+  logic        u_from_w;
 
   // Bits 7:0 of the margin offset are those of KEEP_OFFSET
   always_ff @(posedge clk_u) begin
+    u_from_w               <= e2_matches_u;
     u_digit_negative       <= e2_digit_negative;
     u_digit_single         <= e2_digit_single;
     u_digit_double         <= e2_digit_double;

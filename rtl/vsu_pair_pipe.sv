@@ -117,8 +117,8 @@ module vsu_pair_pipe (
   // Forward selects
   // --------------------------------------------------------------------------
 
-  // Registered one stage ahead. A residual read never writes and is a
-  // destination only.
+  // Each lane registers its own copy one stage ahead. A residual read never
+  // writes and is a destination only.
   logic e1_matches_u;
   logic e1_matches_w;
   logic e2_matches_u;
@@ -130,24 +130,14 @@ module vsu_pair_pipe (
   assign e2_matches_u = slot_valid[E2] & slot_has_pair[U]
                       & (slot_subtile[E2] == slot_subtile[U]) & (slot_parity[E2] == slot_parity[U]);
 
-  logic e2_from_w;
-  logic e2_from_w2;
-  logic u_from_w;
-
-  always_ff @(posedge clk_control) begin
-    e2_from_w  <= e1_matches_u;
-    e2_from_w2 <= e1_matches_w;
-    u_from_w   <= e2_matches_u;
-  end
-
   // --------------------------------------------------------------------------
   // Axis
   // --------------------------------------------------------------------------
 
+  logic [23:0]      r1_depth;
   logic [1:0][21:0] a2_cross_factor;
   logic [3:0][10:0] a2_dx_magnitude;
   logic [7:0]       a2_cross_negative;
-  logic [7:0]       a2_in_front;
   logic [4:0]       a2_cross_shift;
   logic [3:0][15:0] p1_column_term;
   logic [1:0][15:0] p1_row_term;
@@ -163,11 +153,10 @@ module vsu_pair_pipe (
     .load_p1           (slot_has_pair[A3]),
     .iss_record        (iss_record[111:0]),
     .iss_subtile       (iss_subtile),
-    .r1_pix_depth      (r1_pix_depth),
+    .r1_depth          (r1_depth),
     .a2_cross_factor   (a2_cross_factor),
     .a2_dx_magnitude   (a2_dx_magnitude),
     .a2_cross_negative (a2_cross_negative),
-    .a2_in_front       (a2_in_front),
     .a2_cross_shift    (a2_cross_shift),
     .p1_column_term    (p1_column_term),
     .p1_row_term       (p1_row_term),
@@ -222,27 +211,31 @@ module vsu_pair_pipe (
     vsu_lane u_lane (
       .core_clk          (core_clk),
       .scan_en           (scan_en),
+      .load_a1           (slot_has_pair[R1]),
+      .load_a2           (slot_has_pair[A1]),
       .load_a3           (slot_has_pair[A2]),
       .load_p1           (slot_has_pair[A3]),
       .load_p2           (slot_has_pair[P1]),
       .load_e1           (slot_has_pair[P2]),
       .load_e2           (slot_has_pair[E1]),
+      .load_select       (slot_valid[E1]),
       .load_u            (slot_valid[E2]),
       .load_w            (slot_valid[U]),
       .load_w2           (slot_valid[W]),
+      .r1_depth          (r1_depth),
+      .r1_pix_depth      (r1_pix_depth[24*pixel +: 24]),
       .a2_cross_factor   (a2_cross_factor[pixel / 4]),
       .a2_dx_magnitude   (a2_dx_magnitude[pixel % 4]),
       .a2_cross_negative (a2_cross_negative[pixel]),
-      .a2_in_front       (a2_in_front[pixel]),
       .a2_cross_shift    (a2_cross_shift),
       .p1_column_term    (p1_column_term[pixel % 4]),
       .p1_row_term       (p1_row_term[pixel / 4]),
       .p2_opacity        (p2_opacity),
-      .e2_from_w         (e2_from_w),
-      .e2_from_w2        (e2_from_w2),
+      .e1_matches_u      (e1_matches_u),
+      .e1_matches_w      (e1_matches_w),
+      .e2_matches_u      (e2_matches_u),
       .e2_stored         (e2_stored[13*pixel +: 13]),
       .e2_threshold      (e2_threshold),
-      .u_from_w          (u_from_w),
       .w_pair            (slot_pair[W]),
       .w_transmittance   (w_transmittance[pixel]),
       .w_done            (w_done[pixel]),
