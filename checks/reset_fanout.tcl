@@ -35,16 +35,20 @@ if {[info exists ::env(DB)]} {
 }
 
 # Allowed endpoints of each synchronizer's direct output
-# The two plain flops take the reset into the domain on one edge. On the core
-# side the port window flops and the east queue also see the gated handshake,
-# so that they agree with what the neighbours saw. They are reset two edges
-# later, and none of them feeds the crossings in regs, so nothing they catch
-# survives the reset. On the cfg side only the port gate may see it, because
-# the registers feed the configuration crossing, which the cfg reset does not
-# reach.
+# The two plain flops take the reset into the domain on one edge. On the cfg
+# side only the port gate may see the direct output, because the registers
+# feed the configuration crossing, which the cfg reset does not reach. On the
+# core side each port edge has its own copy, seen by the port gate, the port
+# window flops and the east queue, so that they agree with what the
+# neighbours saw. Those are reset two edges later and feed no crossing, so
+# nothing they catch survives the reset. The central copy drives only its
+# delay flops.
 set allowed {
-  core_reset_sync  {core_reset_sync/delay_1* splat_in/port_window* depth_in/port_window* pair_pipe/u_out/* sp_ready dp_ready bl_valid}
-  cfg_reset_sync   {cfg_reset_sync/delay_1* cfg_ack}
+  cfg_reset_sync    {cfg_reset_sync/delay_1* cfg_ack}
+  core_reset_sync   {core_reset_sync/delay_1*}
+  west_reset_sync   {west_reset_sync/delay_1* splat_in/port_window* sp_ready}
+  north_reset_sync  {north_reset_sync/delay_1* depth_in/port_window* dp_ready}
+  east_reset_sync   {east_reset_sync/delay_1* pair_pipe/u_out/* bl_valid}
 }
 
 set errors 0
@@ -52,7 +56,8 @@ foreach {sync patterns} $allowed {
   set sources [get_cells -quiet $sync/sync_n*]
   if {[llength $sources] != 1} {
     puts "RESET FAIL expected one $sync/sync_n flop, found [llength $sources]"
-    exit 1
+    incr errors
+    continue
   }
   set source [lindex $sources 0]
   set out_pins [get_pins -quiet -of_objects $source -filter "direction == output"]

@@ -50,16 +50,47 @@ module vsu
   // Resets
   // ==========================================================================
   logic core_reset;
-  logic core_open;
   logic cfg_reset;
   logic cfg_open;
+  logic west_open;
+  logic north_open;
+  logic east_open;
 
   vsu_reset_sync core_reset_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
     .reset     (core_reset),
-    .open      (core_open)
+    .open      ()
+  );
+
+  // One synchronizer copy beside each core port edge, so that the port gates
+  // need no wire across the die. Each copy opens its gate only after its own
+  // delayed reset releases, and the logic behind the port stays in reset until
+  // the central delayed reset releases, so a copy that settles a cycle apart
+  // only moves the first ready or valid by that cycle.
+  vsu_reset_sync west_reset_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .reset     (),
+    .open      (west_open)
+  );
+
+  vsu_reset_sync north_reset_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .reset     (),
+    .open      (north_open)
+  );
+
+  vsu_reset_sync east_reset_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .reset     (),
+    .open      (east_open)
   );
 
   vsu_reset_sync cfg_reset_sync (
@@ -125,7 +156,7 @@ module vsu
   vsu_depth_in depth_in (
     .core_clk       (core_clk),
     .core_reset     (core_reset),
-    .core_open      (core_open),
+    .core_open      (north_open),
     .scan_en        (scan_en),
     .config_loaded  (config_loaded),
     .dp_valid       (dp_valid),
@@ -166,7 +197,7 @@ module vsu
   vsu_splat_in splat_in (
     .core_clk            (core_clk),
     .core_reset          (core_reset),
-    .core_open           (core_open),
+    .core_open           (west_open),
     .config_loaded       (config_loaded),
     .config_threshold    (config_threshold),
     .config_bucket_scale (config_bucket_scale),
@@ -322,7 +353,7 @@ module vsu
   vsu_pair_pipe pair_pipe (
     .core_clk      (core_clk),
     .core_reset    (core_reset),
-    .core_open     (core_open),
+    .core_open     (east_open),
     .scan_en       (scan_en),
     .iss_valid     (iss_valid),
     .iss_tile_end  (iss_tile_end),
