@@ -8,7 +8,7 @@ SIGNOFF_CFG := signoff/vsu.toml
 .PHONY: ci model-test bench function
 
 # Everything that CI runs
-ci: model-test function ci-flow
+ci: model-test function own-checks check-floorplan-bad ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -17,7 +17,7 @@ bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/function
 
 # ----------------------------------------------------------------------------
 # Own checks

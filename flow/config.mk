@@ -1,0 +1,117 @@
+# ==============================================================================
+# config.mk: ORFS settings for the vsu block
+# ==============================================================================
+
+PROJECT_ROOT        := $(abspath $(dir $(DESIGN_CONFIG))..)
+ASAP7_DIR           := $(FLOW_HOME)/platforms/asap7
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME     = vsu
+export DESIGN_NICKNAME = vsu
+export PLATFORM        = asap7
+
+# ==============================================================================
+# Libraries
+# ==============================================================================
+
+export ASAP7_USE_VT = LVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES = fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeregfile_32x46
+MACRO_LEFS  = $(foreach name,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(name).lef)
+MACRO_LIBS  = $(foreach name,$(MACRO_NAMES),$(ASAP7_DIR)/lib/NLDM/$(name).lib)
+
+# The RTL's clock gate is ICGx1_ASAP7_75t_R and the port driver is BUFx4_ASAP7_75t_R, so the
+# RVT sequential and buffer views are loaded beside LVT. Every RVT cell is dont-use (mk/flow.mk).
+RVT_SLOW_LIBS = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+RVT_FAST_LIBS = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(RVT_SLOW_LIBS)
+export ADDITIONAL_GDS  = $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_SLOW_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_FAST_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# One path a line, relative to the project root. Blank lines and // comments are skipped.
+FILELISTS ?= $(PROJECT_ROOT)/rtl/files_front.f $(PROJECT_ROOT)/rtl/files_pipe.f
+export VERILOG_FILES = $(foreach path,$(shell sed -e 's|//.*||' $(FILELISTS)),$(if $(filter /%,$(path)),$(path),$(PROJECT_ROOT)/$(path)))
+
+export SDC_FILE                = $(PROJECT_ROOT)/constraints/vsu_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS  = 952
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The SDC holds scan_en and scan_mode at 0 unless this is set. The flow leaves them free, so
+# shift paths are timed and get hold repair.
+export SCAN_PORTS_FREE = 1
+
+# Adders are left to ABC. The platform's FAx1 and HAxp5 map is slow at this clock.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macro_place.tcl
+export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
+
+export CORE_UTILIZATION_TARGET = 0.50
+export CORE_ASPECT_TARGET      = 1.6
+export MACRO_HALO              = 2.0
+export MACRO_PLACE_HALO        = 2 2
+export MACRO_ROWS_HALO_X       = 2
+export MACRO_ROWS_HALO_Y       = 2
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+
+# Synthesis buffers are removed before the outline is sized, in place of the stock setup
+# repair, which has no wires to work from at this stage.
+export REMOVE_ABC_BUFFERS = 1
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/edge_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+export PRE_RESIZE_TCL        = $(FLOW_SCRIPTS)/edge_release.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+
+export EDGE_FLOP_DEPTH  = 10.0
+export SCAN_CHAINS_CORE = 15
+export SCAN_CHAINS_CFG  = 1
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_SDC_FILE           = $(PROJECT_ROOT)/constraints/vsu_func.sdc
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0
+
+# Hold is repaired to 8 ps, because a top's flat timing can read a block's hold 4 to 6 ps
+# worse than the block alone.
+export HOLD_SLACK_MARGIN = 8
+
+# ==============================================================================
+# Routing and finishing
+# ==============================================================================
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,128 @@
+# ==============================================================================
+# flow.mk: physical design stages through ORFS
+# ==============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_WORK  ?= build/flow
+FILELISTS  ?= rtl/files_front.f rtl/files_pipe.f
+NUM_CORES  := 8
+
+PROJECT_ROOT := $(abspath .)
+WORK_DIR     := $(abspath $(FLOW_WORK))
+RESULTS      := $(WORK_DIR)/results/asap7/vsu/base
+STAMPS       := $(WORK_DIR)/stamps
+
+# The platform sets its own dont-use list, so the full list goes on the command line. DFFHQx4
+# has no scan twin, and RVT cells are loaded only for the RTL's clock gate and the port driver.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+          DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+          WORK_HOME=$(WORK_DIR) \
+          FILELISTS="$(abspath $(FILELISTS))" \
+          NUM_CORES=$(NUM_CORES) \
+          DONT_USE_CELLS="$(DONT_USE)"
+
+# ==============================================================================
+# Stage inputs
+# ==============================================================================
+
+# Each stage reads the settings of flow/config.mk up to the end of its own section, without
+# comments and spacing, so a later section or a comment does not rerun an earlier stage.
+RTL_FILES      = $(FILELISTS) $(shell sed -e 's|//.*||' $(FILELISTS) 2>/dev/null)
+SETTINGS_UNTIL = sed -e '/^\# $(1)$$$$/,$$$$d' -e '/^ *\#/d' -e '/^ *$$$$/d' -e 's/  */ /g' flow/config.mk
+
+SYNTH_INPUTS     = $(call SETTINGS_UNTIL,Floorplan); cat constraints/vsu_func.sdc $(RTL_FILES)
+FLOORPLAN_INPUTS = $(call SETTINGS_UNTIL,Placement); cat $(addprefix flow/scripts/,wire_rc.tcl \
+                     outline.tcl scan_replace.tcl macro_place.tcl pdn.tcl)
+GPLACE_INPUTS    = $(call SETTINGS_UNTIL,Clock tree); cat $(addprefix flow/scripts/,pins.tcl \
+                     edge_registers.tcl edge_flops.tcl scan_trace.tcl scan_stitch.tcl global_place_post.tcl \
+                     supply_connect.tcl)
+PLACE_INPUTS     = $(call SETTINGS_UNTIL,Clock tree); cat flow/scripts/edge_release.tcl \
+                     flow/scripts/supply_connect.tcl
+CTS_INPUTS       = $(call SETTINGS_UNTIL,Routing and finishing); cat constraints/vsu_func.sdc \
+                     flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+ROUTE_INPUTS     = $(call SETTINGS_UNTIL,end of settings)
+FINAL_INPUTS     = $(call SETTINGS_UNTIL,end of settings)
+
+# ==============================================================================
+# Stage runner
+# ==============================================================================
+
+# $(1) stage, $(2) previous stage, $(3) command that prints the inputs, $(4) ORFS targets,
+# $(5) database written. A stage runs again when the hash of its inputs, the previous
+# stage's stamp and its ORFS command differs from its own stamp, whatever the files' dates.
+define stage
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(STAMPS)
+	@digest=$$$$( { $(if $(2),cat $(STAMPS)/$(2).sha256;) $(3); echo '$(ORFS) $(4)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(RESULTS)/$(5) ] && [ "$$$$digest" = "$$$$(cat $(STAMPS)/$(1).sha256 2>/dev/null)" ]; then \
+	  echo "$(1): up to date ($(RESULTS)/$(5))"; \
+	else \
+	  rm -f $(STAMPS)/$(1).sha256 && \
+	  $(ORFS) $(4) && \
+	  test -f $(RESULTS)/$(5) && \
+	  echo $$$$digest > $(STAMPS)/$(1).sha256; \
+	fi
+endef
+
+$(eval $(call stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
+$(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,2_floorplan.odb))
+$(eval $(call stage,gplace,floorplan,$(GPLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
+$(eval $(call stage,place,gplace,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
+$(eval $(call stage,cts,place,$(CTS_INPUTS),do-cts,4_cts.odb))
+$(eval $(call stage,route,cts,$(ROUTE_INPUTS),do-route,5_route.odb))
+$(eval $(call stage,final,route,$(FINAL_INPUTS),do-finish do-gds,6_final.gds))
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-bad ci-flow
+
+check-floorplan: gplace
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_START_ODB=$(RESULTS)/2_floorplan.odb $(CHECK_FLOORPLAN)
+
+# The bad case breaks every target, so the check must run to its summary and fail each item.
+BAD_CASE  := tests/cases/floorplan_bad
+BAD_ITEMS := outline rows utilization slvt macro_count macro_orient macro_place macro_spacing \
+             keepouts pin_sides sp_registers bl_registers output_queue scan_chains routing_layers \
+             supplies
+
+check-floorplan-bad:
+	@mkdir -p $(WORK_DIR)
+	@CHECK_ODB=$(BAD_CASE)/placed.def CHECK_SETTINGS=$(BAD_CASE)/settings.mk \
+	  $(CHECK_FLOORPLAN) > $(WORK_DIR)/check_floorplan_bad.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(WORK_DIR)/check_floorplan_bad.log; \
+	missing=""; \
+	for item in $(BAD_ITEMS); do \
+	  grep -q "^FAIL $$item " $(WORK_DIR)/check_floorplan_bad.log || missing="$$missing $$item"; \
+	done; \
+	if [ $$status -eq 1 ] && grep -q '^check_floorplan: [0-9]* failed' $(WORK_DIR)/check_floorplan_bad.log \
+	   && [ -z "$$missing" ]; then \
+	  echo "check_floorplan rejected the bad floorplan on every item, as expected"; \
+	else \
+	  echo "check_floorplan did not reject the bad floorplan as expected (status $$status, not failed:$$missing)"; \
+	  exit 1; \
+	fi
+
+ci-flow: gplace
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_START_ODB=$(RESULTS)/2_floorplan.odb $(CHECK_FLOORPLAN)
+	signoff run signoff/vsu.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# ==============================================================================
+# Pictures
+# ==============================================================================
+
+IMAGE_STAGE ?= 3_place
+
+.PHONY: layout-image
+layout-image: place
+	mkdir -p runs/img
+	IMAGE_ODB=$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_SHAPES=$(WORK_DIR)/$(IMAGE_STAGE)_shapes.txt \
+	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
+	klayout -zz -rd shapes=$(WORK_DIR)/$(IMAGE_STAGE)_shapes.txt -rd png=runs/img/vsu_$(IMAGE_STAGE).png \
+	  -r flow/scripts/layout_image.py

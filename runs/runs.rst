@@ -1,0 +1,35 @@
+=====================================================
+Ovar-VSU runs
+=====================================================
+
+1. Table
+========
+
+The table below lists every run of the flow and of the sign-off tool that
+decided something. Setup figures are at SS (0.63 V, 100 C) with 5% OCV and
+30 ps uncertainty, with ideal clocks and placement parasitics unless the
+stage says otherwise. Hold is not judged before the clock tree. Area is the
+standard-cell area without the 10,441 um2 of macros.
+
+=====  ================  ==================  ========  ==========  ========  ========  =====  ===========  ===============
+Run    RTL               Stage reached       WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Cells        Area (um2)
+=====  ================  ==================  ========  ==========  ========  ========  =====  ===========  ===============
+b1     0b408c3           bench, mutants      n/a       n/a         n/a       n/a       n/a    n/a          n/a
+s1     before f428345    synthesis           n/a       n/a         n/a       n/a       n/a    95,039       11,643
+p1     before f428345    placement           -132.1    -9,988      not run   not run   n/a    98,047       13,456
+s2     c25f782           synthesis           n/a       n/a         n/a       n/a       n/a    97,000       12,160
+p3     c25f782           placement           -75.3     -167.3      not run   not run   n/a    95,639       13,507
+=====  ================  ==================  ========  ==========  ========  ========  =====  ===========  ===============
+
+Cell counts include the 13 macros. The placed counts include the scan swap,
+the placement repair buffers and the taps.
+
+2. Records
+==========
+
+* b1_bench_first.rst: first bench, coverage and mutants, and the answers to
+  the survivors.
+* s1_synthesis_sizing.rst: first synthesis, the cell count by unit, and the
+  choice of LANES.
+* p1_placement_timing.rst: first placements, the fan-out fix in the pair
+  pipeline, and the reset gates at the port edges.
