@@ -281,17 +281,20 @@ issue stage I.
 Stage   Work
 ======  ===============================================================
 I       Lowest subtile of (footprint and not occluded and not
-        saturated), output credit check
-R1      Depth SRAM read, transmittance read addressed for stage U
-A1      DX and DY for four columns and two rows
-A2      Squares and mantissa products
-A3      Shifts and saturation of A, C and the cross-term factor,
-        broadcast register
-P1      Cross-term product per pixel
-P2      Sum, clamp to Q
-E1      Exponential table, times opacity
-E2      Alpha register, depth test
-U       w = T alpha, T' = T - w, with T forwarded from the last writes
+        saturated), output credit check, depth SRAM read
+R1      FP16 decode, DX and DY for four columns and two rows with their
+        clamps, pixel depths registered
+A1      Squares of DX and DY, cross factor mb x abs(DY) per row, splat
+        and pixel depths registered in each lane
+A2      Column and row products in halves, depth test in each lane
+A3      A and C joined, scaled and saturated, broadcast register, cross
+        product in halves in each lane
+P1      Cross term joined, scaled and saturated, A + C per pixel
+P2      q, clamp to Q, exponential table
+E1      alpha = (G x opacity) >> 8, transmittance store read
+E2      T and done from the store or the writes in flight
+U       w = T alpha, T' = T - w, done test, with T forwarded from the
+        previous pair
 W       T' written, done bits set, saturated flag set, pair pushed to the
         output queue
 ======  ===============================================================
