@@ -413,7 +413,7 @@ area plus twice the cell area. The 13 macros take 10,441 um2.
 Quantity                            Value
 ==================================  ==============================================
 Macro area                          10,441 um2
-Cell area after the scan swap       from synthesis, section 8.4
+Cell area after the scan swap       12,962 um2 (run p3, section 8.4)
 Core area at 50%                    macro area + 2 x cell area
 Aspect ratio (width to height)      1.6
 Revision B strip                    multiple of 2.16 um, at least 5% of the height
@@ -448,6 +448,23 @@ Each port group sits on its own edge: ``sp_`` on the west, ``dp_`` on the
 north, ``bl_`` on the east, and ``cfg_``, ``scan_``, the clocks and the
 resets on the south. The ``sp_`` flops lie within 10 um of the west edge and
 the ``bl_`` flops on the east edge.
+
+8.4 Derived sizes
+-----------------
+
+The outline script derives the die from the synthesized netlist at the
+floorplan, after the scan swap. The figures below are those of run p3
+(runs/p1_placement_timing.rst).
+
+==================================  ==============================================
+Quantity                            Run p3
+==================================  ==============================================
+Cell area after the scan swap       12,962 um2
+Core area                           36,317 um2 (macros 10,441 um2)
+Utilization at the floorplan        50.09%
+Die                                 242.784 x 153.360 um, aspect 1.583
+Revision B strip                    8.64 um (5% of the height is 7.67 um)
+==================================  ==============================================
 
 9. Power
 ========
