@@ -16,7 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from vsu_model import (DEFAULT_BUCKET_SCALE, REG_BUCKET_SCALE, REG_THRESHOLD, SUBTILES,
                        Splat, alphas, box_subtiles, cutoff, footprint, lg, radii, run,
-                       sort_tile, write_folder)
+                       scaled, sort_tile, write_folder)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -613,6 +613,53 @@ def clamped_splats(rng, ids, count):
     return splats
 
 
+def cross_splats(rng, ids):
+    """One splat per conic_b exponent field, 1 to 30, so every cross-term shift is used.
+
+    Each is a thin splat on a diagonal. At one pixel the cross term cancels A + C down to
+    an exponent below the alpha cut-off, so B sets that pixel's weight. Where the product
+    can reach it, B lies between 2^14 and 2^16 and does not saturate.
+    """
+    words = [depth_word([FAR] * 8)] * SUBTILES
+    splats = []
+    for field in range(1, 31):
+        while True:
+            splat = cross_candidate(rng, ids(), field)
+            if splat is None or footprint(splat) is None:
+                continue
+            flat = replace(splat, conic_b=0)
+            if sort_tile([splat], words, 0, DEFAULT_BUCKET_SCALE).beats != \
+                    sort_tile([flat], words, 0, DEFAULT_BUCKET_SCALE).beats:
+                splats.append(splat)
+                break
+    return splats
+
+
+def cross_candidate(rng, ident, field):
+    mb = rng.randint(1024, 2047)
+    reach = min(65535, scaled(mb * 2047 * 2047, field - 25))
+    target = rng.randint(17000, min(reach, 60000)) if reach > 20000 else rng.randint(reach // 4, reach)
+    distance = max(1, min(2047, round(math.sqrt(scaled(target, 25 - field) / mb))))
+    cross = min(65535, scaled(mb * distance * distance, field - 25))
+    half = (cross + rng.randint(0, 1000)) // 2
+
+    # a = c, at the exponent that keeps the mantissa normal
+    for ea in range(1, 31):
+        ma = round(scaled(half, 26 - ea) / (distance * distance))
+        if 1024 <= ma <= 2047:
+            break
+    else:
+        return None
+
+    dx = distance * rng.choice([-1, 1])
+    dy = distance * rng.choice([-1, 1])
+    sign = 1 ^ (dx < 0) ^ (dy < 0)
+    x, y = rng.randrange(16), rng.randrange(16)
+    diagonal = ea << 10 | (ma - 1024)
+    return Splat(ident, rng.randrange(0x100000), rng.randint(128, 255), diagonal,
+                 sign << 15 | field << 10 | (mb - 1024), diagonal, 16 * x + 8 - dx, 16 * y + 8 - dy)
+
+
 def make_random():
     rng = random.Random(0x570a)
     ids = Ids(rng)
@@ -635,6 +682,9 @@ def make_random():
     # own generator, so the tiles above stay as they were
     clamp_rng = random.Random(0x5714)
     case.tile(clamped_splats(clamp_rng, Ids(clamp_rng), 24), [depth_word([FAR] * 8)] * SUBTILES)
+    cross_rng = random.Random(0x5715)
+    case.write(REG_THRESHOLD, 0)
+    case.tile(cross_splats(cross_rng, Ids(cross_rng)), [depth_word([FAR] * 8)] * SUBTILES)
     return save("random", case, "random records and the limits of every field")
 
 

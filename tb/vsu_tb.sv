@@ -19,8 +19,9 @@ module vsu_tb;
 
   localparam int  CFG_SETTLE         = 20;     // cfg_clk cycles after a write or cfg reset
   localparam int  CFG_RESET_EDGES    = 4;      // edges seen while cfg_rst_n is low
-  localparam int  STATUS_QUIET       = 40;     // cfg_clk cycles before the final status read
-  localparam int  STATUS_WINDOW      = 36;     // status copy latency allowed, cfg_clk cycles
+  localparam int  STATUS_QUIET       = 40;     // cfg_clk cycles between the final status reads
+  localparam int  STATUS_READS       = 3;      // final reads, at 40, 80 and 120 quiet cycles
+  localparam int  STATUS_WINDOW      = 32;     // status copy latency allowed, cfg_clk cycles
   localparam int  ACK_EDGES          = 2;
   localparam int  ACK_EDGES_RELEASE  = 6;      // request held from the first cycle after release
   localparam int  RESET_CLOSED_EDGES = 4;      // synchronizer and delayed reset
@@ -1221,20 +1222,25 @@ module vsu_tb;
   task automatic finish_run();
     logic [31:0] data;
     longint      cycles;
+    longint      quiet_start;
     int          rate;
     string       names [4] = '{"TILES", "CULLED", "OVERFLOW", "DEPTH_ERR"};
 
     finishing = 1'b1;
     background_enabled = 1'b0;
     cfg_lock_take();
-    repeat (STATUS_QUIET)
-      @(posedge cfg_clk);
+    quiet_start = cfg_cycle;
 
-    // Status registers, back to back
-    for (int index = 0; index < 4; index++) begin
-      cfg_access(1'b0, 4'(4 + index), 32'h0, index != 0, index != 3, ACK_EDGES, data);
-      if (data !== {16'h0, status_expected[phase][index]})
-        fail($sformatf("%s read %08h, expected %04h", names[index], data, status_expected[phase][index]));
+    // Status registers, back to back, repeated while the core stays idle
+    for (int read = 1; read <= STATUS_READS; read++) begin
+      while (cfg_cycle < quiet_start + read * STATUS_QUIET)
+        @(posedge cfg_clk);
+      for (int index = 0; index < 4; index++) begin
+        cfg_access(1'b0, 4'(4 + index), 32'h0, index != 0, index != 3, ACK_EDGES, data);
+        if (data !== {16'h0, status_expected[phase][index]})
+          fail($sformatf("%s read %08h after %0d quiet cfg_clk cycles, expected %04h",
+                         names[index], data, read * STATUS_QUIET, status_expected[phase][index]));
+      end
     end
     cfg_access(1'b0, ADDR_THRESHOLD, 32'h0, 1'b0, 1'b1, ACK_EDGES, data);
     check_read(ADDR_THRESHOLD, data);

@@ -17,7 +17,8 @@ sys.path.insert(0, str(ROOT / "model"))
 from vsu_model import (GAUSS, RECORDS_PER_TILE, Registers, Splat, Status, alphas,  # noqa: E402
                        box_subtiles, check_case, cutoff, decode_fp16,
                        exponents, footprint, footprint_bits, frame_depth, lg, main, radii,
-                       radius, read_north, read_west, run, scaled, unpack12, write_folder)
+                       radius, read_north, read_west, run, scaled, sort_tile, unpack12,
+                       write_folder)
 
 CASE_NAMES = ["workload", "backpressure", "overflow_empty", "saturate", "reset_core",
               "reset_cfg", "reset_midcycle", "config_depth", "light_tiles", "random",
@@ -545,6 +546,53 @@ def test_depth_compare_decides_at_every_bit():
             assert decided[(parity, k, "front")] == set(range(24))
             assert decided[(parity, k, "behind")] >= set(range(1, 24))
             assert (parity, k, "equal") in decided
+
+
+def saturating_cross_exponents(splat, subtile):
+    """exponents() with the overflow bound of B taken at bit (shift & ~2) + 11 of the product."""
+    ma, ea = decode_fp16(splat.conic_a)
+    mb, eb = decode_fp16(splat.conic_b)
+    mc, ec = decode_fp16(splat.conic_c)
+    bound = ((30 - eb) & ~2) + 11
+    result = []
+    for p in range(8):
+        dx = max(-2047, min(2047, 16 * (4 * (subtile % 4) + p % 4) + 8 - splat.center_x))
+        dy = max(-2047, min(2047, 16 * (2 * (subtile // 4) + p // 4) + 8 - splat.center_y))
+        product = mb * abs(dx) * abs(dy)
+        b_term = 65535 if product >> bound else min(65535, scaled(product, eb - 25))
+        negative = (splat.conic_b >> 15) ^ (dx < 0) ^ (dy < 0)
+        q = (min(65535, scaled(ma * dx * dx, ea - 26)) + min(65535, scaled(mc * dy * dy, ec - 26))
+             + (-b_term if negative else b_term))
+        result.append(max(0, min(4095, q)))
+    return result
+
+
+def pair_beats(result, ident):
+    return [beat for beat in result.beats if not beat.residual and beat.ident == ident]
+
+
+def test_random_case_uses_every_cross_shift(monkeypatch):
+    import vsu_model
+    folder = ROOT / "tests" / "cases" / "random"
+    west_items, north_items = read_west(folder / "sp.txt"), read_north(folder / "dp.txt")
+    words, records = case_tiles("random")[-1]
+    assert sorted(30 - decode_fp16(splat.conic_b)[1] for splat in records) == list(range(30))
+
+    # B decides some weight of every record
+    kept = run(west_items, north_items)
+    last = kept.tiles[-1]
+    for index, splat in enumerate(records):
+        flat = records[:index] + [replace(splat, conic_b=0)] + records[index + 1:]
+        without_b = sort_tile(flat, words, last.threshold, last.scale)
+        assert pair_beats(without_b, splat.ident) != pair_beats(last, splat.ident), splat
+
+    # early saturation of B shows at every shift with bit 1 set that the product can reach
+    monkeypatch.setattr(vsu_model, "exponents", saturating_cross_exponents)
+    mutated = run(west_items, north_items)
+    for splat in records:
+        shift = 30 - decode_fp16(splat.conic_b)[1]
+        if shift & 2 and shift + 9 <= 32:
+            assert pair_beats(mutated, splat.ident) != pair_beats(kept, splat.ident), shift
 
 
 def test_workload_figures():
