@@ -38,16 +38,14 @@ if {[info exists ::env(DB)]} {
 # The two plain flops take the reset into the domain on one edge. On the cfg
 # side only the port gate may see the direct output, because the registers
 # feed the configuration crossing, which the cfg reset does not reach. On the
-# core side each port edge has its own copy, seen by the port gate, the port
-# window flops and the east queue, so that they agree with what the
-# neighbours saw. Those are reset two edges later and feed no crossing, so
-# nothing they catch survives the reset. The central copy drives only its
-# delay flops.
+# core side each port edge has its own copy (the central one for the north),
+# seen by the port gate, the port window flops and the east queue, so that
+# they agree with what the neighbours saw. Those are reset two edges later
+# and feed no crossing, so nothing they catch survives the reset.
 set allowed {
   cfg_reset_sync    {cfg_reset_sync/delay_1* cfg_ack}
-  core_reset_sync   {core_reset_sync/delay_1*}
+  core_reset_sync   {core_reset_sync/delay_1* depth_in/port_window* dp_ready}
   west_reset_sync   {west_reset_sync/delay_1* splat_in/port_window* sp_ready}
-  north_reset_sync  {north_reset_sync/delay_1* depth_in/port_window* dp_ready}
   east_reset_sync   {east_reset_sync/delay_1* pair_pipe/u_out/* bl_valid}
 }
 

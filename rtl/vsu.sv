@@ -52,37 +52,31 @@ module vsu
   logic core_reset;
   logic cfg_reset;
   logic cfg_open;
-  logic west_open;
   logic north_open;
+  logic west_open;
   logic east_open;
 
+  // The central synchronizer drives every synchronous reset of the core and
+  // the north port gate, since the north budget leaves room for its wire.
   vsu_reset_sync core_reset_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
     .reset     (core_reset),
-    .open      ()
+    .open      (north_open)
   );
 
-  // One synchronizer copy beside each core port edge, so that the port gates
-  // need no wire across the die. Each copy opens its gate only after its own
-  // delayed reset releases, and the logic behind the port stays in reset until
-  // the central delayed reset releases, so a copy that settles a cycle apart
-  // only moves the first ready or valid by that cycle.
+  // A synchronizer copy beside each of the west and east edges, so that their
+  // port gates need no wire across the die. A copy opens its gate only after
+  // its own delayed reset releases, and the logic behind the port stays in
+  // reset until the central delayed reset releases, so a copy that settles a
+  // cycle apart only moves the first ready or valid by that cycle.
   vsu_reset_sync west_reset_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
     .reset     (),
     .open      (west_open)
-  );
-
-  vsu_reset_sync north_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_mode (scan_mode),
-    .reset     (),
-    .open      (north_open)
   );
 
   vsu_reset_sync east_reset_sync (
