@@ -72,6 +72,38 @@ One synchronizer in the south drove the gates on the west, north and east
 edges, 240 um apart. The fix (commit d422138) gives each edge its own copy
 of the synchronizer, which the edge placement holds beside the port flops.
 
+4. Run p4
+=========
+
+With the edge copies of the reset synchronizer (commit 92aea48) the port
+gates met their budgets. The worst group moved back into the axis unit,
+where p3 had read -5.8 ps.
+
+==========  ====================================================================
+Slack       Startpoint to endpoint
+==========  ====================================================================
+-67.1       u_axis/a2_row_mantissa to u_axis/a3_row_high
+-38.2       u_axis/a2_dy_square to u_axis/a3_row_low
+-6.8        u_axis/a3_row_low to u_axis/p1_row_term
+-3.8        u_lane/a3_cross_factor to u_lane/p1_cross_high
+==========  ====================================================================
+
+The worst path starts at an SDFHx1 that drives 19.5 fF with a 245 ps slew,
+and ends through an XOR2 that drives 12.9 fF to a distant flop. Placement
+repair fixes slew and capacitance only, and no timing repair runs before the
+clock tree, so the smallest scan flop is left on a long wire. This run is
+6% of the period short of the placement target of -48 ps. Sizing that flop,
+or timing repair at placement, is the next fix. The link chase (design
+review item R8) has 413 ps of slack in this run.
+
+.. code-block:: text
+
+   bucket_store/g_buffer[1].g_link[1].link_ram/macro/addr_in[3]
+                                  872.00  458.83  413.17 (MET)
+
+5. Floorplan check
+==================
+
 The floorplan check on p3's global placement read as follows.
 
 .. code-block:: text

@@ -1,0 +1,56 @@
+# Ovar-VSU visibility sorter
+
+The visibility sorter (VSU) is the partition of an XR GPU render slice that
+culls, buckets and evaluates Gaussian splats per 16x16 pixel tile. It takes
+the binner's splat records on the west edge and the resolved opaque depth on
+the north edge, and sends eight 12-bit blend weights per splat-subtile pair,
+then the residual transmittance of the tile, to the blender on the east edge.
+It evaluates one pair (eight pixels) per cycle at 1.05 GHz in ASAP7, with 13
+SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
+port and register description.
+
+![Revision A after placement, run p4, cells coloured by unit](runs/img/vsu_3_place.png)
+
+## Targets and results
+
+Each figure names the run in runs/runs.rst that produced it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | -67 ps setup at placement, ideal clocks (not met) | p4 |
+| Throughput | pair_rate_pct at least 95 | 96 | b1 |
+| Size | about 50,000 cells (estimate), at most 100,000 | 97,000 at synthesis with LANES = 8 (estimate missed) | s2 |
+| Utilization | 50% at the start of placement | 50.1% at the floorplan, 52.2% after placement repair | p3, p4 |
+| Outline | about 1.6:1 | 242.784 x 153.360 um, 1.58:1 | p4 |
+| Revision B strip | multiple of 2.16 um, at least 5% of the height, free of macros and side pins | 8.64 um, free | p3 |
+| SLVT share | at most 25% of cells | 0% | p3 |
+| Coverage | 90% of lines and branches | passed | m1 |
+| Mutants | 26 of 30, 14 of 20 in control | passed; every reachable survivor answered | m1 |
+| Routing, DRC, LVS, IR drop, power | specification limits | not run yet | |
+
+## Status
+
+Revision A is placed at full size and is not signed off. Placed setup
+timing misses by 67 ps on one group in the axis unit, where a scan flop of
+the smallest size drives a long wire (runs/p1_placement_timing.rst). The
+clock tree, routing, GDS and the whole sign-off run have not been made yet.
+signoff/pending lists every open item with its reason. The cell count is
+near twice the plan's estimate of 50,000, and LANES stays at 8 for the
+reasons in runs/s1_synthesis_sizing.rst. Revision B is not started.
+
+## Tools
+
+The project needs OpenROAD-flow-scripts with the ASAP7 platform (in
+`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog,
+KLayout, Python 3.11 with pytest, and the machine's `signoff` command, which
+is the project's sign-off.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | Model tests, the bench, coverage and mutants through `signoff`, then synthesis to global placement with the floorplan check and the early sign-off run |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, each saved as a database under build/flow |
+| `make own-checks` | Four-state reset run, reset fan-out check, and each one's bad input |
+
+The test command that CI runs is `make ci` (through `.ci/run`).
