@@ -54,9 +54,9 @@ R7    serious   Utilization as cells and macros over the    Utilization is cell 
                 With the correct definition the core is     stand side by side.
                 about 198 x 124 um, where stacked banks
                 do not fit.
-R8    minor     With the link bank under the record bank    The chase runs in the link banks alone,     Placed timing of the chase path in the first
-                the link-to-address net ran about 120 um.   which face each other. The record banks     placement record in runs/
-                                                            get the address a cycle later.
+R8    minor     With the link bank under the record bank    The chase runs in the link banks alone,     Placed timing of the chase path in
+                the link-to-address net ran about 120 um.   which face each other. The record banks     runs/p1_placement_timing.rst (413 ps of
+                                                            get the address a cycle later.              slack in run p4)
 R9    minor     The unit estimates summed to 56,000 cells,  Unit table reconciled to about 50,000.      Cell count by unit at the first synthesis
                 and hold repair adds several thousand       Hold buffers measured at the first placed   and placed cell count in runs/
                 buffers.                                    run.
