@@ -66,6 +66,15 @@ In that draw, 97 and 105 are the capture survivors 98 and 104 above. 108 is
 ``sp_ready`` for one cycle after the first beat of an odd tile and changes
 neither the output nor the pair rate.
 
+After the pair pipeline's timing work two more survived. Survivor 24, bit 1
+of the cross-term shift stuck at 0, is caught since the ``random`` case has
+a tile with one record for each conic_b exponent. Survivor 109, the status
+handshake's acknowledge inverted, adds one cycle to the status latency (10
+cfg_clk cycles against a measured 9), which section 4.2 of
+doc/interface.rst allows, so no allowed input shows it. The CI draw at
+commit 9daefb8 leaves survivors 29 (26 above), 90, 97, 105, 107 (108 above)
+and 109, each explained here.
+
 3. Notes
 ========
 
