@@ -341,19 +341,18 @@ proc run_checks {} {
       [format "%d registers within %.1f um of the %s edge %s" $total $depth $side [lrange [lsort -unique $far] 0 4]]
   }
 
-  # ---- output queue: the unit that holds the bl_ registers, in the east 15% of the die
-  set common {}
+  # ---- output queue: the unit that holds most bl_ registers, in the east 15% of the die
+  set parents {}
   foreach register [concat {*}[dict values [edge_registers bl_ $shared]]] {
-    set path [lrange [split $register "/"] 0 end-1]
-    if {![info exists common_set]} {
-      set common $path
-      set common_set 1
+    dict incr parents [join [lrange [split $register "/"] 0 end-1] "/"]
+  }
+  set common {}
+  set most 0
+  dict for {parent count} $parents {
+    if {$parent ne "" && $count > $most} {
+      set common [split $parent "/"]
+      set most $count
     }
-    set length 0
-    while {$length < [llength $common] && [lindex $common $length] eq [lindex $path $length]} {
-      incr length
-    }
-    set common [lrange $common 0 [expr {$length - 1}]]
   }
   set unit [join $common "/"]
   set inside 0
