@@ -44,6 +44,20 @@ Slack       Startpoint registers to endpoint registers
 -61         u_from_w to u_lane/w_transmittance
 ==========  ====================================================================
 
+A global route of p1's legalized placement (the flow's global_route with
+the project's layer settings, no detailed routing) left no overflow.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Total Overflow
+   M2      651577     284767   43.70%      0
+   M3      893807     318962   35.69%      0
+   M4      686645     141752   20.64%      0
+   Total   4193098    924615   22.05%      0
+   [INFO GRT-0018] Total wirelength: 692670 um
+
+Global routing was not repeated for p3 or p4.
+
 The fix (commit c25f782) copies each of these registers next to its loads:
 one mantissa register per column product, the cross factor and the
 magnitude of DX registered inside each lane, and the forward selects

@@ -16,7 +16,7 @@ Run    RTL               Stage reached       WNS (ps)  TNS (ps)    Hold      Ove
 =====  ================  ==================  ========  ==========  ========  ========  =====  ===========  ===============
 b1     0b408c3           bench, mutants      n/a       n/a         n/a       n/a       n/a    n/a          n/a
 s1     before f428345    synthesis           n/a       n/a         n/a       n/a       n/a    95,039       11,643
-p1     before f428345    placement           -132.1    -9,988      not run   not run   n/a    98,047       13,456
+p1     before f428345    global route        -132.1    -9,988      not run   0         n/a    98,047       13,456
 s2     c25f782           synthesis           n/a       n/a         n/a       n/a       n/a    97,000       12,160
 p3     c25f782           placement           -75.3     -167.3      not run   not run   n/a    95,639       13,507
 p4     92aea48           placement           -67.1     -438.9      not run   not run   n/a    95,741       13,516
