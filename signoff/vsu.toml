@@ -6,10 +6,14 @@ include = "signoff/vsu.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The flow's work folder, build/flow unless make is given FLOW_WORK
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/vsu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/vsu/base/6_final.odb"
-gds   = "build/flow/results/asap7/vsu/base/6_final.gds"
+synth = "$flow/results/asap7/vsu/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/vsu/base/6_final.odb"
+gds   = "$flow/results/asap7/vsu/base/6_final.gds"
 
 # Modes
 
@@ -91,3 +95,38 @@ load_ff   = 10
 
 [power]
 workload = "test=workload"
+
+# Crossings
+
+# Request and acknowledge toggles between core_clk and cfg_clk, two flops each side
+[[crossing]]
+scheme = "synchroniser"
+from   = ["regs.config_req", "regs.config_ack", "regs.core_config_loaded", "regs.status_req", "regs.status_ack"]
+reason = "handshake of the configuration and status transfers (doc/plan.rst section 6.1)"
+
+# Held data, loaded only while the handshake that qualifies it is idle
+[[crossing]]
+scheme = "qualified"
+from   = ["regs.config_hold"]
+to     = ["regs.core_threshold", "regs.core_bucket_scale"]
+reason = "THRESHOLD and BUCKET_SCALE held on cfg_clk, taken on core_clk once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["regs.status_hold"]
+to     = ["regs.status_tiles", "regs.status_culled", "regs.status_overflow", "regs.status_depth_error"]
+reason = "status counters held on core_clk, taken on cfg_clk once the synchronized request arrives"
+
+# Reset ports, asserted asynchronously and released through each domain's synchronizers. Scan
+# mode passes them straight through, so only the functional mode is searched.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "core reset into the central and both port-edge synchronizers (doc/plan.rst section 6.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+modes  = ["func"]
+reason = "cfg reset into its synchronizer (doc/plan.rst section 6.2)"
