@@ -89,11 +89,13 @@ export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/edge_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_RESIZE_TCL        = $(FLOW_SCRIPTS)/edge_release.tcl
+export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
-export EDGE_FLOP_DEPTH  = 10.0
-export SCAN_CHAINS_CORE = 15
-export SCAN_CHAINS_CFG  = 1
+export EDGE_FLOP_DEPTH    = 10.0
+export SETUP_SLACK_MARGIN = 0
+export SCAN_CHAINS_CORE   = 15
+export SCAN_CHAINS_CFG    = 1
 
 # ==============================================================================
 # Clock tree
@@ -104,7 +106,6 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_SDC_FILE           = $(PROJECT_ROOT)/constraints/vsu_func.sdc
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 0
 
 # Hold is repaired to 8 ps, because a top's flat timing can read a block's hold 4 to 6 ps
 # worse than the block alone.

@@ -39,9 +39,11 @@ GPLACE_INPUTS    = $(call SETTINGS_UNTIL,Clock tree); cat $(addprefix flow/scrip
                      edge_registers.tcl edge_flops.tcl scan_trace.tcl scan_stitch.tcl global_place_post.tcl \
                      supply_connect.tcl)
 PLACE_INPUTS     = $(call SETTINGS_UNTIL,Clock tree); cat flow/scripts/edge_release.tcl \
+                     flow/scripts/scan_enable.tcl flow/scripts/place_repair.tcl \
                      flow/scripts/supply_connect.tcl
 CTS_INPUTS       = $(call SETTINGS_UNTIL,Routing and finishing); cat constraints/vsu_func.sdc \
-                     flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+                     flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+                     flow/scripts/scan_enable.tcl
 ROUTE_INPUTS     = $(call SETTINGS_UNTIL,end of settings)
 FINAL_INPUTS     = $(call SETTINGS_UNTIL,end of settings)
 

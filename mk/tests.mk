@@ -32,7 +32,7 @@ CHECK_LIBS := $(filter-out %FAKE.lib,$(wildcard $(NLDM)/asap7sc7p5t_*_LVT_SS_nld
 CHECK_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 OPENROAD   := openroad -exit -no_init -no_splash
 RTL_LIST   := $(shell cat rtl/files_front.f rtl/files_pipe.f)
-SYNTH_DB   := build/flow/results/asap7/vsu/base/1_synth.odb
+SYNTH_DB   := $(RESULTS)/1_synth.odb
 
 .PHONY: check-fourstate check-fourstate-bad check-reset check-reset-bad own-checks
 

@@ -19,11 +19,15 @@ s1     before f428345    synthesis           n/a       n/a         n/a       n/a
 p1     before f428345    global route        -132.1    -9,988      not run   0         n/a    98,047       13,456
 s2     c25f782           synthesis           n/a       n/a         n/a       n/a       n/a    97,000       12,160
 p3     c25f782           placement           -75.3     -167.3      not run   not run   n/a    95,639       13,507
-p4     92aea48           placement           -67.1     -438.9      not run   not run   n/a    95,741       13,516
+p4     92aea48           placement           -67.1     -438.9      not run   not run   n/a    96,154       13,516
+p5a    92aea48           placement repair    -288.7    n/a         not run   not run   n/a    n/a          n/a
+p5     92aea48           placement           -3.0      -12.6       not run   not run   n/a    96,154       13,534
 =====  ================  ==================  ========  ==========  ========  ========  =====  ===========  ===============
 
-Cell counts include the 13 macros. The placed counts include the scan swap,
-the placement repair buffers and the taps.
+Cell counts include the 13 macros. The placed counts include the scan swap
+and the placement repair buffers, and leave out the 6,237 taps (p4 onward,
+counted by checks/vt_share.tcl). Run p5a was stopped after the resize step, and its
+WNS is the repair's own figure with ``scan_en`` timed.
 
 2. Records
 ==========
@@ -34,3 +38,5 @@ the placement repair buffers and the taps.
   choice of LANES.
 * p1_placement_timing.rst: first placements, the fan-out fix in the pair
   pipeline, and the reset gates at the port edges.
+* p5_placement_repair.rst: setup repair at placement, and ``scan_en`` out of
+  the flow's functional repair.

@@ -17,7 +17,7 @@ Each figure names the run in runs/runs.rst that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | -67 ps setup at placement, ideal clocks (not met) | p4 |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | -3.0 ps setup at placement, ideal clocks | p5 |
 | Throughput | pair_rate_pct at least 95 | 96 | b1 |
 | Size | about 50,000 cells (estimate), at most 100,000 | 97,000 at synthesis with LANES = 8 (estimate missed) | s2 |
 | Utilization | 50% at the start of placement | 50.1% at the floorplan, 52.2% after placement repair | p3, p4 |
@@ -31,9 +31,9 @@ Each figure names the run in runs/runs.rst that produced it.
 ## Status
 
 Revision A is placed at full size and is not signed off. Placed setup
-timing misses by 67 ps on one group in the axis unit, where a scan flop of
-the smallest size drives a long wire (runs/p1_placement_timing.rst). The
-clock tree, routing, GDS and the whole sign-off run have not been made yet.
+timing is within 3 ps of the period after the placement repair
+(runs/p5_placement_repair.rst). The clock tree, routing, GDS and the whole
+sign-off run have not been made yet.
 signoff/pending lists every open item with its reason. The cell count is
 near twice the plan's estimate of 50,000, and LANES stays at 8 for the
 reasons in runs/s1_synthesis_sizing.rst. Revision B is not started.
