@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include mk/flow.mk
-
-ifneq ($(wildcard mk/tests.mk),)
 include mk/tests.mk
-endif
+include mk/checks.mk
+include mk/scan.mk
+include mk/signoff.mk
