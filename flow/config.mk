@@ -115,4 +115,7 @@ export HOLD_SLACK_MARGIN = 8
 # Routing and finishing
 # ==============================================================================
 
-export SKIP_REPORT_METRICS = 1
+# Repair after global routing is skipped while clock skew sets the worst paths. In run c1 it
+# sized and buffered for 15 minutes and left the worst slack at -102 ps.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_REPORT_METRICS     = 1

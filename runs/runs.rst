@@ -8,7 +8,8 @@ Ovar-VSU runs
 The table below lists every run of the flow and of the sign-off tool that
 decided something. Setup figures are at SS (0.63 V, 100 C) with 5% OCV and
 30 ps uncertainty, with ideal clocks and placement parasitics unless the
-stage says otherwise. Hold is not judged before the clock tree. Area is the
+stage says otherwise. Hold is not judged before the clock tree, and from the
+tree on clocks are propagated. Area is the
 standard-cell area without the 10,441 um2 of macros.
 
 =====  ================  ==================  ========  ==========  ========  ========  =====  ===========  ===============
@@ -22,6 +23,7 @@ p3     c25f782           placement           -75.3     -167.3      not run   not
 p4     92aea48           placement           -67.1     -438.9      not run   not run   n/a    96,154       13,516
 p5a    92aea48           placement repair    -288.7    n/a         not run   not run   n/a    n/a          n/a
 p5     92aea48           placement           -3.0      -12.6       not run   not run   n/a    96,154       13,534
+c1     92aea48           clock tree          -110.6    -1,997      +6.1      not run   n/a    112,458      15,059
 =====  ================  ==================  ========  ==========  ========  ========  =====  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -40,3 +42,5 @@ WNS is the repair's own figure with ``scan_en`` timed.
   pipeline, and the reset gates at the port edges.
 * p5_placement_repair.rst: setup repair at placement, and ``scan_en`` out of
   the flow's functional repair.
+* c1_clock_tree.rst: the first clock tree, its skew between gated and
+  ungated flops, and the hold buffers that it cost.
