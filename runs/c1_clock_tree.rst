@@ -31,8 +31,7 @@ cell area) for 4,926 endpoints.
    worst slack min 6.14
 
 Read again at SS with propagated clocks and placement parasitics, the
-worst setup slack is -110.6 ps (TNS -1,997 ps) and the latency of core_clk
-runs from 240 ps to 761 ps. Utilization is 58.2% (15,059 um2 of cells,
+worst setup slack is -110.6 ps (TNS -1,997 ps). Utilization is 58.2% (15,059 um2 of cells,
 checks/utilization.tcl).
 
 ==================================================  ============
@@ -42,23 +41,21 @@ Setup WNS at SS                                     -110.6 ps
 Setup TNS at SS                                     -1,997 ps
 Hold WNS (SS and FF)                                +6.1 ps
 Hold buffers                                        10,657
-core_clk latency, flops and SRAM pins               240 to 761 ps
-Flop latency under a clock gate (SS)                about 240 to 450 ps
-Flop latency on the ungated register tree (SS)      about 560 ps
+Mean flop latency under each gate (SS, trial copy)  468 to 594 ps
+Mean flop latency, ungated tree (SS, trial copy)    539 ps
+Register file clock pins (SS)                       up to 761 ps
 ==================================================  ============
 
 3. Diagnosis
 ============
 
 The tree builder builds one subtree under each of the 171 clock gates and
-one for the ungated registers, then inserts delay buffers to balance them.
-It put six delay buffers (about 150 ps) ahead of the ungated register tree
-and none ahead of the gated subtrees, so the gated flops run 100 to 300 ps
-ahead of the rest. The SRAM pins then went onto ungated leaves, several of
-them at the end of one leaf with 118 fF and 123 ps of wire, and clocked the
-transmittance register files 235 ps after the lane flops that write them.
-Hold repair paid for that skew with chains of up to 24 buffers on each
-``wdata_in`` bit.
+one for the ungated registers, then inserts delay buffers (71 here) to
+balance them. The SRAM pins then went onto ungated leaves, several of them
+at the end of one leaf with 118 fF and 123 ps of wire, and clocked the
+transmittance register files about 235 ps after the lane flops that write
+them. Hold repair paid for that skew with chains of up to 24 buffers on
+each ``wdata_in`` bit. The path below is at FF.
 
 .. code-block:: text
 
@@ -98,6 +95,35 @@ c1 options                             -174 ps       -285 ps     240 to 806
 SRAM pins left on the tree             -188 ps       -138 ps     249 to 662
 SRAM pins on a buffer of their own     -184 ps       -214 ps     240 to 708
 =====================================  ============  ==========  ==============
+
+The latency ranges above mix corners: ``report_clock_latency`` gives the
+minimum at FF and the maximum at SS. Read at SS alone (``arrival_max_rise``
+at each flop), the mean latency under each clock gate lies between 468 and
+594 ps, and the ungated register tree's mean is 539 ps. The register files'
+clock pins, hung on ungated leaves, are the large outlier.
+
+Two further trials changed the netlist around the tree, each in a scratch
+session on a copy of the database, and were read at SS after
+``repair_design``:
+
+==================================================  ==========  ==========  ==============
+Trial                                               Setup WNS   Hold WNS    Gate means (ps)
+==================================================  ==========  ==========  ==============
+BUFx2 delay ahead of each early gate (55), SRAM     -164 ps     -106 ps     468 to 594
+pins from the tree net nearest 60 ps before the
+register mean, with a BUFx4 at each pin
+The same, after every gate of more than 16 flops    -216 ps     -118 ps     428 to 500
+was cloned next to its flops (388 clones)
+==================================================  ==========  ==========  ==============
+
+Both moved the worst hold paths off the register files, whose hold misses
+fell from 285 ps to under 50 ps, and left scan shift and port input paths
+of about 100 ps, which hold repair mends with a few buffers each. Neither
+mended the gate enables: the enable of each output-queue entry comes from
+``bl_ready`` through about 230 ps of logic after a 475 ps budget, and the
+gate's own setup is 65 ps, so its clock may run at most about 150 ps ahead
+of the flops. Cloning brought the gated subtrees' spread down to 72 ps but
+did not move the gates' clocks later.
 
 5. Next
 =======
