@@ -64,6 +64,7 @@ puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins on register leave
 # ---- port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
+source $::env(FLOW_SCRIPTS)/scan_enable.tcl
 estimate_parasitics -placement
 
 # ---- repair
