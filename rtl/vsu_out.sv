@@ -114,9 +114,11 @@ module vsu_out (
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
     logic clk_entry;
 
+    // The gate opens on every push to this slot, bypass or not, so its enable does not wait
+    // for bl_ready. A bypassed beat lands in a free slot that is never read.
     vsu_clock_gate u_gate_entry (
       .clk         (core_clk),
-      .enable      (queue_write && write_pointer == 4'(index)),
+      .enable      (push && write_pointer == 4'(index)),
       .test_enable (scan_en),
       .gclk        (clk_entry)
     );
