@@ -497,3 +497,12 @@ hold. The link chase is 240 ps plus two multiplexers and one channel's wire
 within 650 ps. The transmittance update loop is about 820 ps in LVT against
 922 ps. Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 30 ps
 uncertainty, and hold at SS and FF with 10 ps.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 856541e, the RTL of runs p6 and c2 in runs/.
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test. The reason is written in the commit message of the change
+and in the run record that follows it. Timing that the flow can still reach
+by sizing, buffering, clock-tree work or placement is not a reason.

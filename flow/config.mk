@@ -107,6 +107,10 @@ export CTS_SDC_FILE           = $(PROJECT_ROOT)/constraints/vsu_func.sdc
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# SRAM clock pins are fed this many ps ahead of the mean flop latency of their clock, so that
+# the macros' 50 ps hold is met with little repair (run c2).
+export SRAM_CLOCK_LEAD = 60
+
 # Hold is repaired to 8 ps, because a top's flat timing can read a block's hold 4 to 6 ps
 # worse than the block alone.
 export HOLD_SLACK_MARGIN = 8

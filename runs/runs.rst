@@ -12,24 +12,30 @@ stage says otherwise. Hold is not judged before the clock tree, and from the
 tree on clocks are propagated. Area is the
 standard-cell area without the 10,441 um2 of macros.
 
-=====  ================  ==================  ========  ==========  ========  ========  =====  ===========  ===============
-Run    RTL               Stage reached       WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Cells        Area (um2)
-=====  ================  ==================  ========  ==========  ========  ========  =====  ===========  ===============
-b1     0b408c3           bench, mutants      n/a       n/a         n/a       n/a       n/a    n/a          n/a
-s1     before f428345    synthesis           n/a       n/a         n/a       n/a       n/a    95,039       11,643
-p1     before f428345    global route        -132.1    -9,988      not run   0         n/a    98,047       13,456
-s2     c25f782           synthesis           n/a       n/a         n/a       n/a       n/a    97,000       12,160
-p3     c25f782           placement           -75.3     -167.3      not run   not run   n/a    95,639       13,507
-p4     92aea48           placement           -67.1     -438.9      not run   not run   n/a    96,154       13,516
-p5a    92aea48           placement repair    -288.7    n/a         not run   not run   n/a    n/a          n/a
-p5     92aea48           placement           -3.0      -12.6       not run   not run   n/a    96,154       13,534
-c1     92aea48           clock tree          -110.6    -1,997      +6.1      not run   n/a    112,458      15,059
-=====  ================  ==================  ========  ==========  ========  ========  =====  ===========  ===============
+=====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
+Run    RTL               Stage reached       WNS (ps)  TNS (ps)    Hold      Overflow  DRC      Cells        Area (um2)
+=====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
+b1     0b408c3           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
+s1     before f428345    synthesis           n/a       n/a         n/a       n/a       n/a      95,039       11,643
+p1     before f428345    global route        -132.1    -9,988      not run   0         n/a      98,047       13,456
+s2     c25f782           synthesis           n/a       n/a         n/a       n/a       n/a      97,000       12,160
+p3     c25f782           placement           -75.3     -167.3      not run   not run   n/a      95,639       13,507
+p4     92aea48           placement           -67.1     -438.9      not run   not run   n/a      96,154       13,516
+p5a    92aea48           placement repair    -288.7    n/a         not run   not run   n/a      n/a          n/a
+p5     92aea48           placement           -3.0      -12.6       not run   not run   n/a      96,154       13,534
+c1     92aea48           clock tree          -110.6    -1,997      +6.1      not run   n/a      112,458      15,059
+r1     92aea48           detailed route      -116.8    n/a         n/a       0         32,155   n/a          n/a
+p6     856541e           placement           -8.9      -12.3       not run   not run   n/a      96,221       13,521
+c2     856541e           clock tree          -13.3     n/a         -101.6    not run   n/a      107,073      14,644
+=====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
 and the placement repair buffers, and leave out the 6,237 taps (p4 onward,
 counted by checks/vt_share.tcl). Run p5a was stopped after the resize step, and its
-WNS is the repair's own figure with ``scan_en`` timed.
+WNS is the repair's own figure with ``scan_en`` timed. The DRC figure of r1
+is the detailed router's violation count after its first pass, and its WNS
+is at global routing. Runs p6 and c2 were made in a separate work folder at
+6 threads.
 
 2. Records
 ==========
@@ -44,3 +50,7 @@ WNS is the repair's own figure with ``scan_en`` timed.
   the flow's functional repair.
 * c1_clock_tree.rst: the first clock tree, its skew between gated and
   ungated flops, and the hold buffers that it cost.
+* r1_route_stopped.rst: global routing of c1, and its detailed routing,
+  stopped in the second pass.
+* c2_clock_tree_sram.rst: the output-queue gate change, the SRAM clock taps,
+  and the hold repair that stopped on scan shift paths.

@@ -1,0 +1,72 @@
+=====================================================
+Runs p6, c2: output-queue gates and SRAM clock taps
+=====================================================
+
+1. Runs
+=======
+
+Runs p6 and c2 take the RTL of commit 856541e, whose output-queue entry
+gates open on every push (runs/c1_clock_tree.rst gives the reason), through
+synthesis, placement and the clock tree, then global routing. The clock
+tree step already feeds each SRAM clock pin from its own BUFx4, driven from
+the tree net whose latency comes nearest 60 ps ahead of the mean flop
+latency (``SRAM_CLOCK_LEAD``). The runs were made in a separate work folder
+at 6 threads, with the flow of this commit except for the comments of
+flow/config.mk.
+
+2. Results
+==========
+
+The table below compares the two clock-tree runs. Setup and hold are the
+flow's figures after the repair that follows the tree.
+
+=================================  ================  ================
+Figure                             c1                c2
+=================================  ================  ================
+Placed WNS, ideal clocks (SS)      -3.0 ps (p5)      -8.9 ps (p6)
+Setup endpoints after the tree     144               129
+Setup WNS after repair             -84.3 ps          -13.3 ps
+Hold endpoints after the tree      4,926             4,470
+Hold buffers                       10,657            810
+Hold WNS after repair              +6.1 ps           -101.6 ps
+Utilization after the tree         58.2%             56.6%
+=================================  ================  ================
+
+The SRAM taps landed between 483 and 491 ps against a mean flop latency of
+546.5 ps, and no register-file pin is among the hold misses any more:
+
+.. code-block:: text
+
+   Clock tree: core_clk flops at 546.5 ps on average, SRAM clocks aimed at 486.5 ps
+   Clock tree: pair_pipe/u_trans_store/g_bank\[0\].u_regfile/u_macro/wclk from
+               pair_pipe/g_lane\[0\].u_lane/delaynet_18_core_clk, about 483.4 ps, 21.1 um away
+
+The worst setup paths left are the enables of the pair pipeline's control
+gate (``u_gate_control``), 5 endpoints at up to -11.6 ps.
+
+3. Hold repair stopped
+======================
+
+Hold repair gave up after 810 buffers with the worst slack unchanged:
+
+.. code-block:: text
+
+   final |  0 |  810 |  0 | +2.3% | -103.485 | -5585.659 | east_reset_sync/delay_2$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Every remaining miss is a scan shift path into an ``SI`` pin, or a port
+input into its edge flop. The worst runs from ``u_out/bl_weight[59]`` under
+the output gate (clock at 434 ps) to the east reset synchronizer's second
+delay flop on the ungated tree (640 ps), whose leaf carries 85 ps of wire
+to the east edge. The repair had 850 ps of setup slack on that path to
+spend and did not spend it. The chains are stitched by location without
+regard to clock latency, so a chain steps between gated and ungated flops
+many times. Shift is judged at the same skew in mode shift, so these
+misses are real. The next step is a scripted hold fix on the ``SI`` pins
+(a delay cell on each load pin), or stitching each chain within one clock
+gate's flops where it can.
+
+4. Global routing
+=================
+
+See section 5 when it is filled in; the detailed route was not started.
