@@ -120,6 +120,11 @@ estimate_parasitics -placement
 
 # ---- repair
 repair_timing_helper
+
+# The joint setup and hold pass stopped with scan shift paths 100 ps short (RSZ-0064, run c2).
+# A hold pass of its own then mended all 556 of them without touching setup.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect
