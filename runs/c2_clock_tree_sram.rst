@@ -1,6 +1,6 @@
-=====================================================
-Runs p6, c2: output-queue gates and SRAM clock taps
-=====================================================
+=======================================================
+Runs p6, c2, c3: output-queue gates and SRAM clock taps
+=======================================================
 
 1. Runs
 =======
@@ -59,14 +59,47 @@ input into its edge flop. The worst runs from ``u_out/bl_weight[59]`` under
 the output gate (clock at 434 ps) to the east reset synchronizer's second
 delay flop on the ungated tree (640 ps), whose leaf carries 85 ps of wire
 to the east edge. The repair had 850 ps of setup slack on that path to
-spend and did not spend it. The chains are stitched by location without
-regard to clock latency, so a chain steps between gated and ungated flops
-many times. Shift is judged at the same skew in mode shift, so these
-misses are real. The next step is a scripted hold fix on the ``SI`` pins
-(a delay cell on each load pin), or stitching each chain within one clock
-gate's flops where it can.
+spend and did not spend it. The chains are stitched by location without regard to clock latency, so a
+chain steps between gated and ungated flops many times. Shift is judged at
+the same skew in mode shift, so these misses are real.
 
-4. Global routing
-=================
+A second repair pass with hold alone, run in a scratch session on the same
+database, mended every one of them and left setup where it was:
 
-See section 5 when it is filled in; the detailed route was not started.
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 556 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1151 hold buffers.
+   after: setup -1.334e-11 hold 8.002e-12
+
+flow/scripts/cts_post.tcl now runs that pass after the joint one (commit
+bf45782). With it the tree costs about 1,960 hold buffers in all, against
+10,657 in run c1.
+
+4. Run c3
+=========
+
+Run c3 is ``make cts`` with the flow of commit bf45782 on the placement of
+p6, in the same work folder at 6 threads. The joint pass again stopped on
+the scan shift paths, and the hold pass after it mended them:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4470 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 810 hold buffers.
+   [INFO RSZ-0046] Found 659 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 362 hold buffers.
+   worst slack max -13.30
+   worst slack min 5.86
+
+Read again with propagated clocks at SS and FF, the worst setup slack is
+-13.3 ps (TNS -38.2 ps), at the pair pipeline's control gate enables, and
+the worst hold slack is +3.8 ps. The design holds 108,454 cells (14,744 um2,
+56.98% utilization, no SLVT).
+
+5. Routing
+==========
+
+Global routing of c2 was started and stopped in its pin access step, to
+free the machine for run c3. No detailed routing was made from c2 or c3.

@@ -27,6 +27,7 @@ c1     92aea48           clock tree          -110.6    -1,997      +6.1      not
 r1     92aea48           detailed route      -116.8    n/a         n/a       0         32,155   n/a          n/a
 p6     856541e           placement           -8.9      -12.3       not run   not run   n/a      96,221       13,521
 c2     856541e           clock tree          -13.3     n/a         -101.6    not run   n/a      107,073      14,644
+c3     856541e           clock tree          -13.3     -38.2       +3.8      not run   n/a      108,454      14,744
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -34,8 +35,8 @@ and the placement repair buffers, and leave out the 6,237 taps (p4 onward,
 counted by checks/vt_share.tcl). Run p5a was stopped after the resize step, and its
 WNS is the repair's own figure with ``scan_en`` timed. The DRC figure of r1
 is the detailed router's violation count after its first pass, and its WNS
-is at global routing. Runs p6 and c2 were made in a separate work folder at
-6 threads.
+is at global routing. Runs p6, c2 and c3 were made in a separate work folder
+at 6 threads.
 
 2. Records
 ==========
@@ -53,4 +54,5 @@ is at global routing. Runs p6 and c2 were made in a separate work folder at
 * r1_route_stopped.rst: global routing of c1, and its detailed routing,
   stopped in the second pass.
 * c2_clock_tree_sram.rst: the output-queue gate change, the SRAM clock taps,
-  and the hold repair that stopped on scan shift paths.
+  the hold repair that stopped on scan shift paths, and run c3 with a hold
+  pass of its own.

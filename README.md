@@ -17,13 +17,13 @@ Each figure names the run in runs/runs.rst that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | -8.9 ps setup at placement, ideal clocks; -13.3 ps setup and -101.6 ps hold after the clock tree (not met) | p6, c2 |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | -8.9 ps setup at placement, ideal clocks; -13.3 ps setup and +3.8 ps hold after the clock tree, before routing (setup not met) | p6, c3 |
 | Throughput | pair_rate_pct at least 95 | 96 | b1 |
 | Size | about 50,000 cells (estimate), at most 100,000 | 97,000 at synthesis with LANES = 8 (estimate missed) | s2 |
-| Utilization | 50% at the start of placement | 50.1% at the floorplan, 52.3% placed, 56.6% after the clock tree | p6, c2 |
+| Utilization | 50% at the start of placement | 50.1% at the floorplan, 52.3% placed, 57.0% after the clock tree | p6, c3 |
 | Outline | about 1.6:1 | 242.784 x 153.360 um, 1.58:1 | p4 |
 | Revision B strip | multiple of 2.16 um, at least 5% of the height, free of macros and side pins | 8.64 um, free | p3 |
-| SLVT share | at most 25% of cells | 0% | c2 |
+| SLVT share | at most 25% of cells | 0% | c3 |
 | Coverage | 90% of lines and branches | passed | m1 |
 | Mutants | 26 of 30, 14 of 20 in control | passed; every reachable survivor answered | m1 |
 | Routing | M1 to M7, no overflow | global route without overflow, 23.6% usage; detailed route stopped | r1 |
@@ -32,16 +32,15 @@ Each figure names the run in runs/runs.rst that produced it.
 ## Status
 
 Revision A is placed and clock-tree built at full size and is not signed
-off. Placed setup timing is within 9 ps of the period (run p6). The clock
-tree of run c2 leaves 13 ps of setup and 102 ps of hold to mend, the hold
-misses on scan shift paths where hold repair stopped
-(runs/c2_clock_tree_sram.rst). The first routing (run r1, on the earlier
-tree of run c1) passed global routing without overflow, and its detailed
-routing was stopped in the second pass, so no GDS exists and the whole
-sign-off run has not been made. signoff/pending lists every open item with
-its reason. The cell count is near twice the plan's estimate of 50,000, and
-LANES stays at 8 for the reasons in runs/s1_synthesis_sizing.rst. Revision B
-is not started.
+off. Placed setup timing is within 9 ps of the period (run p6). After the
+clock tree of run c3, setup misses by 13 ps at the enables of the pair
+pipeline's control gate, and hold is met (runs/c2_clock_tree_sram.rst).
+The first routing (run r1, on the earlier tree of run c1) passed global
+routing without overflow, and its detailed routing was stopped in the
+second pass, so no GDS exists and the whole sign-off run has not been made.
+signoff/pending lists every open item with its reason. The cell count is
+near twice the plan's estimate of 50,000, and LANES stays at 8 for the
+reasons in runs/s1_synthesis_sizing.rst. Revision B is not started.
 
 The RTL is frozen at commit 856541e (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
