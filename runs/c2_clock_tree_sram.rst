@@ -95,8 +95,23 @@ the scan shift paths, and the hold pass after it mended them:
 
 Read again with propagated clocks at SS and FF, the worst setup slack is
 -13.3 ps (TNS -38.2 ps), at the pair pipeline's control gate enables, and
-the worst hold slack is +3.8 ps. The design holds 108,454 cells (14,744 um2,
-56.98% utilization, no SLVT).
+the worst hold slack is +3.8 ps. The worst path starts at
+``u_out/credit_ok`` on a late east-edge leaf (640 ps, 84 ps of it on the
+leaf's wire) and runs through the walker's issue logic to the gate's enable.
+The gate is clocked at 272 ps, and its setup is 80 ps behind a 110 ps enable
+slew from a NAND2x2 driving 14.1 fF of wire:
+
+.. code-block:: text
+
+    640.3 ^ pair_pipe/u_out/credit_ok$_SDFF_PP0_/CLK
+    937.6 ^ walker/_12774_/Y (AND5x2_ASAP7_75t_L)
+   1117.0 ^ pair_pipe/_846_/Y (NAND2x2_ASAP7_75t_L)
+   1135.6 ^ pair_pipe/u_gate_control/icg/ENA (ICGx1_ASAP7_75t_R)
+   1223.6 ^ pair_pipe/u_gate_control/icg/CLK
+    -80.3   library setup time
+    -13.3   slack (VIOLATED)
+
+The design holds 108,454 cells (14,744 um2, 56.98% utilization, no SLVT).
 
 5. Routing
 ==========
