@@ -117,4 +117,16 @@ The design holds 108,454 cells (14,744 um2, 56.98% utilization, no SLVT).
 ==========
 
 Global routing of c2 was started and stopped in its pin access step, to
-free the machine for run c3. No detailed routing was made from c2 or c3.
+free the machine for run c3. Run c3 was then routed globally (run r2) with
+no overflow and 22.55% usage, M2 the fullest at 47.59%. Its detailed
+routing was started with ``DETAILED_ROUTE_END_ITERATION=1`` on the command
+line, to reach a GDS for a first sign-off run; the first pass took 37
+minutes at 8 threads and left 32,272 violations, again mostly on M2
+(end-of-line keep-out 10,029, recheck 6,598, shorts 2,826). The router went
+on into a second pass regardless of the setting, which would not have ended
+in time, and the run was stopped there. No GDS exists.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 32272.
+   [INFO DRT-0267] cpu time = 04:39:56, elapsed time = 00:36:59, memory = 26781.00 (MB)

@@ -28,15 +28,17 @@ r1     92aea48           detailed route      -116.8    n/a         n/a       0  
 p6     856541e           placement           -8.9      -12.3       not run   not run   n/a      96,221       13,521
 c2     856541e           clock tree          -13.3     n/a         -101.6    not run   n/a      107,073      14,644
 c3     856541e           clock tree          -13.3     -38.2       +3.8      not run   n/a      108,454      14,744
+r2     856541e           detailed route      n/a       n/a         n/a       0         32,272   n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
 and the placement repair buffers, and leave out the 6,237 taps (p4 onward,
-counted by checks/vt_share.tcl). Run p5a was stopped after the resize step, and its
-WNS is the repair's own figure with ``scan_en`` timed. The DRC figure of r1
-is the detailed router's violation count after its first pass, and its WNS
-is at global routing. Runs p6, c2 and c3 were made in a separate work folder
-at 6 threads.
+counted by checks/vt_share.tcl). Run p5a was stopped after the resize step,
+and its WNS is the repair's own figure with ``scan_en`` timed. The DRC
+figure of r1 and r2 is the detailed router's violation count after its
+first pass, and the WNS of r1 is at global routing. Runs p6, c2, c3 and r2
+were made in a separate work folder at 6 threads, r2's detailed routing at
+8.
 
 2. Records
 ==========
@@ -54,5 +56,5 @@ at 6 threads.
 * r1_route_stopped.rst: global routing of c1, and its detailed routing,
   stopped in the second pass.
 * c2_clock_tree_sram.rst: the output-queue gate change, the SRAM clock taps,
-  the hold repair that stopped on scan shift paths, and run c3 with a hold
-  pass of its own.
+  the hold repair that stopped on scan shift paths, run c3 with a hold
+  pass of its own, and the routing of c3 (r2), stopped in the second pass.

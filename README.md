@@ -26,7 +26,7 @@ Each figure names the run in runs/runs.rst that produced it.
 | SLVT share | at most 25% of cells | 0% | c3 |
 | Coverage | 90% of lines and branches | passed | m1 |
 | Mutants | 26 of 30, 14 of 20 in control | passed; every reachable survivor answered | m1 |
-| Routing | M1 to M7, no overflow | global route without overflow, 23.6% usage; detailed route stopped | r1 |
+| Routing | M1 to M7, no overflow | global route without overflow, 22.6% usage; detailed route stopped after its first pass | r2 |
 | DRC, LVS, IR drop, power | specification limits | not run yet | |
 
 ## Status
@@ -35,9 +35,10 @@ Revision A is placed and clock-tree built at full size and is not signed
 off. Placed setup timing is within 9 ps of the period (run p6). After the
 clock tree of run c3, setup misses by 13 ps at the enables of the pair
 pipeline's control gate, and hold is met (runs/c2_clock_tree_sram.rst).
-The first routing (run r1, on the earlier tree of run c1) passed global
-routing without overflow, and its detailed routing was stopped in the
-second pass, so no GDS exists and the whole sign-off run has not been made.
+Both routings (r1 on the earlier tree of c1, r2 on c3) passed global
+routing without overflow, and each detailed routing was stopped in its
+second pass with about 32,000 violations left by the first, so no GDS
+exists and the whole sign-off run has not been made.
 signoff/pending lists every open item with its reason. The cell count is
 near twice the plan's estimate of 50,000, and LANES stays at 8 for the
 reasons in runs/s1_synthesis_sizing.rst. Revision B is not started.
