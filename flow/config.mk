@@ -123,3 +123,10 @@ export HOLD_SLACK_MARGIN = 8
 # sized and buffered for 15 minutes and left the worst slack at -102 ps.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS     = 1
+
+# Global routing derates M2 and M3 more than the platform's 0.25 on every layer, so that routes
+# move up from the crowded lower layers. Set only at global routing, so placement is unchanged.
+# In run r3 this took M2's demand from 318,884 to 258,970 (-19%) for 0.9% more wire, with no
+# overflow; with M2 0.6, M3 0.45 and M4 0.3 global routing needed extra rip-up iterations.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_layers.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35

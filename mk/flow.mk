@@ -44,7 +44,7 @@ PLACE_INPUTS     = $(call SETTINGS_UNTIL,Clock tree); cat flow/scripts/edge_rele
 CTS_INPUTS       = $(call SETTINGS_UNTIL,Routing and finishing); cat constraints/vsu_func.sdc \
                      flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                      flow/scripts/scan_enable.tcl
-ROUTE_INPUTS     = $(call SETTINGS_UNTIL,end of settings)
+ROUTE_INPUTS     = $(call SETTINGS_UNTIL,end of settings); cat flow/scripts/grt_layers.tcl
 FINAL_INPUTS     = $(call SETTINGS_UNTIL,end of settings)
 
 # ==============================================================================
