@@ -96,6 +96,27 @@ load_ff   = 10
 [power]
 workload = "test=workload"
 
+# Structure
+
+# The register file is 32 bits wide on the bus, and its widest register holds 16 bits
+# (doc/interface.rst section 4): unused bits read 0 and writes to them are ignored.
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]",
+          "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]",
+          "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]",
+          "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "bits 31:16 of every register read 0 (doc/interface.rst section 4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+          "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+          "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the writable registers hold bits 11:0 at most, and writes to other bits are ignored (doc/interface.rst section 4)"
+
 # Crossings
 
 # Request and acknowledge toggles between core_clk and cfg_clk, two flops each side
