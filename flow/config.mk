@@ -36,6 +36,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_SLOW_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_FAST_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
+# The filler placer fills beside the RVT clock gates and port buffers only with RVT fillers
+# (DPL-0050), so both flavours are given. Deferred: the platform defines FILL_CELLS_T later.
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T))
+
 # ==============================================================================
 # Synthesis
 # ==============================================================================
@@ -127,6 +131,18 @@ export SKIP_REPORT_METRICS     = 1
 # Global routing derates M2 and M3 more than the platform's 0.25 on every layer, so that routes
 # move up from the crowded lower layers. Set only at global routing, so placement is unchanged.
 # In run r3 this took M2's demand from 318,884 to 258,970 (-19%) for 0.9% more wire, with no
-# overflow; with M2 0.6, M3 0.45 and M4 0.3 global routing needed extra rip-up iterations.
+# overflow. With M2 0.6, M3 0.45 and M4 0.3, M2's demand fell to 198,995 with 2.5% more wire,
+# but global routing needed extra rip-up iterations to clear overflow (run r3b, not routed on).
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_layers.tcl
 export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+
+# After routing, flow/scripts/eco.tcl extracts the routed wires and repairs setup and hold
+# where they lie within these margins (ps), then routes the changed nets again. The setup
+# margin allows for the gap between the flow's extraction and sign-off's; the hold margin is
+# the tree's, for the reason given there.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)

@@ -44,7 +44,9 @@ PLACE_INPUTS     = $(call SETTINGS_UNTIL,Clock tree); cat flow/scripts/edge_rele
 CTS_INPUTS       = $(call SETTINGS_UNTIL,Routing and finishing); cat constraints/vsu_func.sdc \
                      flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                      flow/scripts/scan_enable.tcl
-ROUTE_INPUTS     = $(call SETTINGS_UNTIL,end of settings); cat flow/scripts/grt_layers.tcl
+ROUTE_INPUTS     = $(call SETTINGS_UNTIL,ECO); cat flow/scripts/grt_layers.tcl
+ECO_INPUTS       = $(call SETTINGS_UNTIL,end of settings); cat constraints/vsu_func.sdc \
+                     flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/scan_enable.tcl
 FINAL_INPUTS     = $(call SETTINGS_UNTIL,end of settings)
 
 # ==============================================================================
@@ -74,8 +76,9 @@ $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,2_floorplan
 $(eval $(call stage,gplace,floorplan,$(GPLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
 $(eval $(call stage,place,gplace,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
 $(eval $(call stage,cts,place,$(CTS_INPUTS),do-cts,4_cts.odb))
-$(eval $(call stage,route,cts,$(ROUTE_INPUTS),do-route,5_route.odb))
-$(eval $(call stage,final,route,$(FINAL_INPUTS),do-finish do-gds,6_final.gds))
+$(eval $(call stage,route,cts,$(ROUTE_INPUTS),do-5_1_grt do-5_2_route do-5_3_fillcell,5_3_fillcell.odb))
+$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc,5_route.odb))
+$(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish do-gds,6_final.gds))
 
 # ==============================================================================
 # Checks
