@@ -144,5 +144,7 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35
 # where they lie within these margins (ps), then routes the changed nets again. The setup
 # margin allows for the gap between the flow's extraction and sign-off's; the hold margin is
 # the tree's, for the reason given there.
+export ECO_SLEW_MARGIN  = 10
+export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_L
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)

@@ -2,7 +2,8 @@
 # eco.tcl: timing repair on the routed database (stage eco, through ORFS's run target)
 # ==============================================================================
 # Reads the routed and filled database, extracts the routed wires, and repairs setup and hold
-# at both corners only where they are within ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps). Changed cells are legalised, the wires of every
+# at both corners only where they are within ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), after a
+# slew and capacitance repair with ECO_SLEW_MARGIN (percent). Changed cells are legalised, the wires of every
 # net whose pins changed or moved are removed, and those nets are routed again, globally and
 # in detail. Writes 5_route.odb, which the final stage reads. A met design is written as read.
 
@@ -38,6 +39,53 @@ proc eco_slacks {label} {
   return [list $setup $hold]
 }
 
+# Signal ports whose net reaches a cell other than a buffer. The scan stitch connects scan
+# ports straight to flops after the flow has buffered the ports.
+proc unbuffered_ports {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# A buffer between the port and its net, placed at the port and legalised later
+proc buffer_port {block bterm master index} {
+  set net [$bterm getNet]
+  set name "port_buffer_$index"
+  set buffer [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$bterm getName] buffered by $name"
+}
+
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -58,8 +106,17 @@ lassign [eco_slacks "routed"] setup hold
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
-  puts "eco: setup and hold are met with their margins; the routed database is copied unchanged"
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [sta::redirect_string_end]
+set electrical_misses [regexp -all {VIOLATED} $electrical]
+puts "eco routed: $electrical_misses slew and capacitance misses"
+
+set port_misses [llength [unbuffered_ports $block]]
+puts "eco routed: $port_misses signal ports without a buffer"
+
+if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical_misses == 0 && $port_misses == 0} {
+  puts "eco: setup, hold, slew and capacitance are met; the routed database is copied unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -81,14 +138,25 @@ foreach net [$block getNets] {
 }
 
 # ---- repair
-# Nets keep their extracted parasitics; a resized cell changes only its pins' loads.
+# Nets keep their extracted parasitics; a resized cell changes only its pins' loads, and the
+# nets of new buffers are left without wire parasitics until the extraction at the end.
+# Global routing is not kept in memory: with -start_incremental on a routed database read
+# afresh, rebuffering found global routes missing for some nets (RSZ-0074), and
+# -end_incremental spent over 25 minutes in maze routing on run r3.
 remove_fillers
-global_route -start_incremental
+set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+set index 0
+foreach bterm [unbuffered_ports $block] {
+  buffer_port $block $bterm $port_master $index
+  incr index
+}
+# Slew and capacitance first: the routed wires broke the 320 ps slew limit at clock gate
+# enables and scan enables (run r3 before this stage).
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 if {$setup < $setup_margin} {
-  # Pin swaps and buffer removal rewire nets in ways that are harder to track: sizing,
-  # buffering and cloning are enough for the last few picoseconds.
+  # Sizing only: pin swaps and buffer removal rewire nets.
   log_cmd repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
-    -skip_buffer_removal -verbose
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 }
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
@@ -127,7 +195,11 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $changed] cells new, resized or moved; $rerouted nets routed again"
 
-global_route -end_incremental
+# Guides for every net, with the route stage's layer settings; nets that keep their wires
+# are left as routed by the detailed router.
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_SCRIPTS)/grt_layers.tcl
+log_cmd global_route -congestion_iterations 30
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -141,3 +213,4 @@ check_placement
 write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract 5_route.odb $::env(RESULTS_DIR)/5_4_eco_repaired.spef
 eco_slacks "after repair"
+report_check_types -max_slew -max_capacitance -violators

@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout_image.tcl: shapes of a placed database for layout_image.py
+# layout_image.tcl: shapes of a placed database for layout_image.py (taps and fill left out)
 # ==============================================================================
 
 read_db $::env(IMAGE_ODB)
@@ -15,7 +15,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     puts $handle [box_line macro [$master getName] [$inst getBBox]]
-  } elseif {![string match "*WELLTAP" [$master getType]]} {
+  } elseif {![string match "*WELLTAP" [$master getType]] && [$master getType] ne "CORE_SPACER"
+            && ![string match {DECAP*} [$master getName]] && ![string match {FILLER*} [$master getName]]} {
     set path [lrange [split [string map {\\ ""} [$inst getName]] "/"] 0 end-1]
     puts $handle [box_line cell [expr {[llength $path] ? [join $path "/"] : "-"}] [$inst getBBox]]
   }
