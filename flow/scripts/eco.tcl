@@ -159,7 +159,21 @@ if {$setup < $setup_margin} {
     -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 }
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+# Only new and resized cells move: in run r3 a free legalisation moved 5,637 cells, and the
+# router then found a moved flop's pin without an access point (DRT-1231).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_signature $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # ---- nets to route again
@@ -170,6 +184,44 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
+# The wires of untouched nets can cover the pins of a cell that moved or grew beside them
+# (DRT-1231). Cells within a site row and 2 um of a changed cell count as changed for routing.
+set bin_um 2.0
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {int($bin_um * $dbu)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+}
+set near [dict create]
+set margin_x $bin
+set margin_y [expr {int(0.27 * $dbu)}]
+dict for {name flag} $changed {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $margin_x}]
+  set x1 [expr {[$box xMax] + $margin_x}]
+  set y0 [expr {[$box yMin] - $margin_y}]
+  set y1 [expr {[$box yMax] + $margin_y}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx $by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx $by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+          dict set near [$other getName] 1
+        }
+      }
+    }
+  }
+}
+set changed [dict merge $near $changed]
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -193,7 +245,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "eco: [dict size $changed] cells new, resized or moved; $rerouted nets routed again"
+puts "eco: [dict size $changed] cells new, resized, moved or beside those; $rerouted nets routed again"
 
 # Guides for every net, with the route stage's layer settings; nets that keep their wires
 # are left as routed by the detailed router.
