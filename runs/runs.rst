@@ -29,6 +29,10 @@ p6     856541e           placement           -8.9      -12.3       not run   not
 c2     856541e           clock tree          -13.3     n/a         -101.6    not run   n/a      107,073      14,644
 c3     856541e           clock tree          -13.3     -38.2       +3.8      not run   n/a      108,454      14,744
 r2     856541e           detailed route      n/a       n/a         n/a       0         32,272   n/a          n/a
+r3s    856541e           global route        n/a       n/a         n/a       0         n/a      n/a          n/a
+r3b    856541e           global route        n/a       n/a         n/a       0         n/a      n/a          n/a
+r3     856541e           detailed route      -24.6     -329.5      -18.7     0         0        n/a          n/a
+r3n    856541e           final, sign-off     -24.6     -329.5      -18.5     0         0        108,441      14,744
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -38,7 +42,14 @@ and its WNS is the repair's own figure with ``scan_en`` timed. The DRC
 figure of r1 and r2 is the detailed router's violation count after its
 first pass, and the WNS of r1 is at global routing. Runs p6, c2, c3 and r2
 were made in a separate work folder at 6 threads, r2's detailed routing at
-8.
+8. Runs r3s, r3b and r3 start from c3's database with the layer settings of
+runs/r3_route_eco.rst; r3's figures are the flow's extraction of the routed
+database, at 12 threads, and its DRC figure is the router's. Run r3n is the
+final stage and the whole sign-off run on r3's routed database without the
+ECO; its figures are sign-off's (setup at SS, hold at FF), and its cell
+count is that of checks/vt_share.tcl (taps and fill left out). Its DRC
+column is the router's count; sign-off's deck passed on the 80 windows it
+drew (runs/signoff_r3n.rst).
 
 2. Records
 ==========
@@ -55,6 +66,11 @@ were made in a separate work folder at 6 threads, r2's detailed routing at
   ungated flops, and the hold buffers that it cost.
 * r1_route_stopped.rst: global routing of c1, and its detailed routing,
   stopped in the second pass.
+* r3_route_eco.rst: global routing with layer adjustments, the detailed
+  routing of c3 to the end, the fillers, and the three attempts of the ECO
+  stage.
+* signoff_r3n.rst: the first whole sign-off run, on r3's routed database,
+  and the own scripts on it.
 * c2_clock_tree_sram.rst: the output-queue gate change, the SRAM clock taps,
   the hold repair that stopped on scan shift paths, run c3 with a hold
   pass of its own, and the routing of c3 (r2), stopped in the second pass.

@@ -9,7 +9,7 @@ It evaluates one pair (eight pixels) per cycle at 1.05 GHz in ASAP7, with 13
 SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
 port and register description.
 
-![Revision A after the clock tree, run c2, cells coloured by unit](runs/img/vsu_4_cts.png)
+![Revision A routed, run r3 (final database r3n), cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
 
 ## Targets and results
 
@@ -17,29 +17,36 @@ Each figure names the run in runs/runs.rst that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | -8.9 ps setup at placement, ideal clocks; -13.3 ps setup and +3.8 ps hold after the clock tree, before routing (setup not met) | p6, c3 |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | routed, sign-off: setup -24.6 ps at SS (41 endpoints), hold -18.5 ps at FF (67 endpoints, mostly scan shift); not met | r3n |
 | Throughput | pair_rate_pct at least 95 | 96 | b1 |
 | Size | about 50,000 cells (estimate), at most 100,000 | 97,000 at synthesis with LANES = 8 (estimate missed) | s2 |
-| Utilization | 50% at the start of placement | 50.1% at the floorplan, 52.3% placed, 57.0% after the clock tree | p6, c3 |
+| Utilization | 50% at the start of placement | 50.1% at the floorplan, 52.3% placed, 57.0% after the clock tree and routed | p6, c3, r3n |
 | Outline | about 1.6:1 | 242.784 x 153.360 um, 1.58:1 | p4 |
 | Revision B strip | multiple of 2.16 um, at least 5% of the height, free of macros and side pins | 8.64 um, free | p3 |
-| SLVT share | at most 25% of cells | 0% | c3 |
+| SLVT share | at most 25% of cells | 0% of 108,441 cells | r3n |
 | Coverage | 90% of lines and branches | passed | m1 |
 | Mutants | 26 of 30, 14 of 20 in control | passed; every reachable survivor answered | m1 |
-| Routing | M1 to M7, no overflow | global route without overflow, 22.6% usage; detailed route stopped after its first pass | r2 |
-| DRC, LVS, IR drop, power | specification limits | not run yet | |
+| Routing | M1 to M7, no overflow | routed in M2 to M7, router clean (0 violations); global route without overflow | r3 |
+| IR drop | at most 2% static per rail | VSS 3.70%, VDD 3.35%; not met | r3n |
+| Clock skew at ports | port registers within 5% of the period | 98.9 ps spread at SS against 47.6 ps; not met | r3n |
+| Slew | 320 ps | 94 pins over at SS, worst 504.6 ps at clock gate enables; not met | r3n |
+| DRC, LVS, power | kit deck clean, ports on their nets, power reported | passed: DRC on the 80 of 400 windows that sign-off draws, LVS by tracing metal to pins (the kit has no LVS deck), power 112.9 mW on the sustained workload | r3n |
 
 ## Status
 
-Revision A is placed and clock-tree built at full size and is not signed
-off. Placed setup timing is within 9 ps of the period (run p6). After the
-clock tree of run c3, setup misses by 13 ps at the enables of the pair
-pipeline's control gate, and hold is met (runs/c2_clock_tree_sram.rst).
-Both routings (r1 on the earlier tree of c1, r2 on c3) passed global
-routing without overflow, and each detailed routing was stopped in its
-second pass with about 32,000 violations left by the first, so no GDS
-exists and the whole sign-off run has not been made.
-signoff/pending lists every open item with its reason. The cell count is
+Revision A is routed at full size and has had its first whole sign-off run
+(runs/signoff_r3n.rst), which does not pass: SIGNOFF FAIL, with 20 checks passed, four open (slack, clocks, electrical, IR drop), routing stopped by memory in that run and passed alone, and power, DRC and LVS failing only on pending rows written before they were judged. The
+routing of run r3 converged to no router violations in 1 h 37 min at 12
+threads (runs/r3_route_eco.rst). Routed setup misses by 24.6 ps in the
+axis and lane datapath, hold by 18.5 ps at FF on scan shift paths, 94 pins
+break the slew limit at clock-gate and test enables, the port registers'
+clock spread is twice its limit, and static drop is 3.7% against 2%. The
+ECO stage that is meant to mend slew, ports, hold and setup on the routed
+database (flow/scripts/eco.tcl) has not finished on it yet: its third
+attempt stopped in detailed routing (DRT-1231), and the version that
+answers that has been run only on a global-routed database. The final
+database signed off here is therefore the router's, without the ECO.
+signoff/pending lists every open item with its figure. The cell count is
 near twice the plan's estimate of 50,000, and LANES stays at 8 for the
 reasons in runs/s1_synthesis_sizing.rst. Revision B is not started.
 
@@ -59,7 +66,7 @@ is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | Model tests, the bench, coverage and mutants through `signoff`, then synthesis to global placement with the floorplan check and the early sign-off run |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, each saved as a database under build/flow |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages, each saved as a database under build/flow; `eco` repairs the routed database |
 | `make own-checks` | Four-state reset run, reset fan-out check, and each one's bad input |
 | `make signoff` | Every stage to GDS, the whole `signoff` run with `--record`, and the own scripts with their bad inputs: scan shift through every chain, four-state reset run, SLVT share, utilization, floorplan and scan targets, reset fan-out |
 | `make check-scan`, `check-vt`, `check-util` | One own script on the final database (`SCAN_ODB`, `VT_DB`, `UTIL_FINAL_DB` choose another) |
