@@ -35,20 +35,25 @@ Each figure names the run in runs/runs.rst that produced it.
 ## Status
 
 Revision A is routed at full size and has had its first whole sign-off run
-(runs/signoff_r3n.rst), which does not pass: SIGNOFF FAIL, with 20 checks passed, four open (slack, clocks, electrical, IR drop), routing stopped by memory in that run and passed alone, and power, DRC and LVS failing only on pending rows written before they were judged. The
-routing of run r3 converged to no router violations in 1 h 37 min at 12
-threads (runs/r3_route_eco.rst). Routed setup misses by 24.6 ps in the
-axis and lane datapath, hold by 18.5 ps at FF on scan shift paths, 94 pins
-break the slew limit at clock-gate and test enables, the port registers'
-clock spread is twice its limit, and static drop is 3.7% against 2%. The
-ECO stage that is meant to mend slew, ports, hold and setup on the routed
-database (flow/scripts/eco.tcl) has not finished on it yet: its third
-attempt stopped in detailed routing (DRT-1231), and the version that
-answers that has been run only on a global-routed database. The final
-database signed off here is therefore the router's, without the ECO.
-signoff/pending lists every open item with its figure. The cell count is
-near twice the plan's estimate of 50,000, and LANES stays at 8 for the
-reasons in runs/s1_synthesis_sizing.rst. Revision B is not started.
+(runs/signoff_r3n.rst), which does not pass: SIGNOFF FAIL, with 20 checks
+passed, four open (slack, clocks, electrical, IR drop), routing stopped by
+memory in that run and passed alone, and power, DRC and LVS failing only on
+pending rows written before they were judged. The routing of run r3
+converged to no router violations in 1 h 37 min at 12 threads
+(runs/r3_route_eco.rst). Routed setup misses by 24.6 ps in the axis and lane
+datapath, hold by 18.5 ps at FF on scan shift paths, 94 pins break the slew
+limit at clock-gate and test enables, the port registers' clock spread is
+twice its limit, and static drop is 3.7% against 2%. The ECO stage that is
+meant to mend slew, ports, hold and setup on the routed database
+(flow/scripts/eco.tcl) has not finished on it yet: its third attempt stopped
+in detailed routing (DRT-1231), and the version that answers that has been
+run only on a global-routed database. The final database signed off here is
+therefore the router's, without the ECO. It was built from c3's clock-tree
+database in a copied work folder with ORFS's own stage targets, so `make
+signoff` has not yet run end to end from a clean checkout. signoff/pending
+lists every open item with its figure. The cell count is near twice the
+plan's estimate of 50,000, and LANES stays at 8 for the reasons in
+runs/s1_synthesis_sizing.rst. Revision B is not started.
 
 The RTL is frozen at commit 856541e (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
