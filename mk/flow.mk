@@ -16,7 +16,8 @@ STAMPS       := $(WORK_DIR)/stamps
 # has no scan twin, and RVT cells are loaded only for the RTL's clock gate and the port driver.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's do- targets are steps in order, so they run one at a time even under make -j.
+ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
           DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
           WORK_HOME=$(WORK_DIR) \
           FILELISTS="$(abspath $(FILELISTS))" \

@@ -7,8 +7,11 @@ SIGNOFF_CFG := signoff/vsu.toml
 
 .PHONY: ci model-test bench function
 
-# Everything that CI runs
+# Everything that CI runs. .ci/run runs these side by side (make -j), so the bench and mutants
+# take FUNCTION_JOBS=6 threads next to the flow's NUM_CORES.
 ci: model-test function own-checks check-floorplan-bad ci-flow
+
+FUNCTION_JOBS ?= 12
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -17,7 +20,7 @@ bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/function
 
 # ----------------------------------------------------------------------------
 # Own checks

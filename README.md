@@ -76,4 +76,6 @@ is the project's sign-off.
 | `make signoff` | Every stage to GDS, the whole `signoff` run with `--record`, and the own scripts with their bad inputs: scan shift through every chain, four-state reset run, SLVT share, utilization, floorplan and scan targets, reset fan-out |
 | `make check-scan`, `check-vt`, `check-util` | One own script on the final database (`SCAN_ODB`, `VT_DB`, `UTIL_FINAL_DB` choose another) |
 
-The test command that CI runs is `make ci` (through `.ci/run`).
+The test command that CI runs (through `.ci/run`) is
+`make -j 5 --output-sync=target FUNCTION_JOBS=6 ci`, which runs the bench,
+mutants and own checks beside synthesis and placement.
