@@ -5,7 +5,9 @@
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_WORK  ?= build/flow
 FILELISTS  ?= rtl/files_front.f rtl/files_pipe.f
-NUM_CORES  := 8
+NUM_CORES   ?= 8
+# The detailed router runs at a count of its own: its passes are the longest steps of the flow.
+ROUTE_CORES ?= 12
 
 PROJECT_ROOT := $(abspath .)
 WORK_DIR     := $(abspath $(FLOW_WORK))
@@ -17,11 +19,12 @@ STAMPS       := $(WORK_DIR)/stamps
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
 # ORFS's do- targets are steps in order, so they run one at a time even under make -j.
-ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+# $(1) is the thread count.
+ORFS_WITH = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
           DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
           WORK_HOME=$(WORK_DIR) \
           FILELISTS="$(abspath $(FILELISTS))" \
-          NUM_CORES=$(NUM_CORES) \
+          NUM_CORES=$(1) \
           DONT_USE_CELLS="$(DONT_USE)"
 
 # ==============================================================================
@@ -55,18 +58,18 @@ FINAL_INPUTS     = $(call SETTINGS_UNTIL,end of settings)
 # ==============================================================================
 
 # $(1) stage, $(2) previous stage, $(3) command that prints the inputs, $(4) ORFS targets,
-# $(5) database written. A stage runs again when the hash of its inputs, the previous
+# $(5) database written, $(6) thread count (NUM_CORES if empty). A stage runs again when the hash of its inputs, the previous
 # stage's stamp and its ORFS command differs from its own stamp, whatever the files' dates.
 define stage
 .PHONY: $(1)
 $(1): $(2)
 	@mkdir -p $(STAMPS)
-	@digest=$$$$( { $(if $(2),cat $(STAMPS)/$(2).sha256;) $(3); echo '$(ORFS) $(4)'; } | sha256sum | cut -d' ' -f1 ); \
+	@digest=$$$$( { $(if $(2),cat $(STAMPS)/$(2).sha256;) $(3); echo '$(call ORFS_WITH,$(or $(6),$(NUM_CORES))) $(4)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(RESULTS)/$(5) ] && [ "$$$$digest" = "$$$$(cat $(STAMPS)/$(1).sha256 2>/dev/null)" ]; then \
 	  echo "$(1): up to date ($(RESULTS)/$(5))"; \
 	else \
 	  rm -f $(STAMPS)/$(1).sha256 && \
-	  $(ORFS) $(4) && \
+	  $(call ORFS_WITH,$(or $(6),$(NUM_CORES))) $(4) && \
 	  test -f $(RESULTS)/$(5) && \
 	  echo $$$$digest > $(STAMPS)/$(1).sha256; \
 	fi
@@ -77,8 +80,8 @@ $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,2_floorplan
 $(eval $(call stage,gplace,floorplan,$(GPLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
 $(eval $(call stage,place,gplace,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
 $(eval $(call stage,cts,place,$(CTS_INPUTS),do-cts,4_cts.odb))
-$(eval $(call stage,route,cts,$(ROUTE_INPUTS),do-5_1_grt do-5_2_route do-5_3_fillcell,5_3_fillcell.odb))
-$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc,5_route.odb))
+$(eval $(call stage,route,cts,$(ROUTE_INPUTS),do-5_1_grt do-5_2_route do-5_3_fillcell,5_3_fillcell.odb,$(ROUTE_CORES)))
+$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc,5_route.odb,$(ROUTE_CORES)))
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish do-gds,6_final.gds))
 
 # ==============================================================================

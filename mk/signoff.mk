@@ -4,6 +4,8 @@
 
 SIGNOFF_OUT    ?= build/signoff/vsu
 SIGNOFF_RECORD ?= --record
+# A routing check's tile holds about 8.4 GB, so the run takes fewer jobs than the flow.
+SIGNOFF_JOBS   ?= 4
 
 OWN_SIGNOFF_CHECKS := check-scan check-scan-bad check-fourstate check-fourstate-bad \
                       check-vt check-vt-bad check-util check-util-bad \
@@ -21,6 +23,6 @@ signoff: final
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CFG) -D flow=$(FLOW_WORK) -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CFG) -D flow=$(FLOW_WORK) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
 
 own-signoff-checks: $(OWN_SIGNOFF_CHECKS)

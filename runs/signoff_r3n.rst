@@ -37,7 +37,8 @@ design        PASS    14 of 14
 bench         PASS    15 of 15
 coverage      PASS    3 of 3
 mutants       PASS    2 of 2; survivors 29 (bucket store write enable) and
-                      90 (register write strobe) noted by the tool
+                      90 (register write strobe) noted by the tool, both
+                      out of reach of allowed inputs (b1_bench_first.rst)
 gatesim       PASS    22 of 22, synthesized and final netlists
 size          PASS    2 of 2, 97,107 cells at synthesis
 equiv         PASS    6 of 6, with scan_en and scan_mode at 0

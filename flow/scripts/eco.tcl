@@ -1,11 +1,6 @@
 # ==============================================================================
 # eco.tcl: timing repair on the routed database (stage eco, through ORFS's run target)
 # ==============================================================================
-# Reads the routed and filled database, extracts the routed wires, and repairs setup and hold
-# at both corners only where they are within ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), after a
-# slew and capacitance repair with ECO_SLEW_MARGIN (percent). Changed cells are legalised, the wires of every
-# net whose pins changed or moved are removed, and those nets are routed again, globally and
-# in detail. Writes 5_route.odb, which the final stage reads. A met design is written as read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -101,6 +96,63 @@ proc inst_signature {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Boxes binned on a square grid of bin database units, in the dictionary named by var
+proc cover_box {var bin box grow} {
+  upvar $var boxes
+  set x0 [expr {[$box xMin] - $grow}]
+  set y0 [expr {[$box yMin] - $grow}]
+  set x1 [expr {[$box xMax] + $grow}]
+  set y1 [expr {[$box yMax] + $grow}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend boxes "$bx $by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
+# True when a wire has a segment on M1 or M2, or a via from them, over one of the boxes
+proc wire_covers {wire boxes bin} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if {$level > 2} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+          if {![dict exists $boxes "$bx $by"]} {
+            continue
+          }
+          foreach box [dict get $boxes "$bx $by"] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 eco_extract 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_routed.spef
 lassign [eco_slacks "routed"] setup hold
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -138,11 +190,9 @@ foreach net [$block getNets] {
 }
 
 # ---- repair
-# Nets keep their extracted parasitics; a resized cell changes only its pins' loads, and the
-# nets of new buffers are left without wire parasitics until the extraction at the end.
-# Global routing is not kept in memory: with -start_incremental on a routed database read
-# afresh, rebuffering found global routes missing for some nets (RSZ-0074), and
-# -end_incremental spent over 25 minutes in maze routing on run r3.
+# Untouched nets keep their extracted parasitics. Incremental global routing is not used:
+# with -start_incremental, rebuffering found global routes missing for some nets (RSZ-0074),
+# and -end_incremental spent over 25 minutes in maze routing on run r3.
 remove_fillers
 set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 set index 0
@@ -150,6 +200,12 @@ foreach bterm [unbuffered_ports $block] {
   buffer_port $block $bterm $port_master $index
   incr index
 }
+# Sizing on a routed database read afresh crashed in the global router's callback
+# (addDirtyNet) until the global router had routed the design in this session.
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_SCRIPTS)/grt_layers.tcl
+log_cmd global_route -congestion_iterations 30
+
 # Slew and capacitance first: the routed wires broke the 320 ps slew limit at clock gate
 # enables and scan enables (run r3 before this stage).
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
@@ -184,45 +240,18 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
-# The wires of untouched nets can cover the pins of a cell that moved or grew beside them
-# (DRT-1231). Cells within a site row and 2 um of a changed cell count as changed for routing.
-set bin_um 2.0
+# Wires of untouched nets on M1 and M2 can cover the pins of a new or resized cell, and the
+# router then finds no access point (DRT-1231 in run r3). Such nets are routed again too.
 set dbu [$block getDbUnitsPerMicron]
-set bin [expr {int($bin_um * $dbu)}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
-}
-set near [dict create]
-set margin_x $bin
-set margin_y [expr {int(0.27 * $dbu)}]
+set bin [expr {2 * $dbu}]
+set grow [expr {int(0.054 * $dbu)}]
+set boxes [dict create]
 dict for {name flag} $changed {
-  set box [[$block findInst $name] getBBox]
-  set x0 [expr {[$box xMin] - $margin_x}]
-  set x1 [expr {[$box xMax] + $margin_x}]
-  set y0 [expr {[$box yMin] - $margin_y}]
-  set y1 [expr {[$box yMax] + $margin_y}]
-  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins "$bx $by"]} {
-        continue
-      }
-      foreach other [dict get $bins "$bx $by"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-          dict set near [$other getName] 1
-        }
-      }
-    }
-  }
+  cover_box boxes $bin [[$block findInst $name] getBBox] $grow
 }
-set changed [dict merge $near $changed]
 
 set rerouted 0
+set covering 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -237,26 +266,66 @@ foreach net [$block getNets] {
       }
     }
   }
+  set wire [$net getWire]
+  if {!$touched && $wire ne "NULL" && [wire_covers $wire $boxes $bin]} {
+    set touched 1
+    incr covering
+  }
   if {$touched} {
-    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     incr rerouted
   }
 }
-puts "eco: [dict size $changed] cells new, resized, moved or beside those; $rerouted nets routed again"
+puts "eco: [dict size $changed] cells new, resized or moved; $rerouted nets routed again, $covering of them for wires over those cells"
 
-# Guides for every net, with the route stage's layer settings; nets that keep their wires
-# are left as routed by the detailed router.
-source $::env(FASTROUTE_TCL)
-source $::env(FLOW_SCRIPTS)/grt_layers.tcl
+# Guides for every net again; nets that keep their wires are left as routed by the detailed
+# router.
 log_cmd global_route -congestion_iterations 30
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-log_cmd detailed_route {*}$route_args
+# A pin that still has no access point names its cell: the wires of every net on that cell
+# and of every net over it are removed, and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+    error "eco: detailed routing failed ($message)"
+  }
+  set pin [string map {\\[ [ \\] ]} $pin]
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: detailed routing failed at $pin, whose cell is not in the database"
+  }
+  set boxes [dict create]
+  cover_box boxes $bin [$inst getBBox] [expr {int(0.5 * $dbu)}]
+  set cleared 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set on_cell 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        set on_cell 1
+        break
+      }
+    }
+    if {$on_cell || [wire_covers $wire $boxes $bin]} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: no access point at $pin; $cleared nets on or over [$inst getName] routed again"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
