@@ -471,7 +471,10 @@ Revision B strip                    8.64 um (5% of the height is 7.67 um)
 
 The grid uses the platform's M1 and M2 rails, M5 and M6 straps, and a macro
 grid from the macros' M4 pins to M5. M7 straps carry the block's supply pins,
-because M8 and M9 belong to the top's grid. The static drop is at most 2% of
+because M8 and M9 belong to the top's grid. The register files are 6 um wide,
+so they get M5 straps of their own at a 1.08 um pitch, joined to the core's
+M6 straps. The macro grids' halo is 1 um, inside the 2 um row keep-out, so
+the first rail beside a macro keeps its vias to M5. The static drop is at most 2% of
 the supply per rail, counting 3 mW for each 256x128 or 64x256 macro and 1 mW
 for each smaller one, 25 mW in all for the 13 macros.
 

@@ -135,3 +135,14 @@ layout-image: place
 	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
 	klayout -zz -rd shapes=$(WORK_DIR)/$(IMAGE_STAGE)_shapes.txt -rd png=runs/img/vsu_$(IMAGE_STAGE).png \
 	  -r flow/scripts/layout_image.py
+
+# ==============================================================================
+# Power grid probe
+# ==============================================================================
+
+# Static drop of the placed design with vectorless activity, to find where the drop lies
+# before routing. The sign-off run gives the figures.
+.PHONY: ir-probe
+ir-probe: place
+	$(call ORFS_WITH,$(NUM_CORES)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/ir_probe.tcl \
+	  RUN_LOG_NAME_STEM=ir_probe

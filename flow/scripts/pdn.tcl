@@ -25,9 +25,21 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pitch is set explicitly.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# ---- macro grid
+# ---- macro grids
 # SRAM supply pins are M4 bars across the macro. The core M5 straps cross over them.
+# The halo stays inside the 2 um row keep-out: at 2 um the first rail above a macro lost its
+# vias to M5 and was fed only from beyond the macro row (run r3n, VSS 3.70%).
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
-  -halo {2.0 2.0 2.0 2.0} -default
+  -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# A register file is 6 um wide, so only one core M5 strap of each supply crossed it, and its
+# whole current went through that strap (run r3n, VDD 3.35%). Its own grid has M5 straps at a
+# fine pitch, joined to the core M6 straps above. With M6 in this grid too, the core M6 was
+# cut over the macro and VDD lost its path to M7.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_32x46} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
