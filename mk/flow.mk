@@ -141,8 +141,11 @@ layout-image: place
 # ==============================================================================
 
 # Static drop of the placed design with vectorless activity, to find where the drop lies
-# before routing. The sign-off run gives the figures.
+# before routing. The sign-off run gives the figures. The probe takes PROBE_CORES, since a
+# NUM_CORES of its own would change every stage's digest and rebuild the placement.
+PROBE_CORES ?= 2
+
 .PHONY: ir-probe
 ir-probe: place
-	$(call ORFS_WITH,$(NUM_CORES)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/ir_probe.tcl \
+	$(call ORFS_WITH,$(PROBE_CORES)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/ir_probe.tcl \
 	  RUN_LOG_NAME_STEM=ir_probe

@@ -250,6 +250,33 @@ dict for {name flag} $changed {
   cover_box boxes $bin [[$block findInst $name] getBBox] $grow
 }
 
+# Pin access is worked out with the neighbours in the row, so cells that abut a changed cell
+# have their nets routed again as well (DRT-1231 at an untouched flop in run r4).
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend row_cells "[$box yMin] [expr {[$box xMin] / $bin}]" $inst
+}
+set neighbours [dict create]
+dict for {name flag} $changed {
+  set box [[$block findInst $name] getBBox]
+  for {set bx [expr {([$box xMin] - $grow) / $bin}]} {$bx <= ([$box xMax] + $grow) / $bin} {incr bx} {
+    if {![dict exists $row_cells "[$box yMin] $bx"]} {
+      continue
+    }
+    foreach other [dict get $row_cells "[$box yMin] $bx"] {
+      set obox [$other getBBox]
+      if {[$obox xMax] >= [$box xMin] - $grow && [$obox xMin] <= [$box xMax] + $grow} {
+        dict set neighbours [$other getName] 1
+      }
+    }
+  }
+}
+set changed [dict merge $neighbours $changed]
+
 set rerouted 0
 set covering 0
 foreach net [$block getNets] {
@@ -278,7 +305,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "eco: [dict size $changed] cells new, resized or moved; $rerouted nets routed again, $covering of them for wires over those cells"
+puts "eco: [dict size $changed] cells new, resized, moved or abutting those; $rerouted nets routed again, $covering of them for wires over those cells"
 
 # Guides for every net again; nets that keep their wires are left as routed by the detailed
 # router.
@@ -299,7 +326,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
     error "eco: detailed routing failed ($message)"
   }
-  set pin [string map {\\[ [ \\] ]} $pin]
+  # Database names keep the escaped brackets that the message prints
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
   if {$inst eq "NULL"} {
     error "eco: detailed routing failed at $pin, whose cell is not in the database"

@@ -72,6 +72,7 @@ is the project's sign-off.
 |---|---|
 | `make ci` | Model tests, the bench, coverage and mutants through `signoff`, then synthesis to global placement with the floorplan check and the early sign-off run |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages, each saved as a database under build/flow; `eco` repairs the routed database |
+| `make ir-probe` | Static drop of the placed design with vectorless activity, to find where the drop lies before routing |
 | `make own-checks` | Four-state reset run, reset fan-out check, and each one's bad input |
 | `make signoff` | Every stage to GDS, the whole `signoff` run with `--record`, and the own scripts with their bad inputs: scan shift through every chain, four-state reset run, SLVT share, utilization, floorplan and scan targets, reset fan-out |
 | `make check-scan`, `check-vt`, `check-util` | One own script on the final database (`SCAN_ODB`, `VT_DB`, `UTIL_FINAL_DB` choose another) |
