@@ -323,16 +323,23 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+  # The router's threads can report several pins before it stops; each one's cell is cleared.
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $route_log]]
+  if {$attempt >= 3 || [llength $pins] == 0} {
     error "eco: detailed routing failed ($message)"
   }
-  # Database names keep the escaped brackets that the message prints
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: detailed routing failed at $pin, whose cell is not in the database"
-  }
   set boxes [dict create]
-  cover_box boxes $bin [$inst getBBox] [expr {int(0.5 * $dbu)}]
+  set cells [dict create]
+  foreach line $pins {
+    # Database names keep the escaped brackets that the message prints
+    set pin [lindex [split $line] 1]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: detailed routing failed at $pin, whose cell is not in the database"
+    }
+    dict set cells [$inst getName] 1
+    cover_box boxes $bin [$inst getBBox] [expr {int(0.5 * $dbu)}]
+  }
   set cleared 0
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -341,7 +348,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set on_cell 0
     foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $inst} {
+      if {[dict exists $cells [[$iterm getInst] getName]]} {
         set on_cell 1
         break
       }
@@ -351,7 +358,7 @@ for {set attempt 1} {1} {incr attempt} {
       incr cleared
     }
   }
-  puts "eco: no access point at $pin; $cleared nets on or over [$inst getName] routed again"
+  puts "eco: no access point at [dict keys $cells]; $cleared nets on or over them routed again"
 }
 
 filler_placement $::env(FILL_CELLS)
