@@ -33,6 +33,8 @@ r3s    856541e           global route        n/a       n/a         n/a       0  
 r3b    856541e           global route        n/a       n/a         n/a       0         n/a      n/a          n/a
 r3     856541e           detailed route      -24.6     -329.5      -18.7     0         0        n/a          n/a
 r3n    856541e           final, sign-off     -24.6     -329.5      -18.5     0         0        108,441      14,744
+r4     856541e           ECO (stopped)       -26.4     -290.5      -12.1     0         0        n/a          n/a
+r4n    856541e           part sign-off       -26.4     -289.1      -12.2     0         0        n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -49,7 +51,12 @@ final stage and the whole sign-off run on r3's routed database without the
 ECO; its figures are sign-off's (setup at SS, hold at FF), and its cell
 count is that of checks/vt_share.tcl (taps and fill left out). Its DRC
 column is the router's count; sign-off's deck passed on the 80 windows it
-drew (runs/signoff_r3n.rst).
+drew (runs/signoff_r3n.rst). Run r4 is ``make signoff`` from an empty work
+folder with the repaired power grid; its figures are the ECO stage's own
+extraction of the routed database, before repair, at both corners. Run r4n
+is the final stage on r4's routed database without the ECO, with sign-off's
+power, ir, grid, slack, clocks and electrical checks only
+(runs/r4_make_signoff.rst).
 
 2. Records
 ==========
@@ -71,6 +78,9 @@ drew (runs/signoff_r3n.rst).
   stage.
 * signoff_r3n.rst: the first whole sign-off run, on r3's routed database,
   and the own scripts on it.
+* r4_make_signoff.rst: the power grid repair and its static drop,
+  ``make signoff`` from an empty work folder to routing, the ECO stage's
+  stops at pins without access, and the checks on the router's database.
 * c2_clock_tree_sram.rst: the output-queue gate change, the SRAM clock taps,
   the hold repair that stopped on scan shift paths, run c3 with a hold
   pass of its own, and the routing of c3 (r2), stopped in the second pass.

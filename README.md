@@ -9,7 +9,7 @@ It evaluates one pair (eight pixels) per cycle at 1.05 GHz in ASAP7, with 13
 SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
 port and register description.
 
-![Revision A routed, run r3 (final database r3n), cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
+![Revision A routed, run r3 (final database r3n, old power grid), cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Each figure names the run in runs/runs.rst that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | routed, sign-off: setup -24.6 ps at SS (41 endpoints), hold -18.5 ps at FF (67 endpoints, mostly scan shift); not met | r3n |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | routed, sign-off without the ECO: setup -26.4 ps at SS (39 endpoints), hold -12.2 ps at FF (61 endpoints, mostly scan shift); not met | r4n |
 | Throughput | pair_rate_pct at least 95 | 96 | b1 |
 | Size | about 50,000 cells (estimate), at most 100,000 | 97,000 at synthesis with LANES = 8 (estimate missed) | s2 |
 | Utilization | 50% at the start of placement | 50.1% at the floorplan, 52.3% placed, 57.0% after the clock tree and routed | p6, c3, r3n |
@@ -26,34 +26,36 @@ Each figure names the run in runs/runs.rst that produced it.
 | SLVT share | at most 25% of cells | 0% of 108,441 cells | r3n |
 | Coverage | 90% of lines and branches | passed | m1 |
 | Mutants | 26 of 30, 14 of 20 in control | passed; every reachable survivor answered | m1 |
-| Routing | M1 to M7, no overflow | routed in M2 to M7, router clean (0 violations); global route without overflow | r3 |
-| IR drop | at most 2% static per rail | VSS 3.70%, VDD 3.35%; not met | r3n |
-| Clock skew at ports | port registers within 5% of the period | 98.9 ps spread at SS against 47.6 ps; not met | r3n |
-| Slew | 320 ps | 94 pins over at SS, worst 504.6 ps at clock gate enables; not met | r3n |
-| DRC, LVS, power | kit deck clean, ports on their nets, power reported | passed: DRC on the 80 of 400 windows that sign-off draws, LVS by tracing metal to pins (the kit has no LVS deck), power 112.9 mW on the sustained workload | r3n |
+| Routing | M1 to M7, no overflow | routed in M2 to M7, router clean (0 violations) in 70 min at 12 threads; global route without overflow | r4 |
+| IR drop | at most 2% static per rail | VDD 1.76%, VSS 1.54% (estimate: macros at their stated powers) | r4n |
+| Clock skew at ports | port registers within 5% of the period | 99.6 ps spread at SS against 47.6 ps; not met | r4n |
+| Slew | 320 ps | 93 pins over at SS, worst 493.4 ps at clock gate enables; not met | r4n |
+| DRC, LVS | kit deck clean, ports on their nets | passed on the old grid: DRC on the 80 of 400 windows that sign-off draws, LVS by tracing metal to pins (the kit has no LVS deck); not yet run on the new grid | r3n |
+| Power | reported on the sustained workload | 112.9 mW | r4n |
 
 ## Status
 
-Revision A is routed at full size and has had its first whole sign-off run
-(runs/signoff_r3n.rst), which does not pass: SIGNOFF FAIL, with 20 checks
-passed, four open (slack, clocks, electrical, IR drop), routing stopped by
-memory in that run and passed alone, and power, DRC and LVS failing only on
-pending rows written before they were judged. The routing of run r3
-converged to no router violations in 1 h 37 min at 12 threads
-(runs/r3_route_eco.rst). Routed setup misses by 24.6 ps in the axis and lane
-datapath, hold by 18.5 ps at FF on scan shift paths, 94 pins break the slew
-limit at clock-gate and test enables, the port registers' clock spread is
-twice its limit, and static drop is 3.7% against 2%. The ECO stage that is
-meant to mend slew, ports, hold and setup on the routed database
-(flow/scripts/eco.tcl) has not finished on it yet: its third attempt stopped
-in detailed routing (DRT-1231), and the version that answers that has been
-run only on a global-routed database. The final database signed off here is
-therefore the router's, without the ECO. It was built from c3's clock-tree
-database in a copied work folder with ORFS's own stage targets, so `make
-signoff` has not yet run end to end from a clean checkout. signoff/pending
-lists every open item with its figure. The cell count is near twice the
-plan's estimate of 50,000, and LANES stays at 8 for the reasons in
-runs/s1_synthesis_sizing.rst. Revision B is not started.
+Revision A is routed at full size. Its first whole sign-off run
+(runs/signoff_r3n.rst) gave SIGNOFF FAIL, with slack, clocks, electrical and
+IR drop open. The power grid has since been repaired (runs/r4_make_signoff.rst):
+the register files get M5 straps of their own and the macro grids a halo
+inside the row keep-out, and static drop on the router's database of run r4
+is 1.76% on VDD and 1.54% on VSS, within the 2% limit. Setup misses by 26.4
+ps in the lane and axis datapath, hold by 12.2 ps at FF on scan shift paths,
+93 pins break the slew limit at clock-gate and test enables, and the port
+registers' clock spread is twice its limit. signoff/pending lists each with
+its figure.
+
+`make signoff` has run from an empty work folder through detailed routing
+(run r4), but not yet to its end. Its ECO stage, which repairs slew, port
+buffers, setup and hold on the routed database (flow/scripts/eco.tcl), can
+stop in the detailed router's third pass at a pin without an access point
+(DRT-1231), and then runs the router again with that cell's nets cleared.
+In run r4 it stopped so twice before the retry was mended
+(runs/r4_make_signoff.rst). DRC and LVS have not been run on the new grid.
+The cell count is near twice the plan's estimate of 50,000, and LANES stays
+at 8 for the reasons in runs/s1_synthesis_sizing.rst. Revision B is not
+started.
 
 The RTL is frozen at commit 856541e (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
