@@ -285,7 +285,11 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]}]
-  if {!$touched} {
+
+  # A clock net keeps its wires unless its own pins changed: in run r4 the clock nets of
+  # abutting flops, routed again with their wide-spacing rule, ended in 1,911 spacing
+  # faults against the rails.
+  if {!$touched && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
     foreach iterm [$net getITerms] {
       if {[dict exists $changed [[$iterm getInst] getName]]} {
         set touched 1
