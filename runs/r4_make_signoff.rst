@@ -123,9 +123,35 @@ the third stopped again, this time with two pins reported:
    eco: no access point at splat_in/f4_nearer\[26\]$_DFF_P_/SE; 32 nets on or over splat_in/f4_nearer\[26\]$_DFF_P_ routed again
 
 The retry cleared only the first pin's cell. Commit 9144b3d clears every
-reported pin's cell; it came after this run had started. A third attempt,
-with the second pin's cell cleared, then started; it is not part of this
-record.
+reported pin's cell; it came after this run had started. The third attempt,
+with the second pin's cell cleared (22 nets), passed the third pass but did
+not converge. It stopped at the router's 64-pass limit with 2,771
+violations, 1,911 of them spacing faults of clock nets against the M1 and M2
+rails:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18861.
+   [INFO DRT-0199]   Number of violations = 4433.
+   [INFO DRT-0199]   Number of violations = 4080.
+   [INFO DRT-0199]   Number of violations = 2782.
+   [INFO DRT-0199]   Number of violations = 2771.
+   violation type: Metal Spacing
+           srcs: net:clknet_2_0_0_core_clk_regs net:VSS
+           bbox = (49.8460, 56.1690) - (49.8830, 56.1960) on Layer M2
+   eco after repair: worst setup -8.7 ps, setup TNS -13.2 ps, worst hold 2.9 ps
+
+The clock nets had been routed again because flops on them abutted a
+changed cell, and they carry the tree's wide-spacing rule. Commit 90890ea
+keeps the wires of a clock net unless its own pins changed; it has not been
+run yet. The repair itself brought setup from -26.4 to -8.7 ps and hold from
+-12.1 to +2.9 ps by the stage's own extraction, and left 17 slew and 4
+capacitance misses, the worst on repair buffers in depth_in. With the router's
+violations the database is not usable, and the final stage was not run on
+it. The stage also stopped at its very end with an error at line 365 of
+eco.tcl, a line that the script it had started with did not have: the file
+had been edited while the stage ran, and OpenROAD reads its script as it
+goes. The database had been written before that.
 
 4. Final stage and sign-off on the router's database (r4n)
 ==========================================================

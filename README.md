@@ -51,8 +51,11 @@ its figure.
 buffers, setup and hold on the routed database (flow/scripts/eco.tcl), can
 stop in the detailed router's third pass at a pin without an access point
 (DRT-1231), and then runs the router again with that cell's nets cleared.
-In run r4 it stopped so twice before the retry was mended
-(runs/r4_make_signoff.rst). DRC and LVS have not been run on the new grid.
+In run r4 it stopped so twice before the retry was mended. Its third
+attempt repaired setup to -8.7 ps and hold to +2.9 ps by its own extraction,
+but the router left 2,771 violations, mostly clock nets rerouted against the
+rails, so that database was not used (runs/r4_make_signoff.rst). The stage
+now keeps clock nets' wires, which has not been run yet. DRC and LVS have not been run on the new grid.
 The cell count is near twice the plan's estimate of 50,000, and LANES stays
 at 8 for the reasons in runs/s1_synthesis_sizing.rst. Revision B is not
 started.
