@@ -188,4 +188,6 @@ nothing that they depend on. The other checks (DRC above all, since the
 grid's vias changed) were not run on this database.
 
 The sign-off figures are estimates where they rest on the macros' typical
-timing views and on their locked powers, as sign-off notes.
+timing views and on their locked powers, as sign-off notes. The README's
+picture (runs/img/vsu_6_final.png) is this database, drawn by
+``make -o place FLOW_WORK=build/flow_g_r IMAGE_STAGE=6_final layout-image``.

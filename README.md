@@ -9,7 +9,7 @@ It evaluates one pair (eight pixels) per cycle at 1.05 GHz in ASAP7, with 13
 SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
 port and register description.
 
-![Revision A routed, run r3 (final database r3n, old power grid), cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
+![Revision A routed, run r4 (final database r4n, without the ECO), cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
 
 ## Targets and results
 
