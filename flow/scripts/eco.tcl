@@ -275,6 +275,8 @@ dict for {name flag} $changed {
     }
   }
 }
+# Clock nets are routed again only for cells that changed themselves (below).
+set changed_self $changed
 set changed [dict merge $neighbours $changed]
 
 set rerouted 0
@@ -286,19 +288,21 @@ foreach net [$block getNets] {
   set name [$net getName]
   set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]}]
 
-  # A clock net keeps its wires unless its own pins changed: in run r4 the clock nets of
-  # abutting flops, routed again with their wide-spacing rule, ended in 1,911 spacing
-  # faults against the rails.
-  if {!$touched && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+  # A clock net keeps its wires unless its own pins or their cells changed: in run r4 the
+  # clock nets of abutting flops and of wires over changed cells, routed again with their
+  # wide-spacing rule, ended in 1,911 spacing faults against the rails.
+  set clock [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"}]
+  set cells [if {$clock} {set changed_self} else {set changed}]
+  if {!$touched} {
     foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
+      if {[dict exists $cells [[$iterm getInst] getName]]} {
         set touched 1
         break
       }
     }
   }
   set wire [$net getWire]
-  if {!$touched && $wire ne "NULL" && [wire_covers $wire $boxes $bin]} {
+  if {!$touched && !$clock && $wire ne "NULL" && [wire_covers $wire $boxes $bin]} {
     set touched 1
     incr covering
   }
