@@ -335,6 +335,16 @@ side of the crossings, which run on ``cfg_clk`` (5.0 ns). The two clocks are
 asynchronous. Configuration moves to ``core_clk`` by a request and
 acknowledge handshake with held data, and status moves back the same way.
 
+The flow's tree builder makes the clock trees. The SRAMs' clock pins are fed
+ahead of the mean flop latency by ``SRAM_CLOCK_LEAD`` (60 ps), from the tree
+net that comes nearest that time, so that their 50 ps hold is met with
+little repair. The registers at the ports are clocked within 5% of the
+period (47.6 ps for ``core_clk``) of the mean register latency, from which
+the port budgets count. After the tree is built, a leaf buffer whose port
+registers lie more than ``PORT_CLOCK_TOLERANCE`` (37 ps, by placement
+estimates) from the mean is fed from the net of its own clock and clock gate
+that brings them nearest the mean (flow/scripts/cts_post.tcl).
+
 6.2 Resets
 ----------
 

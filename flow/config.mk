@@ -115,6 +115,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the macros' 50 ps hold is met with little repair (run c2).
 export SRAM_CLOCK_LEAD = 60
 
+# Port registers are clocked within 5% of the period (47.6 ps) of the mean register latency at
+# sign-off. After the tree, a leaf whose port registers lie further than this from the mean by
+# placement estimates is fed from another net of its tree (cts_post.tcl). In run r4 the
+# extracted offsets ran up to 10 ps above the estimates.
+export PORT_CLOCK_TOLERANCE = 37
+
 # Hold is repaired to 8 ps, because a top's flat timing can read a block's hold 4 to 6 ps
 # worse than the block alone.
 export HOLD_SLACK_MARGIN = 8

@@ -149,3 +149,18 @@ PROBE_CORES ?= 2
 ir-probe: place
 	$(call ORFS_WITH,$(PROBE_CORES)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/ir_probe.tcl \
 	  RUN_LOG_NAME_STEM=ir_probe
+
+# ==============================================================================
+# Port register latency
+# ==============================================================================
+
+# The port registers that lie off the mean clock latency (5% of the period, 47.6 ps), by leaf
+# buffer, and the tree above the latest and the earliest. Sign-off's clocks check gives the
+# figures; this shows where to act. Reads the stage's SPEF where the flow wrote one.
+PORT_LATENCY_DB ?= 6_final.odb
+
+.PHONY: port-latency
+port-latency:
+	$(call ORFS_WITH,$(PROBE_CORES)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/port_latency.tcl \
+	  RUN_LOG_NAME_STEM=port_latency PORT_LATENCY_DB=$(PORT_LATENCY_DB) PORT_LATENCY_LIMIT=47.6 \
+	  $(if $(wildcard $(RESULTS)/$(basename $(PORT_LATENCY_DB)).spef),PORT_LATENCY_SPEF=$(RESULTS)/$(basename $(PORT_LATENCY_DB)).spef)
