@@ -153,6 +153,32 @@ eco.tcl, a line that the script it had started with did not have: the file
 had been edited while the stage ran, and OpenROAD reads its script as it
 goes. The database had been written before that.
 
+The fourth attempt (commit 65815ad) kept the wires of every clock net
+whose own cells had not changed, and rerouted 6,291 nets (1,873 of them for
+wires over changed cells). Its passes left 15,168 and 1,614 violations; the
+third pass stopped again with DRT-1231 at the same scan input of
+``e1_table_value[3]``, and the retry (22 nets cleared) routed on but
+stalled at 1,344 violations from its 9th to its 64th pass:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0     11      0      4      0     35      0
+   Metal Spacing      359    557     53      0      1      0      1      0      1
+   Short                0     52     16      0      5      0      3      0      5
+   eolKeepOut           0    111     17      0      6      0      6      0      3
+   eco after repair: worst setup -11.1 ps, setup TNS -16.0 ps, worst hold 3.7 ps
+
+The router's report names 327 clock nets, and 906 of its violations involve
+the 351 nets that carry the tree's double-spacing rule, against the M1 and
+M2 rails. A comparison of the clock wires before and after the stage (a
+throw-away odb script, not kept) found 381 clock nets with changed wires,
+though the stage had kept them: the router itself had ripped them up, and
+could not meet the rule again against the kept wiring. Commit bb4b5bf takes
+the rule off every net before routing (the wires keep the spacing they were
+routed with), and routes the whole design again on the same guides when the
+incremental route still ends with violations.
+
 4. Final stage and sign-off on the router's database (r4n)
 ==========================================================
 
