@@ -4,6 +4,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+# ORFS's own stages set this each; a run-target script must do it itself. Without it, run r4e's
+# repair used 882 RVT delay cells (HB4xp67) for hold and HB1xp67 as wire buffers, whose
+# 600 ps slew failed sign-off.
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
