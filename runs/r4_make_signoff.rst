@@ -214,6 +214,6 @@ nothing that they depend on. The other checks (DRC above all, since the
 grid's vias changed) were not run on this database.
 
 The sign-off figures are estimates where they rest on the macros' typical
-timing views and on their locked powers, as sign-off notes. The README's
-picture (runs/img/vsu_6_final.png) is this database, drawn by
-``make -o place FLOW_WORK=build/flow_g_r IMAGE_STAGE=6_final layout-image``.
+timing views and on their locked powers, as sign-off notes. The ECO stage's
+fifth attempt, its final stage and the whole sign-off run on it are run r4e
+(runs/r4e_eco_signoff.rst).

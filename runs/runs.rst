@@ -35,6 +35,7 @@ r3     856541e           detailed route      -24.6     -329.5      -18.7     0  
 r3n    856541e           final, sign-off     -24.6     -329.5      -18.5     0         0        108,441      14,744
 r4     856541e           ECO (stopped)       -26.4     -290.5      -12.1     0         0        n/a          n/a
 r4n    856541e           part sign-off       -26.4     -289.1      -12.2     0         0        n/a          n/a
+r4e    856541e           whole sign-off      -11.5     -21.6       +3.4      0         0        109,374      14,849
 c4     856541e           clock tree          -23.9     n/a         +5.9      not run   n/a      n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
@@ -57,7 +58,10 @@ folder with the repaired power grid; its figures are the ECO stage's own
 extraction of the routed database, before repair, at both corners. Run r4n
 is the final stage on r4's routed database without the ECO, with sign-off's
 power, ir, grid, slack, clocks and electrical checks only
-(runs/r4_make_signoff.rst). Run c4 is the clock tree stage, in a work folder
+(runs/r4_make_signoff.rst). Run r4e is the ECO stage on r4's routed database, the final stage and the
+whole sign-off run; its figures are sign-off's, its cell count that of
+checks/vt_share.tcl, and its DRC column the router's and sign-off's
+(runs/r4e_eco_signoff.rst). Run c4 is the clock tree stage, in a work folder
 of its own, with the port registers' leaves moved near the mean latency; its
 synthesis and placement are byte for byte r4's (runs/c4_port_clock.rst).
 
@@ -84,6 +88,8 @@ synthesis and placement are byte for byte r4's (runs/c4_port_clock.rst).
 * r4_make_signoff.rst: the power grid repair and its static drop,
   ``make signoff`` from an empty work folder to routing, the ECO stage's
   stops at pins without access, and the checks on the router's database.
+* r4e_eco_signoff.rst: the ECO stage converged on r4's routed database,
+  the whole sign-off run on it, and the own scripts.
 * c4_port_clock.rst: the port registers' clock spread of r4n, its cause
   in the tree, and the leaf moves after the tree.
 * c2_clock_tree_sram.rst: the output-queue gate change, the SRAM clock taps,
