@@ -90,6 +90,25 @@ databases have the same checksum). The tree step moved 20 leaves:
 
 After the tree's repair, worst setup was -23.9 ps and worst hold +5.9 ps
 (r4's tree: -13.3 and +5.9 ps). The move earlier of the east output queue
-costs setup on the paths into it. The figures are estimates at the clock
-tree. Routing, extraction and sign-off's clocks check on this tree have not
-been run yet.
+costs setup on the paths into it.
+
+4. Result after routing
+=======================
+
+``make FLOW_WORK=build/flow_h signoff`` then routed this tree: global
+routing without overflow (736,167 um), and detailed routing to 0 violations
+in 44 minutes at 12 threads. ``make port-latency`` on the router's database
+with the ECO stage's extraction of it (``PORT_LATENCY_DB=5_3_fillcell.odb``):
+
+.. code-block:: text
+
+   port_latency core_clk: 13028 registers, mean 454.9 ps; 836 port registers
+   port_latency core_clk: 0 port registers over 47.6 ps
+   port_latency core_clk tree above depth_in/port_data[115]$_DFF_P_ (+42.6 ps):
+   port_latency   clkbuf_leaf_466_core_clk_regs            BUFx12_ASAP7_75t_L     at (193.6, 148.8), fanout 15, arrival 527.7 ps
+   port_latency core_clk tree above pair_pipe/u_out/bl_weight[19]$_DFF_P_ (-33.6 ps):
+
+The worst port register is now 42.6 ps from the mean, within 47.6 ps, by
+this report's own extraction. Its leaf, 466, read +36.8 ps by estimate at
+the tree and was not moved (tolerance 37 ps), so the margin left is 5 ps.
+Sign-off's figure on this tree is in the run that follows it.

@@ -8,7 +8,12 @@
 # buffer. The sign-off command gives the figures; this report shows where the outliers lie.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(PORT_LATENCY_DB) [file rootname $::env(PORT_LATENCY_DB)].sdc
+# The routed stages before the final one write no SDC of their own
+set sdc [file rootname $::env(PORT_LATENCY_DB)].sdc
+if {![file exists $::env(RESULTS_DIR)/$sdc]} {
+  set sdc 5_1_grt.sdc
+}
+load_design $::env(PORT_LATENCY_DB) $sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
