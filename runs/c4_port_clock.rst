@@ -111,4 +111,34 @@ with the ECO stage's extraction of it (``PORT_LATENCY_DB=5_3_fillcell.odb``):
 The worst port register is now 42.6 ps from the mean, within 47.6 ps, by
 this report's own extraction. Its leaf, 466, read +36.8 ps by estimate at
 the tree and was not moved (tolerance 37 ps), so the margin left is 5 ps.
-Sign-off's figure on this tree is in the run that follows it.
+Sign-off has not read this tree yet (section 5).
+
+5. ECO stage on this tree (run r5)
+==================================
+
+The same ``make signoff`` went on to the ECO stage, now with the flow's
+dont-use list (commit b6dfc70). The router's database read setup -25.2 ps,
+hold -13.1 ps, 107 slew and capacitance misses and 25 unbuffered ports by
+the stage's extraction. Without the delay cells, hold repair inserted 915
+buffers (RSZ-0032), and the stage rerouted 5,651 nets at 1,929 changed or
+neighbouring cells. The router then stopped twice in its third pass at pins
+of kept flops without access (DRT-1231):
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin pair_pipe/u_axis/a1_dx_magnitude\[27\]$_SDFF_PN1_/D does not have access point
+   [ERROR DRT-1231] Pin splat_in/f4_nearer\[26\]$_DFF_P_/SE does not have access point
+
+The second is the pin that stopped r4's second attempt. After each retry
+restarted its passes, the third attempt stalled at 773 violations from its
+fifth pass to its 64th (165 end-of-line keep-outs and 81 shorts on M2, 97
+spacing faults against the rails on M3, no clock net among the worst), and
+the stage removed every signal wire and began the full route. That route
+was still running when this record was written, and it ends with the
+session, so neither its result nor sign-off on it exists.
+
+Each DRT-1231 retry costs a restart of the router's passes (about 20
+minutes here). The three pins seen so far lay beside cells that the ECO
+had changed. Commit NEXTCOMMIT gives new and resized cells one site of
+padding on each side while they are legalised, so that no kept cell gets a
+new neighbour; it has been run on the small test block only.

@@ -28,7 +28,7 @@ Each figure names the run in runs/runs.rst that produced it.
 | Mutants | 26 of 30, 14 of 20 in control | passed; every reachable survivor answered | m1 |
 | Routing | M1 to M7, no overflow | routed in M2 to M7, global route without overflow; router clean in 70 min at 12 threads, and again after the ECO (45 min); sign-off's routing check clean | r4, r4e |
 | IR drop | at most 2% static per rail | VDD 1.76%, VSS 1.54% (estimate: macros at their stated powers) | r4e |
-| Clock skew at ports | port registers within 5% of the period | 84.9 ps at SS against 47.6 ps (31 of 499 over); not met. A fix after the tree reads 38.1 ps by placement estimates, not yet routed | r4e, c4 |
+| Clock skew at ports | port registers within 5% of the period | 84.9 ps at SS against 47.6 ps (31 of 499 over); not met. With the leaf moves after the tree, the project's own report reads 42.6 ps after routing; sign-off has not read that tree yet | r4e, c4 |
 | Slew | 320 ps | 17 pins over at SS, 6 at TT, worst 615.6 ps, and 3 pins over their capacitance limit, all on five ECO wire buffers of a cell the flow bars; not met | r4e |
 | DRC, LVS | kit deck clean, ports on their nets | passed: DRC on the 80 of 400 windows that sign-off draws, LVS by tracing metal to pins (the kit has no LVS deck) | r4e |
 | Power | reported on the sustained workload | 113.0 mW at TT | r4e |
@@ -44,11 +44,15 @@ clock spread is 84.9 ps against 47.6 ps, and 17 pins break the slew limit,
 all behind five wire buffers that the ECO stage placed with a cell outside
 the flow's dont-use list. signoff/pending lists each miss with its figure.
 
-Two fixes are committed and not yet routed. The clock tree stage now moves
-the leaves of late or early port registers to a tap near the mean latency
-(run c4, runs/c4_port_clock.rst: 0 of 836 port registers over the limit by
-placement estimates, worst 38.1 ps). The ECO stage now applies the flow's
-dont-use list.
+Fixes are committed that sign-off has not judged yet. The clock tree stage
+now moves the leaves of late or early port registers to a tap near the mean
+latency (run c4, runs/c4_port_clock.rst): after routing, the project's own
+report reads the worst port register 42.6 ps from the mean. The ECO stage
+now applies the flow's dont-use list; on c4's routed tree (run r5) its
+incremental route stopped twice at pins without access and then stalled at
+773 violations, and its full reroute was cut off by the end of the session.
+New and resized cells now get a site of padding while they are legalised,
+which has been run on a small block only.
 
 The ECO stage (flow/scripts/eco.tcl) now converges: it takes the tree's
 double-spacing rule off the clock nets before routing, reroutes only the
