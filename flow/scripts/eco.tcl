@@ -235,16 +235,30 @@ if {$setup < $setup_margin} {
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 # Only new and resized cells move: in run r3 a free legalisation moved 5,637 cells, and the
 # router then found a moved flop's pin without an access point (DRT-1231).
+# New and resized cells also keep a site clear on each side, so that no kept cell gets a new
+# neighbour: in runs r4 and r5 the router stopped at pins of kept flops beside changed cells
+# (DRT-1231), and each retry cost a restart of its passes. In r5 a full reroute also stalled
+# at the same 773 violations as the incremental one.
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_signature $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_signature $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend moving $inst
   }
 }
+foreach inst $moving {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $moving {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
