@@ -133,12 +133,23 @@ The second is the pin that stopped r4's second attempt. After each retry
 restarted its passes, the third attempt stalled at 773 violations from its
 fifth pass to its 64th (165 end-of-line keep-outs and 81 shorts on M2, 97
 spacing faults against the rails on M3, no clock net among the worst), and
-the stage removed every signal wire and began the full route. That route
-was still running when this record was written, and it ends with the
-session, so neither its result nor sign-off on it exists.
+the stage removed every signal wire and routed the design again in full.
+That route went 27,342, 3,796, 2,760, 788 and then 773 violations to its
+64th pass, the same count as the incremental route, so the violations come
+with the placed ECO cells rather than with the kept wiring:
+
+.. code-block:: text
+
+   eco: full routing ended with 773 violations
+   eco after repair: worst setup -26.2 ps, setup TNS -191.2 ps, worst hold -0.2 ps
+   [WARNING FLW-0951] eco: the routed database keeps 773 router violations
+
+The stage took about 90 minutes. ``make`` then ran the final stage and
+started the whole sign-off run on this dirty database; that run had not
+ended when this record was written, and it ends with the session.
 
 Each DRT-1231 retry costs a restart of the router's passes (about 20
-minutes here). The three pins seen so far lay beside cells that the ECO
-had changed. Commit NEXTCOMMIT gives new and resized cells one site of
+minutes here). The pins seen so far lay beside cells that the ECO had
+changed or moved next to. Commit 2dcaf37 gives new and resized cells one site of
 padding on each side while they are legalised, so that no kept cell gets a
 new neighbour; it has been run on the small test block only.

@@ -68,8 +68,8 @@ synthesis and placement are byte for byte r4's (runs/c4_port_clock.rst).
 Run r5 is the routing and ECO stage of c4's tree by ``make signoff``; its
 figures are the ECO stage's extraction of the router's database, before
 repair, and its DRC column the count at which the ECO's incremental route
-stalled; its full reroute was cut off by the end of the session
-(runs/c4_port_clock.rst, section 5).
+stalled, and where its full reroute stalled too (runs/c4_port_clock.rst,
+section 5).
 
 2. Records
 ==========

@@ -49,10 +49,10 @@ now moves the leaves of late or early port registers to a tap near the mean
 latency (run c4, runs/c4_port_clock.rst): after routing, the project's own
 report reads the worst port register 42.6 ps from the mean. The ECO stage
 now applies the flow's dont-use list; on c4's routed tree (run r5) its
-incremental route stopped twice at pins without access and then stalled at
-773 violations, and its full reroute was cut off by the end of the session.
-New and resized cells now get a site of padding while they are legalised,
-which has been run on a small block only.
+incremental route stopped twice at pins without access, and both it and a
+full reroute stalled at 773 violations, so the ECO's placed cells are the
+cause. New and resized cells now get a site of padding while they are
+legalised, which has been run on a small block only.
 
 The ECO stage (flow/scripts/eco.tcl) now converges: it takes the tree's
 double-spacing rule off the clock nets before routing, reroutes only the
