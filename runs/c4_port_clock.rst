@@ -145,8 +145,30 @@ with the placed ECO cells rather than with the kept wiring:
    [WARNING FLW-0951] eco: the routed database keeps 773 router violations
 
 The stage took about 90 minutes. ``make`` then ran the final stage and
-started the whole sign-off run on this dirty database; that run had not
-ended when this record was written, and it ends with the session.
+the whole sign-off run on this database. That run had not ended when this
+record was written (drc and mutants were still running, and it ends with
+the session); the checks that had ended read:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 446 s
+           fail pending/*: nothing fails under the pending row vsu:electrical: remove the row
+   OPEN  slack        41 of 42 items passed, 447 s
+           fail setup/func/SS: -0.026157 ns (at least 0), pair_pipe/g_lane[7].u_lane/a3_cross_factor[1]$_DFF_P_/QN to pair_pipe/g_lane[7].u_lane/p1_cross_low[19]$_DFF_P_/D; 20 of 27672 endpoints miss, by 0.1912 ns in all
+   PASS  routing      6 of 6 items passed, 987 s
+   FAIL  clocks       16 of 17 items passed, 1121 s
+           fail pending/*: nothing fails under the pending row vsu:clocks: remove the row
+
+So on this tree the port registers lie within 47.6 ps of the mean at every
+corner, and slew, capacitance and port buffers meet their limits: the
+clocks and electrical rows of signoff/pending are removed. Sign-off's
+routing check passed although the router kept 773 violations of its own.
+Setup misses by 26.2 ps at 20 endpoints and stays in signoff/pending; hold
+is met. The per-item figures of the clocks check are in the run's report,
+which was not written before the session ended, so only the verdicts are
+given here. Lock, size, placement, structure, design, crossings, grid, lvs,
+equiv, parasitics, corners, coverage, bench, power, rtl, macros, ir,
+constrained, exceptions, sdc and gatesim passed.
 
 Each DRT-1231 retry costs a restart of the router's passes (about 20
 minutes here). The pins seen so far lay beside cells that the ECO had

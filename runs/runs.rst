@@ -37,7 +37,7 @@ r4     856541e           ECO (stopped)       -26.4     -290.5      -12.1     0  
 r4n    856541e           part sign-off       -26.4     -289.1      -12.2     0         0        n/a          n/a
 r4e    856541e           whole sign-off      -11.5     -21.6       +3.4      0         0        109,374      14,849
 c4     856541e           clock tree          -23.9     n/a         +5.9      not run   n/a      n/a          n/a
-r5     856541e           ECO (stopped)       -25.2     -291.6      -13.1     0         773      n/a          n/a
+r5     856541e           part sign-off       -26.2     -191.2      met       0         773      n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -65,11 +65,11 @@ checks/vt_share.tcl, and its DRC column the router's and sign-off's
 (runs/r4e_eco_signoff.rst). Run c4 is the clock tree stage, in a work folder
 of its own, with the port registers' leaves moved near the mean latency; its
 synthesis and placement are byte for byte r4's (runs/c4_port_clock.rst).
-Run r5 is the routing and ECO stage of c4's tree by ``make signoff``; its
-figures are the ECO stage's extraction of the router's database, before
-repair, and its DRC column the count at which the ECO's incremental route
-stalled, and where its full reroute stalled too (runs/c4_port_clock.rst,
-section 5).
+Run r5 is ``make signoff`` on c4's tree: routing, the ECO stage, the final
+stage and the sign-off run, whose checks were read before it ended; its
+figures are sign-off's, and its DRC column the count at which the ECO's
+incremental and full routes both stalled (runs/c4_port_clock.rst, section
+5).
 
 2. Records
 ==========
