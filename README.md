@@ -36,35 +36,30 @@ Each figure names the run in runs/runs.rst that produced it.
 ## Status
 
 Revision A is routed and repaired at full size. The whole sign-off run on
-it (run r4e, runs/r4e_eco_signoff.rst) gives SIGNOFF OPEN: 25 checks pass,
-among them DRC, LVS, routing, IR drop, power, the bench, coverage and
-mutants, and slack, clocks and electrical are open. Setup misses by 11.5 ps
-at three endpoints, and hold is met at every corner. The port registers'
-clock spread is 84.9 ps against 47.6 ps, and 17 pins break the slew limit,
-all behind five wire buffers that the ECO stage placed with a cell outside
-the flow's dont-use list. signoff/pending lists each miss with its figure.
+r4's routed database after the ECO stage (run r4e, runs/r4e_eco_signoff.rst)
+gives SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, routing, IR drop,
+power, the bench, coverage and mutants; slack, clocks and electrical are
+open there (setup -11.5 ps at three endpoints, hold met; port registers'
+clock spread 84.9 ps against 47.6; 17 slew pins on five ECO wire buffers of
+a cell outside the flow's dont-use list).
 
-Two fixes have since closed clocks and electrical, by the sign-off run of
-``make signoff`` on the next tree (run r5), read before that run ended. The
-clock tree stage now moves the leaves of late or early port registers to a
-tap near the mean latency (run c4, runs/c4_port_clock.rst), and the ECO
-stage now applies the flow's dont-use list. Setup there is -26.2 ps at 20
-endpoints, so signoff/pending now lists slack alone. On that tree (run r5) the ECO's
-incremental route stopped twice at pins without access, and both it and a
-full reroute stalled at 773 violations, so the ECO's placed cells are the
-cause. New and resized cells now get a site of padding while they are
-legalised, which has been run on a small block only.
+Two fixes followed: the clock tree stage moves the leaves of late or early
+port registers to a tap near the mean latency (run c4,
+runs/c4_port_clock.rst), and the ECO stage applies the flow's dont-use
+list. `make signoff` on the new tree (run r5) went through routing, the ECO
+stage and the final stage into the sign-off run, whose checks, read before
+it ended, pass clocks, electrical, routing and IR and leave setup at -26.2
+ps (20 endpoints), hold met. signoff/pending now lists slack alone. In r5
+the ECO's route stopped twice at pins without access (DRT-1231) and then
+kept 773 violations of the router's own, incremental and in full, which
+sign-off's routing check did not find; new and resized cells now get a site
+of padding while they are legalised, run on a small block only.
 
-The ECO stage (flow/scripts/eco.tcl) now converges: it takes the tree's
-double-spacing rule off the clock nets before routing, reroutes only the
-nets at changed cells, retries where the router finds a pin without access,
-and routes the whole design again if the incremental route stalls. `make
-signoff` has run from an empty work folder through routing (run r4); the
-ECO, final and sign-off steps of r4e were run by their ORFS targets and the
-sign-off command, so one uninterrupted `make signoff` from empty has not
-been run yet. The cell count is near twice the plan's estimate of 50,000,
-and LANES stays at 8 for the reasons in runs/s1_synthesis_sizing.rst.
-Revision B is not started.
+`make signoff` has not yet run from an empty work folder to its end in one
+invocation: r4 reached routing that way, r5 ran from the placed design on,
+and r4e's later stages were run by their ORFS targets. The cell count is
+near twice the plan's estimate of 50,000, and LANES stays at 8 for the
+reasons in runs/s1_synthesis_sizing.rst. Revision B is not started.
 
 The RTL is frozen at commit 856541e (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
