@@ -57,7 +57,7 @@ of padding while they are legalised, run on a small block only.
 
 `make signoff` has not yet run from an empty work folder to its end in one
 invocation: r4 reached routing that way, r5's work folder was built by
-`make` from empty in three invocations (the tree twice while its script
+`make` from empty in four invocations (the tree three times while its script
 changed, then `make signoff`), and r4e's later stages were run by their
 ORFS targets. The cell count is
 near twice the plan's estimate of 50,000, and LANES stays at 8 for the
