@@ -171,7 +171,9 @@ equiv, parasitics, corners, coverage, bench, power, rtl, macros, ir,
 constrained, exceptions, sdc and gatesim passed.
 
 Each DRT-1231 retry costs a restart of the router's passes (about 20
-minutes here). The pins seen so far lay beside cells that the ECO had
-changed or moved next to. Commit 2dcaf37 gives new and resized cells one site of
-padding on each side while they are legalised, so that no kept cell gets a
-new neighbour; it has been run on the small test block only.
+minutes here). The pins were taken to lie beside cells that the ECO had
+changed, and commit 2dcaf37 gives new and resized cells one site of padding
+on each side while they are legalised. That was not checked here. Run r6
+later read r5's databases before and after this stage: the flop
+``f4_nearer[26]`` has the same neighbours at the same places in both, so
+the premise does not hold for it (runs/r6_make_signoff.rst).

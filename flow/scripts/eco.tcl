@@ -235,10 +235,9 @@ if {$setup < $setup_margin} {
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 # Only new and resized cells move: in run r3 a free legalisation moved 5,637 cells, and the
 # router then found a moved flop's pin without an access point (DRT-1231).
-# New and resized cells also keep a site clear on each side, so that no kept cell gets a new
-# neighbour: in runs r4 and r5 the router stopped at pins of kept flops beside changed cells
-# (DRT-1231), and each retry cost a restart of its passes. In r5 a full reroute also stalled
-# at the same 773 violations as the incremental one.
+# New and resized cells also keep a site clear on each side while they are legalised. In run
+# r6 the stalled route then kept 611 router violations against r5's 773. The padding does not
+# stop DRT-1231: in r6 the pins without access had no changed cell beside them.
 set locked {}
 set moving {}
 foreach inst [$block getInsts] {
