@@ -38,6 +38,8 @@ r4n    856541e           part sign-off       -26.4     -289.1      -12.2     0  
 r4e    856541e           whole sign-off      -11.5     -21.6       +3.4      0         0        109,374      14,849
 c4     856541e           clock tree          -23.9     n/a         +5.9      not run   n/a      n/a          n/a
 r5     856541e           part sign-off       -26.2     -191.2      met       0         773      n/a          n/a
+g1     856541e           global route        -34.7     -279.0      +7.1      not read  n/a      n/a          n/a
+r6     856541e           whole sign-off      -24.0     -171.7      +1.0      0         611      109,212      14,805
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -69,7 +71,13 @@ Run r5 is ``make signoff`` on c4's tree: routing, the ECO stage, the final
 stage and the sign-off run, whose checks were read before it ended; its
 figures are sign-off's, and its DRC column the count at which the ECO's
 incremental and full routes both stalled (runs/c4_port_clock.rst, section
-5).
+5). Run g1 is a setup repair on global routing parasitics, tried on
+c4's tree at 4 threads; its figures are on those parasitics, after
+legalisation (runs/g1_grt_repair.rst). Run r6 is ``make signoff`` in a clean
+clone of commit 96522d2 from an empty work folder, in one call; its figures
+are sign-off's, its cell count that of checks/vt_share.tcl, and its DRC
+column the router's count after the ECO stage, which sign-off's routing and
+DRC checks did not report (runs/r6_make_signoff.rst).
 
 2. Records
 ==========
@@ -98,6 +106,11 @@ incremental and full routes both stalled (runs/c4_port_clock.rst, section
   the whole sign-off run on it, and the own scripts.
 * c4_port_clock.rst: the port registers' clock spread of r4n, its cause
   in the tree, and the leaf moves after the tree.
+* g1_grt_repair.rst: setup repair on global routing parasitics, and the
+  causes of the last setup misses.
+* r6_make_signoff.rst: ``make signoff`` from a clean checkout in one call,
+  the ECO stage's stalled route, the whole sign-off run and the own
+  scripts.
 * c2_clock_tree_sram.rst: the output-queue gate change, the SRAM clock taps,
   the hold repair that stopped on scan shift paths, run c3 with a hold
   pass of its own, and the routing of c3 (r2), stopped in the second pass.

@@ -9,7 +9,7 @@ It evaluates one pair (eight pixels) per cycle at 1.05 GHz in ASAP7, with 13
 SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
 port and register description.
 
-![Revision A routed and repaired, run r4e (the ECO stage on run r4's routed database), cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
+![Revision A routed and repaired, run r6 (make signoff from a clean checkout), cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
 
 ## Targets and results
 
@@ -17,51 +17,46 @@ Each figure names the run in runs/runs.rst that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | whole sign-off after the ECO: setup -11.5 ps at SS (3 endpoints), hold +3.4 ps at FF (r4e); on the c4 tree setup -26.2 ps (20 endpoints), hold met (r5); setup not met | r4e, r5 |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | whole sign-off after the ECO: setup -24.0 ps at SS (19 endpoints), hold +1.0 ps at FF (r6); on r4's tree setup was -11.5 ps (r4e); setup not met | r6, r4e |
 | Throughput | pair_rate_pct at least 95 | 96 | b1 |
 | Size | about 50,000 cells (estimate), at most 100,000 | 97,000 at synthesis with LANES = 8 (estimate missed) | s2 |
-| Utilization | 50% at the start of placement | 50.1% at the floorplan, 52.3% placed, 57.4% routed and repaired | p6, c3, r4e |
+| Utilization | 50% at the start of placement | 50.1% at the floorplan, 52.3% placed, 57.2% routed and repaired | p6, c3, r6 |
 | Outline | about 1.6:1 | 242.784 x 153.360 um, 1.58:1 | p4 |
 | Revision B strip | multiple of 2.16 um, at least 5% of the height, free of macros and side pins | 8.64 um, free | p3 |
-| SLVT share | at most 25% of cells | 0% of 109,374 cells | r4e |
+| SLVT share | at most 25% of cells | 0% of 109,212 cells | r6 |
 | Coverage | 90% of lines and branches | passed | m1 |
 | Mutants | 26 of 30, 14 of 20 in control | passed; every reachable survivor answered | m1 |
-| Routing | M1 to M7, no overflow | routed in M2 to M7, global route without overflow; router clean in 70 min at 12 threads, and again after the ECO (45 min); sign-off's routing check clean | r4, r4e |
-| IR drop | at most 2% static per rail | VDD 1.76%, VSS 1.54% (estimate: macros at their stated powers) | r4e |
-| Clock skew at ports | port registers within 5% of the period | with the leaf moves after the tree, sign-off's clocks check passes (the project's own report: worst 42.6 ps against 47.6 ps); r4's tree had 84.9 ps | r5, r4e |
-| Slew | 320 ps | sign-off's electrical check passes with the ECO's dont-use list; r4e had 17 pins over at SS on five ECO wire buffers of a barred cell | r5, r4e |
-| DRC, LVS | kit deck clean, ports on their nets | passed: DRC on the 80 of 400 windows that sign-off draws, LVS by tracing metal to pins (the kit has no LVS deck) | r4e |
-| Power | reported on the sustained workload | 113.0 mW at TT | r4e |
+| Routing | M1 to M7, no overflow | routed in M2 to M7, global route without overflow; router clean in 47 min at 12 threads; after the ECO the router keeps 611 violations of its own, which sign-off's routing check does not report | r6 |
+| IR drop | at most 2% static per rail | VDD 1.76%, VSS 1.54% (estimate: macros at their stated powers) | r6 |
+| Clock skew at ports | port registers within 5% of the period | 42.1 ps at SS against 47.6 ps, with the leaf moves after the tree; r4's tree had 84.9 ps | r6, r4e |
+| Slew | 320 ps | worst 311.5 ps at SS, no pin over, with the ECO's dont-use list; r4e had 17 pins over on five ECO wire buffers of a barred cell | r6, r4e |
+| DRC, LVS | kit deck clean, ports on their nets | passed: DRC on the 80 of 400 windows that sign-off draws, LVS by tracing metal to pins (the kit has no LVS deck) | r6 |
+| Power | reported on the sustained workload | 113.0 mW at TT | r6 |
 
 ## Status
 
-Revision A is routed and repaired at full size. The whole sign-off run on
-r4's routed database after the ECO stage (run r4e, runs/r4e_eco_signoff.rst)
-gives SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, routing, IR drop,
-power, the bench, coverage and mutants; slack, clocks and electrical are
-open there (setup -11.5 ps at three endpoints, hold met; port registers'
-clock spread 84.9 ps against 47.6; 17 slew pins on five ECO wire buffers of
-a cell outside the flow's dont-use list).
+Revision A is routed and repaired at full size, and `make signoff` runs
+from a clean checkout to its end in one call (run r6, 202 minutes,
+runs/r6_make_signoff.rst). Its sign-off run gives SIGNOFF OPEN: 26 checks
+pass, among them DRC, LVS, routing, IR drop, power, clocks, electrical, the
+bench, coverage and mutants, and the own scripts pass. Setup is open at
+-24.0 ps at SS on 19 endpoints, all in 11-bit products of the axis and the
+lanes, and stays in signoff/pending. Hold is met at every corner. The
+design is not signed off.
 
-Two fixes followed: the clock tree stage moves the leaves of late or early
-port registers to a tap near the mean latency (run c4,
-runs/c4_port_clock.rst), and the ECO stage applies the flow's dont-use
-list. `make signoff` on the new tree (run r5) went through routing, the ECO
-stage and the final stage into the sign-off run, whose checks, read before
-it ended, pass clocks, electrical, routing and IR and leave setup at -26.2
-ps (20 endpoints), hold met. signoff/pending now lists slack alone. In r5
-the ECO's route stopped twice at pins without access (DRT-1231) and then
-kept 773 violations of the router's own, incremental and in full, which
-sign-off's routing check did not find; new and resized cells now get a site
-of padding while they are legalised, run on a small block only.
+The ECO stage's route in r6 stalled at 611 violations of the router's own,
+incrementally and again in full, and the stage went on with a warning.
+Sign-off's routing check and its DRC deck on the 80 windows it draws found
+nothing there. Most markers lie in clusters away from the cells that the
+stage added or resized. Crowding after its 915 hold buffers is the likely
+cause, but it was not measured, and nothing is fixed yet. Run r6 was made at
+commit 96522d2; later commits change docs and one comment in
+flow/scripts/eco.tcl, which makes `make` redo the ECO stage. A setup repair on global routing parasitics
+gained 11.6 ps on the estimate and did not close setup (run g1).
 
-`make signoff` has not yet run from an empty work folder to its end in one
-invocation: r4 reached routing that way, r5's work folder was built by
-`make` from empty in four invocations (the tree three times while its script
-changed, then `make signoff`), and r4e's later stages were run by their
-ORFS targets. The cell count is
-near twice the plan's estimate of 50,000, and LANES stays at 8 for the
-reasons in runs/s1_synthesis_sizing.rst. Revision B is not started.
+The cell count is near twice the plan's estimate of 50,000, and LANES
+stays at 8 for the reasons in runs/s1_synthesis_sizing.rst. Revision B is
+not started.
 
 The RTL is frozen at commit 856541e (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
