@@ -6,10 +6,11 @@ Run g1: setup repair after global routing, on c4's clock tree
 ==========
 
 The setup misses that remain after routing (run r5: -26.2 ps at SS, 20
-endpoints) are all 11-bit by 11-bit products: the axis's a2 to a3 row and
-column terms and the lanes' a3 to p1 cross term. The ECO stage repairs setup
-by sizing only, so that it rewires no net, and the clock tree stage's repair
-had already given up on these paths (RSZ-0062 at -23.9 ps in run c4). Run g1
+endpoints) are, in the five worst paths of sign-off's report, 11-bit by
+11-bit products: the axis's a2 to a3 row term and the lanes' a3 to p1 cross
+term. The ECO stage repairs setup by sizing only, so that it rewires no net,
+and the clock tree stage's repair had stopped with RSZ-0062 at -23.9 ps (run
+c4). Run g1
 asks how much a repair with every move, on global routing parasitics and
 before detailed routing, would gain.
 

@@ -89,10 +89,24 @@ lists most markers two or three times. The 611 markers lie in clusters, most
 of them on nets of the lanes, the walker, the depth input and the bucket
 store (44 in one 10 um square of the depth input). Only 78
 lie within 0.5 um of a cell that the stage added or resized (966 new, 92
-resized), so the new cells' own pins are not the main cause. Crowding after
-the 915 hold buffers is the likely one, but the congestion map was not read.
-This was read from the router's report and from the databases before and
-after the stage, and no fix was tried.
+resized), so the new cells' own pins are not the main cause. The markers
+sit where the placement is dense. The table compares the 10 um squares of
+the core (those with over 5 um2 of cells) with and without markers.
+Density is the standard-cell area, without taps and fill, over the square's
+area.
+
+===================  =======  ============  ================
+Squares              Count    Cell density  New cells' share
+===================  =======  ============  ================
+with markers         96       57%           0.6%
+without markers      212      44%           0.5%
+===================  =======  ============  ================
+
+The two squares with most markers hold cells over 75% and 95% of their
+area. The route stage had routed the same squares clean before the ECO
+stage, so what else the stage changes there is still open. Everything here
+was read from the router's report and from the databases before and after
+the stage, and no fix was tried.
 
 3. Sign-off
 ===========

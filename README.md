@@ -40,16 +40,16 @@ from a clean checkout to its end in one call (run r6, 202 minutes,
 runs/r6_make_signoff.rst). Its sign-off run gives SIGNOFF OPEN: 26 checks
 pass, among them DRC, LVS, routing, IR drop, power, clocks, electrical, the
 bench, coverage and mutants, and the own scripts pass. Setup is open at
--24.0 ps at SS on 19 endpoints, all in 11-bit products of the axis and the
-lanes, and stays in signoff/pending. Hold is met at every corner. The
+-24.0 ps at SS on 19 endpoints, and stays in signoff/pending. The five
+worst paths are 11-bit products of the axis and of lane 7. Hold is met at every corner. The
 design is not signed off.
 
 The ECO stage's route in r6 stalled at 611 violations of the router's own,
 incrementally and again in full, and the stage went on with a warning.
 Sign-off's routing check and its DRC deck on the 80 windows it draws found
-nothing there. Most markers lie in clusters away from the cells that the
-stage added or resized. Crowding after its 915 hold buffers is the likely
-cause, but it was not measured, and nothing is fixed yet. Run r6 was made at
+nothing there. The markers lie in the densest parts of the placement,
+mostly away from the cells that the stage added or resized. The cause is
+not found, and nothing is fixed yet. Run r6 was made at
 commit 96522d2; later commits change docs and one comment in
 flow/scripts/eco.tcl, which makes `make` redo the ECO stage. A setup repair on global routing parasitics
 gained 11.6 ps on the estimate and did not close setup (run g1).
@@ -78,7 +78,7 @@ is the project's sign-off.
 | `make ir-probe` | Static drop of the placed design with vectorless activity, to find where the drop lies before routing |
 | `make port-latency` | Port registers off the mean clock latency, by leaf buffer, and the tree above the worst (`PORT_LATENCY_DB` picks the stage) |
 | `make own-checks` | Four-state reset run, reset fan-out check, and each one's bad input |
-| `make signoff` | Every stage to GDS, the whole `signoff` run with `--record`, and the own scripts with their bad inputs: scan shift through every chain, four-state reset run, SLVT share, utilization, floorplan and scan targets, reset fan-out |
+| `make signoff` | Every stage to GDS, the whole `signoff` run with `--record`, and the own scripts with their bad inputs: scan shift through every chain, four-state reset run, SLVT share, utilization, floorplan and scan targets, reset fan-out. About 3.5 hours on 15 cores and 47 GB (run r6) |
 | `make check-scan`, `check-vt`, `check-util` | One own script on the final database (`SCAN_ODB`, `VT_DB`, `UTIL_FINAL_DB` choose another) |
 
 The test command that CI runs (through `.ci/run`) is
