@@ -94,6 +94,14 @@ pessimism, and the remaining 26 ps of skew is the whole miss. The two gated
 subtrees hang from different leaves below ``delaybuf_17_core_clk``, and the
 launching one's last buffer drives 12.4 fF against 9.0 fF.
 
+In r6's sign-off report, the axis path (``a2_dy_square[15]`` to
+``a3_row_high[20]``, -23.8 ps) shows the same cause more strongly. The
+launching flop's clock arrives at 493 ps and the capturing one's at 410 ps,
+an 83 ps gap of which 24 ps is common-path pessimism. Both domains have
+four buffer levels below their clock gates, taking 180 ps in a2 against 135
+ps in a3, and the a2 gate's output is itself 37 ps later than the a3
+gate's.
+
 The next steps, in order, are the skew between the gated subtrees of one
 lane, then the product stages in the RTL, for which this run and r5 give the
 reason that a change after freeze requires.
