@@ -102,6 +102,12 @@ four buffer levels below their clock gates, taking 180 ps in a2 against 135
 ps in a3, and the a2 gate's output is itself 37 ps later than the a3
 gate's.
 
+The clock tree stage was also run again in the same work folder with
+``-balance_levels`` added to ORFS's own ``clock_tree_synthesis`` arguments
+(through ``CTS_ARGS``, at 8 threads). Its database was byte for byte that of
+the stage without the option (``4_1_cts`` sha1 81a55a22aead0c7d088f in
+both), so that option does not change this tree.
+
 The next steps, in order, are the skew between the gated subtrees of one
 lane, then the product stages in the RTL, for which this run and r5 give the
 reason that a change after freeze requires.
