@@ -9,7 +9,7 @@ module vsu_out (
   input  logic        core_open,
   input  logic        scan_en,
 
-  // one slot entering R1: pair, tile-end marker or residual read
+  // one slot issued: pair, tile-end marker or residual read
   input  logic        slot_issue,
   output logic        credit_ok,
 
@@ -36,6 +36,9 @@ module vsu_out (
   // A slot holds its credit from issue until its beat leaves the east
   // register, or until W for a suppressed pair. Issue to departure is 12
   // cycles, so 12 beats of room keep one issue per cycle with bl_ready high.
+  // With 4 lanes a pair takes two cycles, and the credit is withheld in the
+  // cycle after each issue, which the pair's second half takes.
+  localparam bit SPACED = vsu_pkg::LANES < 8;
   localparam int QUEUE_DEPTH = 11;
   localparam int CAPACITY    = QUEUE_DEPTH + 1;
   localparam int BEAT_WIDTH  = 1 + 1 + 5 + 16 + 96;
@@ -172,7 +175,7 @@ module vsu_out (
       credit_ok <= 1'b0;
     end else begin
       reserved  <= reserved_next;
-      credit_ok <= reserved_next < 4'(CAPACITY);
+      credit_ok <= (reserved_next < 4'(CAPACITY)) & ~(SPACED & slot_issue);
     end
   end
 

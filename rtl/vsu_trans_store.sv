@@ -17,6 +17,7 @@ module vsu_trans_store (
   // W write
   input  logic         w_write,
   input  logic         w_release,
+  input  logic         w_half,
   input  logic         w_parity,
   input  logic [4:0]   w_subtile,
   input  logic [103:0] w_word,
@@ -32,10 +33,20 @@ module vsu_trans_store (
 );
 
   // Pixels 0-2, 3-5 and 6-7 go to the three macros, 13 bits each as
-  // {done, transmittance}
-  localparam logic [45:0] MASK_THREE = {7'd0, {39{1'b1}}};
-  localparam logic [45:0] MASK_TWO   = {20'd0, {26{1'b1}}};
-  localparam logic [12:0] UNTOUCHED  = {1'b0, 12'hFFF};
+  // {done, transmittance}. With 8 lanes a write covers all 8 pixels; with 4
+  // lanes it covers the pixels of its half, 0-3 or 4-7.
+  localparam int          LANES     = vsu_pkg::LANES;
+  localparam logic [12:0] UNTOUCHED = {1'b0, 12'hFFF};
+
+  logic [103:0] pixel_mask;
+
+  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_pixel_mask
+    if (LANES == 8) begin : g_whole
+      assign pixel_mask[13*pixel +: 13] = '1;
+    end else begin : g_half
+      assign pixel_mask[13*pixel +: 13] = {13{w_half == (pixel >= 4)}};
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Register files
@@ -43,10 +54,14 @@ module vsu_trans_store (
 
   logic [2:0][45:0] read_data;
   logic [2:0][45:0] write_data;
+  logic [2:0][45:0] write_mask;
 
   assign write_data[0] = {7'd0,  w_word[38:0]};
   assign write_data[1] = {7'd0,  w_word[77:39]};
   assign write_data[2] = {20'd0, w_word[103:78]};
+  assign write_mask[0] = {7'd0,  pixel_mask[38:0]};
+  assign write_mask[1] = {7'd0,  pixel_mask[77:39]};
+  assign write_mask[2] = {20'd0, pixel_mask[103:78]};
 
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank
     vsu_regfile_32x46 u_regfile (
@@ -57,7 +72,7 @@ module vsu_trans_store (
       .write_enable  (w_write),
       .write_address (w_subtile),
       .write_data    (write_data[bank]),
-      .write_mask    (bank == 2 ? MASK_TWO : MASK_THREE)
+      .write_mask    (write_mask[bank])
     );
   end
 
@@ -67,7 +82,9 @@ module vsu_trans_store (
 
   // A pair sets its word's bit when it writes. The residual read clears it
   // in W, after every pair of the tile has written, and the next tile of the
-  // same parity then starts from an untouched store.
+  // same parity then starts from an untouched store. With 4 lanes, half 0
+  // sets the bit a cycle before half 1 writes its pixels; a read of half 1's
+  // pixels in that cycle or the next is served by the forward paths.
   logic [63:0] touched;
   logic        clk_touched;
 
