@@ -288,6 +288,7 @@ module vsu
   // Walker
   // ==========================================================================
   logic         iss_valid;
+  logic         iss_pending;
   logic         iss_tile_end;
   logic         iss_parity;
   logic [4:0]   iss_subtile;
@@ -329,6 +330,7 @@ module vsu
     .depth_read_parity     (depth_read_parity),
     .depth_read_subtile    (depth_read_subtile),
     .iss_valid             (iss_valid),
+    .iss_pending           (iss_pending),
     .iss_tile_end          (iss_tile_end),
     .iss_parity            (iss_parity),
     .iss_subtile           (iss_subtile),
@@ -350,6 +352,7 @@ module vsu
     .core_open     (east_open),
     .scan_en       (scan_en),
     .iss_valid     (iss_valid),
+    .iss_pending   (iss_pending),
     .iss_tile_end  (iss_tile_end),
     .iss_parity    (iss_parity),
     .iss_subtile   (iss_subtile),

@@ -10,6 +10,7 @@ module vsu_pair_pipe (
   input  logic         scan_en,
 
   input  logic         iss_valid,
+  input  logic         iss_pending,
   input  logic         iss_tile_end,
   input  logic         iss_parity,
   input  logic [4:0]   iss_subtile,
@@ -65,6 +66,7 @@ module vsu_pair_pipe (
   localparam int STAGES = 10;
 
   logic                    resid_issue;
+  logic                    resid_busy;
   logic                    resid_parity;
   logic [4:0]              resid_subtile;
 
@@ -85,11 +87,15 @@ module vsu_pair_pipe (
   assign enter_second = (HALVES == 2) & slot_valid[R1] & ~slot_half[R1];
   assign enter_slot   = issue_slot | enter_second;
 
+  // The gate opens whenever a slot may issue, from flops of the walker and the
+  // residual sequencer rather than from the issue decision, which arrived too late for
+  // the gate's early clock (-49 ps after the tree, run c5). A cycle with no slot shifts
+  // zeros through slot_valid, as a closed gate would leave it.
   logic clk_control;
 
   vsu_clock_gate u_gate_control (
     .clk         (core_clk),
-    .enable      (core_reset | issue_slot | (|slot_valid)),
+    .enable      (core_reset | iss_pending | resid_busy | (|slot_valid)),
     .test_enable (scan_en),
     .gclk        (clk_control)
   );
@@ -216,6 +222,7 @@ module vsu_pair_pipe (
     .iss_parity    (iss_parity),
     .credit_ok     (credit_ok),
     .resid_issue   (resid_issue),
+    .resid_busy    (resid_busy),
     .resid_parity  (resid_parity),
     .resid_subtile (resid_subtile),
     .resid_done    (resid_done)
@@ -385,6 +392,8 @@ module vsu_pair_pipe (
         else $error("vsu_pair_pipe: pair issued with a tile-end marker or residual read");
       assert (!(issue_slot && enter_second))
         else $error("vsu_pair_pipe: slot issued in the cycle of a pair's second half");
+      assert (!(resid_issue && !iss_tile_end && !resid_busy))
+        else $error("vsu_pair_pipe: residual read issued while the gate may be closed");
     end
   end
 

@@ -27,6 +27,7 @@ module vsu_trans_store (
   input  logic         iss_parity,
   input  logic         credit_ok,
   output logic         resid_issue,
+  output logic         resid_busy,
   output logic         resid_parity,
   output logic [4:0]   resid_subtile,
   output logic         resid_done
@@ -129,6 +130,7 @@ module vsu_trans_store (
   logic       resid_parity_q;
 
   assign resid_issue   = iss_tile_end | (resid_active & credit_ok);
+  assign resid_busy    = resid_active;
   assign resid_subtile = iss_tile_end ? 5'd0 : resid_next;
   assign resid_parity  = iss_tile_end ? iss_parity : resid_parity_q;
 

@@ -41,6 +41,7 @@ module vsu_walker
 
   // Pair pipeline
   output logic                   iss_valid,
+  output logic                   iss_pending,
   output logic                   iss_tile_end,
   output logic                   iss_parity,
   output logic [4:0]             iss_subtile,
@@ -452,6 +453,7 @@ module vsu_walker
   end
 
   assign iss_valid          = issue_pair;
+  assign iss_pending        = head_valid_q | (issue_state == ISSUE_MARK);
   assign iss_tile_end       = issue_marker;
   assign iss_parity         = issue_parity;
   assign iss_subtile        = encode(chosen);
@@ -484,6 +486,8 @@ module vsu_walker
         else $error("issue without credit");
       assert (!(iss_valid && iss_tile_end))
         else $error("pair and tile end issued together");
+      assert (!((iss_valid || iss_tile_end) && !iss_pending))
+        else $error("issue without a pending head or marker");
       assert (!(iss_valid && saturated[iss_subtile]))
         else $error("pair issued on saturated subtile %0d", iss_subtile);
       assert (!(sat_valid && sat_parity != issue_parity))
