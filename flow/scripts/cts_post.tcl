@@ -277,6 +277,10 @@ if {$moved} {
 }
 
 # ---- repair
+# The scan flops are dont-use for synthesis only. At x1 the launching flop was the slowest
+# cell of the worst paths after the tree (148 ps into 16.5 fF, run c5), so its sizes are freed
+# for the repair, as at placement.
+unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
 repair_timing_helper
 
 # The joint setup and hold pass stopped with scan shift paths 100 ps short (RSZ-0064, run c2).

@@ -8,6 +8,8 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 # repair used 882 RVT delay cells (HB4xp67) for hold and HB1xp67 as wire buffers, whose
 # 600 ps slew failed sign-off.
 set_dont_use $::env(DONT_USE_CELLS)
+# The scan flops' sizes stay free, as at placement and after the tree.
+unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
 
 set block [ord::get_db_block]
 
