@@ -13,9 +13,12 @@ sorts the rest into 32 depth buckets and evaluates each splat against every
 blend weights, which are sent to the blender with the splat ID. At the end of
 each tile the residual transmittance of all 256 pixels follows.
 
-The sorter evaluates one pair, eight pixels, per cycle of ``core_clk`` at
-1.05 GHz while the next tile is taken in. It is implemented flat in ASAP7
-with 13 SRAM macros and about 50,000 cells. Revision A is built from the RTL.
+The sorter has ``LANES`` pixel lanes and evaluates one pair, eight pixels,
+every 8 / ``LANES`` cycles of ``core_clk`` at 1.05 GHz while the next tile is
+taken in. ``LANES`` is 4, the size nearest the cell estimate after the trial
+synthesis (runs/s1_synthesis_sizing.rst), so a pair takes two cycles. It is
+implemented flat in ASAP7 with 13 SRAM macros and about 50,000 cells
+(estimate). Revision A is built from the RTL.
 Revision B is revision A's netlist placed and routed again in an outline
 whose south edge lies 6.48 um further north.
 
@@ -274,8 +277,14 @@ counter that wraps. The counters are copied to the status registers of the
 4. Pipeline
 ===========
 
-The walker issues one pair per cycle. The pair pipeline below follows the
-issue stage I.
+The walker issues at most one pair per cycle with 8 lanes, and with 4 lanes
+at most one pair every other cycle, because the output credit is withheld in
+the cycle after each issue. With 4 lanes a pair travels the pipeline as two
+slots in consecutive cycles. The first slot evaluates pixels 0 to 3 (row 0
+of the subtile) and the second pixels 4 to 7 (row 1), and lane k takes
+column k in both. The axis works on the first slot and holds its results for
+the second. Residual reads and the tile-end marker also take two slots. The
+pair pipeline below follows the issue stage I.
 
 ======  ===============================================================
 Stage   Work
@@ -299,17 +308,22 @@ W       T' written, done bits set, saturated flag set, pair pushed to the
         output queue
 ======  ===============================================================
 
-From issue at I to the saturated flag at the walker is 11 cycles, so a pair
-issued 12 cycles after the pair that saturates its subtile is skipped. The
-update at U is one cycle, so back-to-back pairs on one subtile forward their
-T without a bubble. Forwarding, touched bits and saturated flags carry the
-tile's parity, so no pair of one tile forwards from, or is skipped on, the
-state of another.
+With 4 lanes the saturated flag reaches the walker 12 cycles after the
+pair's issue at I, from the second slot's W (11 cycles with 8 lanes). A pair
+issued 12 cycles after the pair that saturates its subtile is therefore
+skipped. The update at U is one cycle, so back-to-back pairs on one subtile
+forward their T without a bubble. Each slot forwards only from slots of the
+same half, which with 4 lanes are two or three cycles ahead at E1, and the
+store serves every older write. Forwarding, touched bits and saturated flags
+carry the tile's parity, so no pair of one tile forwards from, or is skipped
+on, the state of another.
 
 At a tile change the walker stops issuing until tile n's residual reads have
-been made, which costs about 32 issue cycles a tile. With 300 to 512 records
+been made, which costs about 32 issue slots a tile. With 300 to 512 records
 a tile and footprints of 1 to 16 subtiles a tile holds about 2,000 to 4,000
-pairs, so the change costs under 2% of the issue rate.
+pairs, so the change costs under 2% of the issue rate. The bench's
+``pair_rate_pct`` counts pairs per 100 cycles and scales them by 8 /
+``LANES``, so 100 is the full rate at any lane count.
 
 5. Tile flow
 ============

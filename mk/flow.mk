@@ -123,6 +123,14 @@ ci-flow: gplace
 	signoff run signoff/vsu.toml --early $(RESULTS)/3_3_place_gp.odb
 
 # ==============================================================================
+# Cells by unit
+# ==============================================================================
+
+.PHONY: unit-cells
+unit-cells: synth
+	python3 flow/scripts/unit_cells.py $(WORK_DIR)/reports/asap7/vsu/base/synth_stat.txt
+
+# ==============================================================================
 # Pictures
 # ==============================================================================
 
