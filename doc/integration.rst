@@ -46,6 +46,10 @@ Prefix     Budget        Outside the partition
 ``cfg_``   2.0 ns        Register bus, on ``cfg_clk``
 =========  ============  =============================================
 
+With ``LANES`` = 4 the sorter issues at most one pair every other cycle, so
+the east port carries at most one beat every two cycles in sustained work.
+The blender may still hold ``bl_ready`` low at any time.
+
 4. Power
 ========
 

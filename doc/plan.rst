@@ -437,7 +437,7 @@ area plus twice the cell area. The 13 macros take 10,441 um2.
 Quantity                            Value
 ==================================  ==============================================
 Macro area                          10,441 um2
-Cell area after the scan swap       12,962 um2 (run p3, section 8.4)
+Cell area after the scan swap       10,878 um2 (run p7, section 8.4)
 Core area at 50%                    macro area + 2 x cell area
 Aspect ratio (width to height)      1.6
 Revision B strip                    multiple of 2.16 um, at least 5% of the height
@@ -477,17 +477,17 @@ the ``bl_`` flops on the east edge.
 -----------------
 
 The outline script derives the die from the synthesized netlist at the
-floorplan, after the scan swap. The figures below are those of run p3
-(runs/p1_placement_timing.rst).
+floorplan, after the scan swap. The figures below are those of run p7 at
+LANES = 4 (runs/p7_lanes_four.rst).
 
 ==================================  ==============================================
-Quantity                            Run p3
+Quantity                            Run p7
 ==================================  ==============================================
-Cell area after the scan swap       12,962 um2
-Core area                           36,317 um2 (macros 10,441 um2)
-Utilization at the floorplan        50.09%
-Die                                 242.784 x 153.360 um, aspect 1.583
-Revision B strip                    8.64 um (5% of the height is 7.67 um)
+Cell area after the scan swap       10,878 um2
+Core area                           32,209 um2 (macros 10,441 um2)
+Utilization at the floorplan        50.03%
+Die                                 228.528 x 144.720 um, aspect 1.579
+Revision B strip                    8.64 um (5% of the height is 7.24 um)
 ==================================  ==============================================
 
 9. Power
@@ -528,8 +528,11 @@ uncertainty, and hold at SS and FF with 10 ps.
 11. RTL freeze
 ==============
 
-The RTL is frozen at commit 856541e, the RTL of runs p6 and c2 in runs/.
+The RTL was frozen at commit 856541e, the RTL of runs p6 and c2 in runs/.
 From the freeze on, an RTL change needs a reason from a report, a review or
-a failing test. The reason is written in the commit message of the change
+a failing test. Two changes followed. Commit 260c7dc sets LANES to 4, the
+size nearest the cell estimate after the trial synthesis (run s3). Commit
+f839ff6 opens the pair pipeline's control gate from flops, after the
+gate's enable missed setup by 49 ps in run c5. The reason is written in the commit message of the change
 and in the run record that follows it. Timing that the flow can still reach
 by sizing, buffering, clock-tree work or placement is not a reason.

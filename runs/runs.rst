@@ -40,6 +40,10 @@ c4     856541e           clock tree          -23.9     n/a         +5.9      not
 r5     856541e           part sign-off       -26.2     -191.2      met       0         773      n/a          n/a
 g1     856541e           global route        -34.7     -279.0      +7.1      not read  n/a      n/a          n/a
 r6     856541e           whole sign-off      -24.0     -171.7      +1.0      0         611      109,212      14,805
+s3     260c7dc           synthesis           n/a       n/a         n/a       n/a       n/a      80,679       10,419
+c5     260c7dc           clock tree          -53.1     n/a         +0.5      not run   n/a      n/a          n/a
+p7     f839ff6           placement           +0.9      0           not run   not run   n/a      79,834       11,404
+c6     f839ff6           clock tree          -3.6      n/a         +7.8      not run   n/a      n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -77,7 +81,10 @@ legalisation (runs/g1_grt_repair.rst). Run r6 is ``make signoff`` in a clean
 clone of commit 96522d2 from an empty work folder, in one call; its figures
 are sign-off's, its cell count that of checks/vt_share.tcl, and its DRC
 column the router's count after the ECO stage, which sign-off's routing and
-DRC checks did not report (runs/r6_make_signoff.rst).
+DRC checks did not report (runs/r6_make_signoff.rst). Runs s3 to c6 are at
+LANES = 4 (runs/s3_lanes_four.rst, runs/p7_lanes_four.rst). Run c5 was
+stopped in detailed routing; runs p7 and c6 are one ``make route`` in a new
+work folder at 8 threads, and their figures are the flow's.
 
 2. Records
 ==========
