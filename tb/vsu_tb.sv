@@ -11,7 +11,7 @@ module vsu_tb;
   // Constants
   // ==========================================================================
 
-  localparam int  LANES              = 8;
+  localparam int  LANES              = vsu_pkg::LANES;
   localparam real CFG_PERIOD_NS      = 5.0;
   localparam real CFG_DRIVE_NS       = 1.0;
   localparam real CFG_FIRST_EDGE_NS  = 1.37;
