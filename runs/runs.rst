@@ -44,6 +44,7 @@ s3     260c7dc           synthesis           n/a       n/a         n/a       n/a
 c5     260c7dc           clock tree          -53.1     n/a         +0.5      not run   n/a      n/a          n/a
 p7     f839ff6           placement           +0.9      0           not run   not run   n/a      79,834       11,404
 c6     f839ff6           clock tree          -3.6      n/a         +7.8      not run   n/a      n/a          n/a
+b2     07a09e1           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -91,6 +92,8 @@ work folder at 8 threads, and their figures are the flow's.
 
 * b1_bench_first.rst: first bench, coverage and mutants, and the answers to
   the survivors.
+* b2_bench_lanes_four.rst: the bench's lane count from the package, and
+  the mutant survivors at LANES = 4.
 * s1_synthesis_sizing.rst: first synthesis, the cell count by unit, and the
   choice of LANES.
 * p1_placement_timing.rst: first placements, the fan-out fix in the pair

@@ -1,0 +1,52 @@
+=====================================================
+Run b2: bench, coverage and mutants at LANES = 4
+=====================================================
+
+1. Result
+=========
+
+The bench held its own lane count at 8 after the RTL moved to LANES = 4, so
+the workload's pair rate read 49% (half the issue slots) and the run failed.
+Commit 07a09e1 takes the count from ``vsu_pkg``. Run b2 is the command below
+on that commit, at 3 threads beside a routing run.
+
+.. code-block:: text
+
+   signoff run signoff/vsu.toml --only lock,design,bench,coverage,mutants -j 3
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        15 of 15 items passed, 70 s
+   PASS  coverage     3 of 3 items passed, 77 s
+   PASS  mutants      2 of 2 items passed, 440 s
+   figures: bench_pair_rate_pct=97
+
+The bench alone takes 36 s for its 11 runs. The pair rate is scaled to 8
+lanes as doc/plan.rst section 4 states.
+
+2. Survivors
+============
+
+The draw leaves six survivors, all in classes answered in
+runs/b1_bench_first.rst. They were matched by the tool's descriptions and
+were not run again on mutated copies.
+
+========  ================================================  ==============================================
+Survivor  Change                                            Class in b1
+========  ================================================  ==============================================
+28        ``~read_here`` stuck at 1 in a record bank write  26, a write in the same cycle as a read, out
+                                                            of reach
+90        ``config_dirty`` set on every write               90, configuration sent more often than needed
+98, 104   capture condition stuck at 1                      98 and 104, configuration captured more often
+                                                            than needed
+106       ``tile_parity`` stuck at 0 in the admission test  108 of the second draw, one cycle of
+                                                            ``sp_ready``, no change in output or pair rate
+108       ``!status_ack`` inverted in the status path       109, one more cfg_clk cycle of status latency
+========  ================================================  ==============================================
+
+3. Not run
+==========
+
+The two-slot pair changes the distances at which the pair pipeline forwards
+transmittance (2 cycles at the least, against 1 with 8 lanes). No run
+measures which same-subtile distances the bench reaches, so the coverage of
+the forwarding at 2, 3 and 4 cycles rests on the line and branch coverage
+above, and is listed as a weakness.
