@@ -70,7 +70,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_midcycle",
-      "+test=depth_compare"
+      "+test=depth_compare",
+      "+test=spacing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -814,6 +814,173 @@ def make_depth_compare():
     return result
 
 
+# ==============================================================================
+# Pair spacing
+# ==============================================================================
+
+LANES           = 4
+PAIR_SPACING    = 8 // LANES
+DISTANCE_OPEN   = 5
+SATURATED_AFTER = 12
+FLAT_CONIC      = 0x0001
+SINK_FAR        = 0x07f000
+LEVEL_FAR       = [0x060000, 0x040000, 0x020000]
+SPACING_TILES   = 12
+SPACING_TARGETS = 80
+
+
+def flat_splat(ident, depth, opacity):
+    """A record with alpha constant over the tile and the whole tile as its box.
+
+    The smallest subnormal conic with no cross term gives Q = 0 at every pixel.
+    """
+    return Splat(ident, depth, opacity, FLAT_CONIC, 0, FLAT_CONIC, 128, 128)
+
+
+def level_range(level):
+    """Record depths in front of target level `level` and behind the level in front of it."""
+    nearest = LEVEL_FAR[level + 1] if level < len(LEVEL_FAR) - 1 else 1
+    return nearest, LEVEL_FAR[level]
+
+
+def sink_run(rng):
+    """Sink records ahead of a target, 0 to 6 with the short runs most often."""
+    draw = rng.randrange(10)
+    if draw < 4:
+        return 0
+    if draw < 8:
+        return 1 + (draw - 4) // 2
+    return 3 if draw == 8 else rng.randint(4, 6)
+
+
+def spacing_tile(rng, ids, runs, opaque):
+    """A sink saturated first by `opaque` records, then targets with runs of sink records between.
+
+    Only the sink lies behind LEVEL_FAR[0], and each target level lies in front of the one
+    before it, so a level-n record pairs with targets n down to 0 and with the sink, and a
+    sink record with the sink alone. All depths fall in bucket 0, so the walk keeps the
+    arrival order.
+    """
+    chosen = rng.sample(range(SUBTILES), len(LEVEL_FAR) + 1)
+    targets, sink = chosen[:-1], chosen[-1]
+
+    # opaque depth
+    pixels = [[0] * 8 for _ in range(SUBTILES)]
+    pixels[sink] = [SINK_FAR] * 8
+    for level, k in enumerate(targets):
+        nearest, far = level_range(level)
+        pixels[k] = [rng.randint(nearest, far) for _ in range(8)]
+        pixels[k][rng.randrange(8)] = far
+    words = [depth_word(row) for row in pixels]
+
+    # sink saturation, then targets
+    splats = [flat_splat(ids(), rng.randrange(LEVEL_FAR[0], SINK_FAR), 255) for _ in range(opaque)]
+    for _ in range(SPACING_TARGETS):
+        splats += [flat_splat(ids(), rng.randrange(LEVEL_FAR[0], SINK_FAR), rng.randint(2, 255))
+                   for _ in range(runs(rng))]
+        level = rng.randint(1, 2) if rng.random() < 0.5 else 0
+        splats.append(flat_splat(ids(), rng.randrange(*level_range(level)), rng.randint(3, 16)))
+    return splats, words, sink
+
+
+def full_rate_issue(events):
+    """Issue cycle of each pair event in a walk at the full issue rate, None where skipped.
+
+    A pair waits for the credit, PAIR_SPACING cycles after the last issue. A record whose
+    remaining subtiles are all flagged saturated is dropped in one cycle without a credit,
+    so one such record fits in the cycle after an issue. The saturated flag reaches the
+    walker SATURATED_AFTER cycles after the issue of the pair that saturates, and until
+    then a pair on that subtile still issues, with zero weights.
+    """
+    cycles = [None] * len(events)
+    flagged = {}
+    cycle, last = 0, -PAIR_SPACING
+    start = 0
+    while start < len(events):
+        end = start
+        while end < len(events) and events[end].record == events[start].record:
+            end += 1
+        pending = list(range(start, end))
+        while True:
+            available = [i for i in pending if flagged.get(events[i].subtile, cycle + 1) > cycle]
+            if not available:
+                cycle += 1
+                break
+            if cycle >= last + PAIR_SPACING:
+                chosen = available[0]
+                cycles[chosen] = last = cycle
+                pending.remove(chosen)
+                if events[chosen].saturates:
+                    flagged[events[chosen].subtile] = cycle + SATURATED_AFTER
+                if len(available) == 1:
+                    cycle += 1
+                    break
+            cycle += 1
+        start = end
+    return cycles
+
+
+def subtile_distances(tile):
+    """Issue distances of consecutive pairs on one subtile, where both pairs send a beat."""
+    cycles = full_rate_issue(tile.events)
+    previous = {}
+    distances = []
+    for event, cycle in zip(tile.events, cycles):
+        if cycle is None:
+            continue
+        sent = event.weights is not None and any(event.weights)
+        if sent and previous.get(event.subtile, (None, False))[1]:
+            distances.append(cycle - previous[event.subtile][0])
+        previous[event.subtile] = (cycle, sent)
+    return distances
+
+
+def spacing_case(seed, runs, opaque, name, note, threshold=None):
+    rng = random.Random(seed)
+    ids = Ids(rng)
+    case = Case()
+    if threshold is not None:
+        case.write(REG_THRESHOLD, threshold)
+    sinks = []
+    for _ in range(SPACING_TILES):
+        splats, words, sink = spacing_tile(rng, ids, runs, opaque)
+        case.tile(splats, words)
+        sinks.append(sink)
+    result = save(name, case, note)
+
+    # sink saturated by the opaque records, then skipped; every target pair sent
+    assert result.status.culled == 0
+    for tile, sink in zip(result.tiles, sinks):
+        on_sink = [event for event in tile.events if event.subtile == sink]
+        assert [event.record for event in on_sink[:opaque]] == list(range(opaque))
+        assert on_sink[opaque - 1].saturates and all(event.skipped for event in on_sink[opaque:])
+        assert all(not event.skipped and any(event.weights)
+                   for event in tile.events if event.subtile != sink)
+    distances = [min(DISTANCE_OPEN, distance) for tile in result.tiles
+                 for distance in subtile_distances(tile)]
+    return result, distances
+
+
+def make_spacing():
+    result, distances = spacing_case(0x570d, sink_run, 2, "spacing",
+                                     "pairs on one subtile 2, 3, 4 and 5 or more cycles apart")
+    for distance in range(PAIR_SPACING, DISTANCE_OPEN + 1):
+        assert distances.count(distance) >= 20, distance
+    return result
+
+
+def make_spacing_bad():
+    """The spacing case with no two pairs on one subtile PAIR_SPACING cycles apart.
+
+    Two sink records or more lie between targets, so even the first of them costs a cycle.
+    THRESHOLD 0x040 lets one opaque record saturate the sink, which leaves it a single beat.
+    """
+    result, distances = spacing_case(0x570e, lambda rng: rng.randint(2, 6), 1, "spacing_bad",
+                                     "spacing tiles with no distance 2, THRESHOLD 0x040", 0x040)
+    assert PAIR_SPACING not in distances and distances.count(PAIR_SPACING + 1) >= 20
+    return result
+
+
 CASES = {
     "workload":       make_workload,
     "backpressure":   make_backpressure,
@@ -826,6 +993,8 @@ CASES = {
     "light_tiles":    make_light_tiles,
     "random":         make_random,
     "depth_compare":  make_depth_compare,
+    "spacing":        make_spacing,
+    "spacing_bad":    make_spacing_bad,
 }
 
 

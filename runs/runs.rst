@@ -92,8 +92,8 @@ work folder at 8 threads, and their figures are the flow's.
 
 * b1_bench_first.rst: first bench, coverage and mutants, and the answers to
   the survivors.
-* b2_bench_lanes_four.rst: the bench's lane count from the package, and
-  the mutant survivors at LANES = 4.
+* b2_bench_lanes_four.rst: the bench's lane count from the package, the
+  mutant survivors at LANES = 4, and the run that covers pair spacing.
 * s1_synthesis_sizing.rst: first synthesis, the cell count by unit, and the
   choice of LANES.
 * p1_placement_timing.rst: first placements, the fan-out fix in the pair

@@ -29,6 +29,8 @@ module vsu_tb;
   localparam int  TILE_END_HOLD      = 200;
   localparam int  STALL_LIMIT        = 20000;
   localparam int  MIN_PAIR_RATE      = 95;
+  localparam int  PAIR_SPACING       = 8 / LANES;  // fewest cycles between two pair issues
+  localparam int  DISTANCE_OPEN      = 5;      // distance bin that counts 5 cycles or more
 
   localparam logic [11:0] THRESHOLD_DEFAULT    = 12'h010;
   localparam logic [4:0]  BUCKET_SCALE_DEFAULT = 5'h13;
@@ -141,6 +143,7 @@ module vsu_tb;
 
   string        test_name;
   string        case_dir;
+  string        case_name;
   int unsigned  seed;
   real          core_period;
   real          drive_offset;
@@ -225,6 +228,13 @@ module vsu_tb;
   logic [4:0]   hw_scale;
   longint       status_holdoff_until;
   int           tiles_history [64];
+
+  bit           cover_distances;
+  bit           east_timed;
+  longint       subtile_departure [32];
+  longint       recent_departures [$];
+  longint       distance_count [1:DISTANCE_OPEN];
+  longint       distance_unresolved;
 
   // ==========================================================================
   // Reporting
@@ -543,6 +553,84 @@ module vsu_tb;
       tiles_done++;
   endtask
 
+  // ==========================================================================
+  // Pair spacing on one subtile
+  // ==========================================================================
+
+  // Issue distance of consecutive pairs on one subtile, read from the east
+  // port. While no beat waits at the port, every pair beat leaves a fixed
+  // number of cycles after its issue, so departures are spaced as the issues
+  // were. A beat that waits ends that, and a cycle with bl_valid low shows the
+  // output queue empty again.
+  //
+  // A pair with eight zero weights sends no beat, so one may lie unseen
+  // between two beats on a subtile. A distance counts only when every cycle
+  // that such a pair could have used, less than DISTANCE_OPEN cycles before
+  // the later issue, is closer than PAIR_SPACING to a pair that was seen.
+  task automatic forget_departures();
+    foreach (subtile_departure[index])
+      subtile_departure[index] = -1;
+    recent_departures.delete();
+  endtask
+
+  function automatic bit hidden_pair_possible(input longint first, input longint last);
+    bit covered;
+
+    for (longint cycle = first; cycle <= last; cycle++) begin
+      covered = 1'b0;
+      foreach (recent_departures[index])
+        if (recent_departures[index] > cycle - PAIR_SPACING && recent_departures[index] < cycle + PAIR_SPACING)
+          covered = 1'b1;
+      if (!covered)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic time_pair_beat(input logic [4:0] subtile);
+    longint previous;
+    longint distance;
+    longint first;
+
+    if (recent_departures.size() > 0 && core_cycle - recent_departures[$] < PAIR_SPACING)
+      fail($sformatf("pair beats left %0d cycle apart while none waited, but pairs issue %0d or more cycles apart",
+                     core_cycle - recent_departures[$], PAIR_SPACING));
+
+    // Distance to the previous pair beat
+    previous = subtile_departure[subtile];
+    if (previous >= 0) begin
+      distance = core_cycle - previous;
+      first    = previous + PAIR_SPACING;
+      if (first < core_cycle - DISTANCE_OPEN + 1)
+        first = core_cycle - DISTANCE_OPEN + 1;
+      if (hidden_pair_possible(first, core_cycle - PAIR_SPACING))
+        distance_unresolved++;
+      else
+        distance_count[distance < DISTANCE_OPEN ? distance : DISTANCE_OPEN]++;
+    end
+
+    subtile_departure[subtile] = core_cycle;
+    recent_departures.push_back(core_cycle);
+    while (recent_departures[0] < core_cycle - DISTANCE_OPEN - PAIR_SPACING)
+      void'(recent_departures.pop_front());
+  endtask
+
+  task automatic watch_east_timing(input bit closed);
+    if (closed) begin
+      east_timed = 1'b0;
+      forget_departures();
+    end else if (bl_valid && bl_ready && bl_kind) begin
+      forget_departures();
+    end else if (bl_valid && bl_ready && east_timed) begin
+      time_pair_beat(bl_subtile);
+    end else if (bl_valid && !bl_ready) begin
+      east_timed = 1'b0;
+      forget_departures();
+    end else if (!bl_valid) begin
+      east_timed = 1'b1;
+    end
+  endtask
+
   always @(posedge core_clk) begin
     bit closed;
 
@@ -587,6 +675,7 @@ module vsu_tb;
         last_progress_cycle = core_cycle;
         check_east_beat();
       end
+      watch_east_timing(closed);
 
       if (!finishing && core_cycle - last_progress_cycle > STALL_LIMIT)
         fail($sformatf("no transfer for %0d core cycles (splat %0d/%0d lines, depth %0d/%0d, east %0d/%0d)",
@@ -1224,6 +1313,7 @@ module vsu_tb;
     longint      cycles;
     longint      quiet_start;
     int          rate;
+    string       spacing;
     string       names [4] = '{"TILES", "CULLED", "OVERFLOW", "DEPTH_ERR"};
 
     finishing = 1'b1;
@@ -1250,6 +1340,17 @@ module vsu_tb;
 
     if (hold_tile >= 0 && !hold_done)
       fail($sformatf("bl_ready was never held at the end of tile %0d", hold_tile));
+
+    // Spacing coverage
+    spacing = "";
+    for (int distance = PAIR_SPACING; distance < DISTANCE_OPEN; distance++)
+      spacing = {spacing, $sformatf(" %0d=%0d", distance, distance_count[distance])};
+    spacing = {spacing, $sformatf(" %0d+=%0d", DISTANCE_OPEN, distance_count[DISTANCE_OPEN])};
+    note($sformatf("COVER same_subtile_distance%s unresolved=%0d", spacing, distance_unresolved));
+    for (int distance = PAIR_SPACING; distance <= DISTANCE_OPEN; distance++)
+      if (cover_distances && distance_count[distance] == 0)
+        fail($sformatf("no two pairs on one subtile issued %s cycles apart",
+                       (distance < DISTANCE_OPEN) ? $sformatf("%0d", distance) : $sformatf("%0d or more", distance)));
     if (two_phase)
       note($sformatf("PREFIX %0d p0 east beats matched before core_rst_n", prefix_beats));
     if (measure_rate) begin
@@ -1287,6 +1388,7 @@ module vsu_tb;
     depth_pause_tile = -1;
     meet_tile      = -1;
     hold_tile      = -1;
+    cover_distances = 1'b0;
     case (test_name)
       "workload":       begin measure_rate = 1'b1; gap_pct = 0;  ready_pct = 100; end
       "backpressure":   begin gap_pct = 15; gap_max = 2; ready_pct = 60; end
@@ -1299,6 +1401,7 @@ module vsu_tb;
       "reset_cfg":      begin gap_pct = 10; ready_pct = 100; end
       "reset_midcycle": begin two_phase = 1'b1; midcycle_reset = 1'b1; gap_pct = 0; ready_pct = 100; end
       "depth_compare":  begin gap_pct = 10; ready_pct = 90; end
+      "spacing":        begin gap_pct = 10; ready_pct = 100; cover_distances = 1'b1; end
       default: begin
         handle = $fopen({case_dir, "/p0/sp.txt"}, "r");
         two_phase = (handle != 0);
@@ -1324,6 +1427,10 @@ module vsu_tb;
     status_holdoff_until = 64'h7fff_ffff_ffff_ffff;
     foreach (tiles_history[index])
       tiles_history[index] = 0;
+    east_timed = 0; distance_unresolved = 0;
+    foreach (distance_count[index])
+      distance_count[index] = 0;
+    forget_departures();
     info_pairs = '{-1, -1};
     info_tiles = '{0, 0};
   endtask
@@ -1345,7 +1452,9 @@ module vsu_tb;
     junk_state   = seed * 32'h85eb_ca6b + 32'hc2b2_ae35;
     if (junk_state == 0)
       junk_state = 1;
-    case_dir = {"tests/cases/", test_name};
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    case_dir = {"tests/cases/", case_name};
     note($sformatf("RUN test=%s seed=%0d core_clk %.3f ns cfg_clk %.3f ns", test_name, seed, core_period, CFG_PERIOD_NS));
 
     fork

@@ -22,7 +22,7 @@ from vsu_model import (GAUSS, RECORDS_PER_TILE, Registers, Splat, Status, alphas
 
 CASE_NAMES = ["workload", "backpressure", "overflow_empty", "saturate", "reset_core",
               "reset_cfg", "reset_midcycle", "config_depth", "light_tiles", "random",
-              "depth_compare"]
+              "depth_compare", "spacing", "spacing_bad"]
 
 FAR = 0xffffff
 ONE = 0x3c00
