@@ -45,6 +45,7 @@ c5     260c7dc           clock tree          -53.1     n/a         +0.5      not
 p7     f839ff6           placement           +0.9      0           not run   not run   n/a      79,834       11,404
 c6     f839ff6           clock tree          -3.6      n/a         +7.8      not run   n/a      n/a          n/a
 b2     07a09e1           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
+r7     f839ff6           ECO, sign-off       -18.3     -25.2       +0.9      0         467      91,747       12,587
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -85,7 +86,12 @@ column the router's count after the ECO stage, which sign-off's routing and
 DRC checks did not report (runs/r6_make_signoff.rst). Runs s3 to c6 are at
 LANES = 4 (runs/s3_lanes_four.rst, runs/p7_lanes_four.rst). Run c5 was
 stopped in detailed routing; runs p7 and c6 are one ``make route`` in a new
-work folder at 8 threads, and their figures are the flow's.
+work folder at 8 threads, and their figures are the flow's. Run r7 is ``make signoff`` from an
+empty work folder at LANES = 4; its timing figures are the ECO stage's own
+extraction after repair, its cell count and area those of
+checks/vt_share.tcl and checks/utilization.tcl on the final database, and
+its DRC column the router's count after the ECO stage
+(runs/r7_lanes_four_signoff.rst).
 
 2. Records
 ==========
@@ -121,6 +127,8 @@ work folder at 8 threads, and their figures are the flow's.
 * r6_make_signoff.rst: ``make signoff`` from a clean checkout in one call,
   the ECO stage's stalled route, the whole sign-off run and the own
   scripts.
+* r7_lanes_four_signoff.rst: ``make signoff`` at LANES = 4, the ECO
+  stage's stalled route and the sign-off run.
 * c2_clock_tree_sram.rst: the output-queue gate change, the SRAM clock taps,
   the hold repair that stopped on scan shift paths, run c3 with a hold
   pass of its own, and the routing of c3 (r2), stopped in the second pass.

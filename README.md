@@ -5,11 +5,11 @@ culls, buckets and evaluates Gaussian splats per 16x16 pixel tile. It takes
 the binner's splat records on the west edge and the resolved opaque depth on
 the north edge, and sends eight 12-bit blend weights per splat-subtile pair,
 then the residual transmittance of the tile, to the blender on the east edge.
-It evaluates one pair (eight pixels) per cycle at 1.05 GHz in ASAP7, with 13
-SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
+It evaluates one pair (eight pixels) in two slots on four lanes, so at most
+one pair every other cycle, at 1.05 GHz in ASAP7, with 13 SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
 port and register description.
 
-![Revision A routed and repaired, run r6 (make signoff from a clean checkout), cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
+![Revision A with LANES = 4, routed and repaired, run r7 (make signoff from an empty work folder), cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
 
 ## Targets and results
 
@@ -17,48 +17,35 @@ Each figure names the run in runs/runs.rst that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | whole sign-off after the ECO: setup -24.0 ps at SS (19 endpoints), hold +1.0 ps at FF (r6); on r4's tree setup was -11.5 ps (r4e); setup not met | r6, r4e |
-| Throughput | pair_rate_pct at least 95 | 96 | b1 |
-| Size | about 50,000 cells (estimate), at most 100,000 | 97,000 at synthesis with LANES = 8 (estimate missed) | s2 |
-| Utilization | 50% at the start of placement | 50.1% at the floorplan, 52.3% placed, 57.2% routed and repaired | p6, c3, r6 |
-| Outline | about 1.6:1 | 242.784 x 153.360 um, 1.58:1 | p4 |
-| Revision B strip | multiple of 2.16 um, at least 5% of the height, free of macros and side pins | 8.64 um, free | p3 |
-| SLVT share | at most 25% of cells | 0% of 109,212 cells | r6 |
-| Coverage | 90% of lines and branches | passed | m1 |
-| Mutants | 26 of 30, 14 of 20 in control | passed; every reachable survivor answered | m1 |
-| Routing | M1 to M7, no overflow | routed in M2 to M7, global route without overflow; router clean in 47 min at 12 threads; after the ECO the router keeps 611 violations of its own, which sign-off's routing check does not report | r6 |
-| IR drop | at most 2% static per rail | VDD 1.76%, VSS 1.54% (estimate: macros at their stated powers) | r6 |
-| Clock skew at ports | port registers within 5% of the period | 42.1 ps at SS against 47.6 ps, with the leaf moves after the tree; r4's tree had 84.9 ps | r6, r4e |
-| Slew | 320 ps | worst 311.5 ps at SS, no pin over, with the ECO's dont-use list; r4e had 17 pins over on five ECO wire buffers of a barred cell | r6, r4e |
-| DRC, LVS | kit deck clean, ports on their nets | passed: DRC on the 80 of 400 windows that sign-off draws, LVS by tracing metal to pins (the kit has no LVS deck) | r6 |
-| Power | reported on the sustained workload | 113.0 mW at TT | r6 |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | placed +0.9 ps (ideal clocks); after the tree setup -3.6 ps, hold +7.8 ps; after routing and the ECO setup -18.3 ps, TNS -25.2 ps, hold +0.9 ps (the ECO stage's own extraction); setup not met | p7, c6, r7 |
+| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | b2 |
+| Size | about 50,000 cells (estimate), at most 100,000 | 80,679 at synthesis with LANES = 4, the nearest to the estimate within 4 to 8 (97,120 with 8); 79,834 placed, taps left out | s3, p7 |
+| Utilization | 50% at the start of placement | 50.03% at the floorplan, 52.39% placed, 57.82% routed and repaired | p7, r7 |
+| Outline | about 1.6:1 | 228.528 x 144.720 um, 1.58:1 | p7 |
+| Revision B strip | multiple of 2.16 um, at least 5% of the height, free of macros and side pins | 8.64 um against 7.24 um, free | p7 |
+| SLVT share | at most 25% of cells | 0% placed, 0% of 91,747 cells routed and repaired | p7, r7 |
+| Coverage | 90% of lines and branches | passed | b2 |
+| Mutants | 26 of 30, 14 of 20 in control | passed; six survivors, each in a class answered in b1 | b2 |
+| Routing | M1 to M7, no overflow | global route without overflow (677,590 um); the router clean before the ECO; after the ECO the router keeps 467 violations of its own | r7 |
 
 ## Status
 
-Revision A is routed and repaired at full size, and `make signoff` runs
-from a clean checkout to its end in one call (run r6, 202 minutes,
-runs/r6_make_signoff.rst). Its sign-off run gives SIGNOFF OPEN: 26 checks
-pass, among them DRC, LVS, routing, IR drop, power, clocks, electrical, the
-bench, coverage and mutants, and the own scripts pass. Setup is open at
--24.0 ps at SS on 19 endpoints, and stays in signoff/pending. The five
-worst paths are 11-bit products of the axis and of lane 7. Hold is met at every corner. The
-design is not signed off.
+Revision A is placed at full size with LANES = 4 at +0.9 ps of setup slack
+(run p7, runs/p7_lanes_four.rst), which meets the placement target, and the
+bench, coverage and mutants pass at that size (run b2). Run r7 is
+`make signoff` from an empty work folder on that RTL. Its ECO stage ended at
+-18.3 ps of setup on its own extraction, and its routed database keeps 467
+router violations, as r6's did with 8 lanes (runs/r6_make_signoff.rst).
+The sign-off run of r7 had not ended when this was written. Of its checks,
+placement, size, structure, LVS, crossings, grid and equivalence pass, and
+slack, routing, DRC, IR drop and power are not yet known at LANES = 4.
+signoff/pending still carries r6's setup figure.
 
-The ECO stage's route in r6 stalled at 611 violations of the router's own,
-incrementally and again in full, and the stage went on with a warning.
-Sign-off's routing check and its DRC deck on the 80 windows it draws found
-nothing there. The markers lie in the densest parts of the placement,
-mostly away from the cells that the stage added or resized. The cause is
-not found, and nothing is fixed yet. Run r6 was made at
-commit 96522d2; later commits change docs and one comment in
-flow/scripts/eco.tcl, which makes `make` redo the ECO stage. A setup repair on global routing parasitics
-gained 11.6 ps on the estimate and did not close setup (run g1).
+Routing, IR drop, power, DRC and LVS figures of the 8-lane design are in
+runs/r6_make_signoff.rst and no longer describe the RTL. Revision B is not
+started.
 
-The cell count is near twice the plan's estimate of 50,000, and LANES
-stays at 8 for the reasons in runs/s1_synthesis_sizing.rst. Revision B is
-not started.
-
-The RTL is frozen at commit 856541e (doc/plan.rst section 11). A later RTL
+The RTL is frozen at commit f839ff6 (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
 its commit and in runs/.
 
