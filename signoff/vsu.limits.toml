@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000
+cells = 100000                 # ceiling: twice the first estimate of 50,000; 80,679 at synthesis
 
 [limits]
 ir_drop_pct = 2.0              # static drop per rail
@@ -76,3 +76,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_pair_rate_pct"   # pairs per 100 cycles, scaled to 8 lanes
 min    = 95
+
+# Outline
+
+[[goal]]
+figure = "die_area_um2"          # the 50% starting-utilization outline of the frozen netlist,
+max    = 33250                   # 228.528 x 144.720 um = 33,073 um2, with 0.5% for grid rounding
