@@ -17,10 +17,11 @@ The sorter has ``LANES`` pixel lanes and evaluates one pair, eight pixels,
 every 8 / ``LANES`` cycles of ``core_clk`` at 1.05 GHz while the next tile is
 taken in. ``LANES`` is 4, the size nearest the cell estimate after the trial
 synthesis (runs/s1_synthesis_sizing.rst), so a pair takes two cycles. It is
-implemented flat in ASAP7 with 13 SRAM macros and about 50,000 cells
-(estimate). Revision A is built from the RTL.
-Revision B is revision A's netlist placed and routed again in an outline
-whose south edge lies 6.48 um further north.
+implemented flat in ASAP7 with 13 SRAM macros. The first estimate was
+about 50,000 cells. The planned size is now the 80,679 cells that synthesis
+gives at LANES = 4 (run s3, runs/s3_lanes_four.rst). Revision A is built
+from the RTL. Revision B is revision A's netlist placed and routed again in
+an outline whose south edge lies 8.64 um further north (section 8.4).
 
 The exponent is split into row and column terms that are computed once per
 pair and broadcast to the pixel lanes, following the axis-shared

@@ -14,7 +14,9 @@ export PLATFORM        = asap7
 # Libraries
 # ==============================================================================
 
-export ASAP7_USE_VT = LVT
+# SLVT is loaded beside LVT for Vt swaps in setup repair after the tree and in the ECO stage.
+# It is dont-use everywhere else (mk/flow.mk); flow/scripts/vt_plan.tcl gives the rule.
+export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
@@ -120,6 +122,10 @@ export SRAM_CLOCK_LEAD = 60
 # placement estimates is fed from another net of its tree (cts_post.tcl). In run r4 the
 # extracted offsets ran up to 10 ps above the estimates.
 export PORT_CLOCK_TOLERANCE = 37
+
+# Setup is repaired after the tree to this margin (ps). From the tree to the routed extraction
+# the worst slack fell by 16 ps in runs c6 and r7, and in r6 sign-off read what the ECO stage read.
+export CTS_SETUP_MARGIN = 25
 
 # Hold is repaired to 8 ps, because a top's flat timing can read a block's hold 4 to 6 ps
 # worse than the block alone.

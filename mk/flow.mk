@@ -16,7 +16,8 @@ STAMPS       := $(WORK_DIR)/stamps
 
 # The platform sets its own dont-use list, so the full list goes on the command line. DFFHQx4
 # has no scan twin, and RVT cells are loaded only for the RTL's clock gate and the port driver.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+# SLVT cells are freed only for setup repair after the tree and in the ECO stage (vt_plan.tcl).
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 # ORFS's do- targets are steps in order, so they run one at a time even under make -j.
 # $(1) is the thread count.
@@ -47,10 +48,11 @@ PLACE_INPUTS     = $(call SETTINGS_UNTIL,Clock tree); cat flow/scripts/edge_rele
                      flow/scripts/supply_connect.tcl
 CTS_INPUTS       = $(call SETTINGS_UNTIL,Routing and finishing); cat constraints/vsu_func.sdc \
                      flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-                     flow/scripts/scan_enable.tcl
+                     flow/scripts/scan_enable.tcl flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
 ROUTE_INPUTS     = $(call SETTINGS_UNTIL,ECO); cat flow/scripts/grt_layers.tcl
 ECO_INPUTS       = $(call SETTINGS_UNTIL,end of settings); cat constraints/vsu_func.sdc \
-                     flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/scan_enable.tcl
+                     flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/scan_enable.tcl \
+                     flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
 FINAL_INPUTS     = $(call SETTINGS_UNTIL,end of settings)
 
 # ==============================================================================

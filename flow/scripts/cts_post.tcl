@@ -4,6 +4,26 @@
 
 set block [ord::get_db_block]
 
+# ---- tree buffers in SLVT
+# The tree is built from LVT buffers and then swapped in place to SLVT, which shares their
+# footprint. The shorter insertion delay narrows the skew between gated subtrees and the
+# derated share of every clock path.
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] && [regexp {^(BUFx(4|8|12))_ASAP7_75t_L$} $master -> size]} {
+      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+      incr clock_buffers
+    }
+  }
+}
+puts "Clock tree: $clock_buffers tree buffers swapped to SLVT"
+
 # ---- port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
@@ -281,12 +301,23 @@ if {$moved} {
 # cell of the worst paths after the tree (148 ps into 16.5 fF, run c5), so its sizes are freed
 # for the repair, as at placement.
 unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
-repair_timing_helper
+
+# In run c6 the worst paths after the tree missed by 3.6 ps, and after routing by 18 to 24 ps,
+# where 26 to 59 ps of skew between gated subtrees lies on 20-cell products. Setup repair here
+# may swap their cells to SLVT, and repairs to a margin that covers the loss to routing.
+source $::env(FLOW_SCRIPTS)/vt_plan.tcl
+vt_free_slvt
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
+vt_bar_slvt
+vt_report "after setup repair"
 
 # The joint setup and hold pass stopped with scan shift paths 100 ps short (RSZ-0064, run c2).
 # A hold pass of its own then mended all 556 of them without touching setup.
+source $::env(FLOW_SCRIPTS)/hold_causes.tcl
+set names_before_hold [hold_instance_names]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+hold_causes "clock tree stage" $names_before_hold
 detailed_placement
 check_placement -verbose
 global_connect

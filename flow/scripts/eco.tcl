@@ -98,8 +98,11 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
+# LVT and SLVT masters share footprint and pins, so a Vt swap leaves the signature as it was:
+# the cell neither moves in legalisation nor has its nets routed again.
 proc inst_signature {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] {_ASAP7_75t_VT} footprint
+  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # Boxes binned on a square grid of bin database units, in the dictionary named by var
@@ -229,12 +232,20 @@ log_cmd global_route -congestion_iterations 30
 # Slew and capacitance first: the routed wires broke the 320 ps slew limit at clock gate
 # enables and scan enables (run r3 before this stage).
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+source $::env(FLOW_SCRIPTS)/vt_plan.tcl
+source $::env(FLOW_SCRIPTS)/hold_causes.tcl
+vt_report "routed"
 if {$setup < $setup_margin} {
-  # Sizing only: pin swaps and buffer removal rewire nets.
+  # Sizing and Vt swaps only: pin swaps and buffer removal rewire nets.
+  vt_free_slvt
   log_cmd repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
+  vt_bar_slvt
+  vt_report "after setup repair"
 }
+set names_before_hold [hold_instance_names]
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+hold_causes "eco stage" $names_before_hold
 # Only new and resized cells move: in run r3 a free legalisation moved 5,637 cells, and the
 # router then found a moved flop's pin without an access point (DRT-1231).
 # New and resized cells also keep a site clear on each side while they are legalised. In run
@@ -349,7 +360,10 @@ foreach net [$block getNets] {
 puts "eco: [dict size $changed] cells new, resized, moved or abutting those; $rerouted nets routed again, $covering of them for wires over those cells"
 
 # Guides for every net again; nets that keep their wires are left as routed by the detailed
-# router.
+# router. The route stage computes pin access ahead of its global route, and its guides routed
+# clean. Without it here, the incremental and the full route of r6 and r7 both stalled at the
+# same count of markers (611 and 467) in the densest squares.
+log_cmd pin_access
 log_cmd global_route -congestion_iterations 30
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
@@ -426,9 +440,10 @@ if {$violations > 0} {
   puts "eco: the wires of all $cleared routed nets removed; the design is routed again in full"
   set violations [eco_route $block $bin $route_args]
   puts "eco: full routing ended with $violations violations"
-  if {$violations > 0} {
-    utl::warn FLW 951 "eco: the routed database keeps $violations router violations"
-  }
+}
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/5_4_eco_markers.odb
+  utl::error FLW 951 "eco: the routed database keeps $violations router violations (5_4_eco_markers.odb, [file tail $::env(REPORTS_DIR)]/5_4_eco_drc.rpt)"
 }
 
 filler_placement $::env(FILL_CELLS)
