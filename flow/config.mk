@@ -102,6 +102,7 @@ export EDGE_FLOP_DEPTH    = 10.0
 export SETUP_SLACK_MARGIN = 0
 export SCAN_CHAINS_CORE   = 15
 export SCAN_CHAINS_CFG    = 1
+export SCAN_ORDER_BIN     = 10
 
 # ==============================================================================
 # Clock tree

@@ -37,9 +37,14 @@ proc hold_clock_root {inst} {
   return ""
 }
 
-# The flop or port that drives a net, through buffers
+# The flop or port that drives a net, through buffers: an instance, "port" or NULL
 proc hold_source {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 200} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port
+      }
+    }
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -58,12 +63,12 @@ proc hold_source {net} {
   return NULL
 }
 
-# Each new buffer is followed through new buffers to the pins it serves, and counted once
-# under the first cause in this order: SRAM input, scan shift across gated subtrees, scan
-# shift in one subtree, functional path.
+# Each new buffer is followed through buffers to the pins it serves, and counted once under
+# the first cause in this order: SRAM input, scan shift across gated subtrees, scan shift in
+# one subtree, input port, functional path, output port.
 proc hold_causes {label before} {
   set block [ord::get_db_block]
-  set causes [dict create macro 0 scan_across 0 scan_within 0 functional 0 other 0]
+  set causes [dict create macro 0 scan_across 0 scan_within 0 input_port 0 functional 0 output_port 0 other 0]
   set added 0
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
@@ -75,21 +80,26 @@ proc hold_causes {label before} {
     }
     incr added
     set sinks {}
+    set to_port 0
     set queue [list $net]
-    while {[llength $queue]} {
+    for {set visited 0} {[llength $queue] && $visited < 1000} {incr visited} {
       set queue [lassign $queue net]
+      if {[llength [$net getBTerms]]} {
+        set to_port 1
+      }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
         set sink [$iterm getInst]
-        if {![dict exists $before [$sink getName]] && [regexp {^(BUF|HB)} [[$sink getMaster] getName]]} {
+        if {[regexp {^(BUF|HB)} [[$sink getMaster] getName]]} {
           lappend queue [hold_output_net $sink]
         } else {
           lappend sinks $iterm
         }
       }
     }
+    set source [hold_source [[$inst findITerm A] getNet]]
     set cause other
     foreach iterm $sinks {
       set sink   [$iterm getInst]
@@ -100,20 +110,24 @@ proc hold_causes {label before} {
         break
       }
       if {[string match SDF* $master] && $pin eq "SI"} {
-        set source [hold_source [[$inst findITerm A] getNet]]
-        if {$source ne "NULL" && [$source findITerm CLK] ne "NULL"
+        if {$source ni {port NULL} && [$source findITerm CLK] ne "NULL"
             && [hold_clock_root $source] ne [hold_clock_root $sink]} {
           set cause scan_across
-        } elseif {$cause ni {scan_across}} {
+        } elseif {$cause ne "scan_across"} {
           set cause scan_within
         }
-      } elseif {$cause eq "other" && [regexp {^(SDF|DFF)} $master]} {
-        set cause functional
+      } elseif {$cause eq "other"} {
+        set cause [expr {$source eq "port" ? "input_port" : "functional"}]
       }
+    }
+    if {$cause eq "other" && $to_port} {
+      set cause output_port
     }
     dict incr causes $cause
   }
-  puts [format "hold_causes %s: %d buffers, SRAM inputs %d, scan across gated subtrees %d, scan in one subtree %d, functional %d, other %d" \
-    $label $added [dict get $causes macro] [dict get $causes scan_across] \
-    [dict get $causes scan_within] [dict get $causes functional] [dict get $causes other]]
+  set counts {}
+  foreach cause [dict keys $causes] {
+    lappend counts "$cause [dict get $causes $cause]"
+  }
+  puts "hold_causes $label: $added buffers; [join $counts {, }]"
 }

@@ -29,6 +29,38 @@ foreach root [dict keys $domains] {
 # runs north up its first column and back south down the second, so both of its ends lie
 # near the south edge with the scan ports. Chains 0 to 14 take core_clk and chain 15 takes
 # cfg_clk, so no chain mixes clocks.
+# Each column is walked in bins of SCAN_ORDER_BIN um, and inside a bin the flops of one clock
+# gate follow each other. A hop between gated subtrees carries their skew, and in run c7 such
+# hops took 4,171 of the tree stage's 6,647 hold buffers. On c7's placement, 10 um bins cut
+# those hops from 3,610 to 1,068 for 9.6% more scan wire.
+proc column_order {slice direction bin} {
+  set bins [dict create]
+  foreach entry $slice {
+    dict lappend bins [expr {[lindex $entry 1] / $bin}] $entry
+  }
+  set keys [lsort -integer $direction [dict keys $bins]]
+  set ordered {}
+  set last ""
+  foreach key $keys {
+    set gates [dict create]
+    foreach entry [dict get $bins $key] {
+      dict lappend gates [[[[lindex $entry 2] findITerm CLK] getNet] getName] $entry
+    }
+    set names [lsort [dict keys $gates]]
+    if {[dict exists $gates $last]} {
+      set names [linsert [lsearch -all -inline -not -exact $names $last] 0 $last]
+    }
+    foreach gate $names {
+      foreach entry [lsort -integer $direction -index 1 [dict get $gates $gate]] {
+        lappend ordered [lindex $entry 2]
+      }
+      set last $gate
+    }
+  }
+  return $ordered
+}
+
+set order_bin [expr {int($::env(SCAN_ORDER_BIN) * [$block getDbUnitsPerMicron])}]
 set chains {}
 foreach {root count first_port} [list core_clk $::env(SCAN_CHAINS_CORE) 0 \
                                       cfg_clk  $::env(SCAN_CHAINS_CFG)  $::env(SCAN_CHAINS_CORE)] {
@@ -46,9 +78,7 @@ foreach {root count first_port} [list core_clk $::env(SCAN_CHAINS_CORE) 0 \
     set flops {}
     foreach {column direction} [list [expr {2 * $chain}] -increasing [expr {2 * $chain + 1}] -decreasing] {
       set slice [lrange $by_x [expr {$column * $total / $columns}] [expr {($column + 1) * $total / $columns - 1}]]
-      foreach entry [lsort -integer $direction -index 1 $slice] {
-        lappend flops [lindex $entry 2]
-      }
+      lappend flops {*}[column_order $slice $direction $order_bin]
     }
 
     # No chain may end on a synchronizer's first stage, so the last flop that is none moves
