@@ -7,3 +7,4 @@ include mk/tests.mk
 include mk/checks.mk
 include mk/scan.mk
 include mk/signoff.mk
+include mk/handoff.mk

@@ -7,7 +7,7 @@ Ovar-VSU visibility sorter: integration notes
 
 The sorter is one flat ASAP7 partition, instantiated once in each of the four
 render slices. Its top module is ``vsu``. Revision A and revision B have the
-same ports and the same function. Revision B is 6.48 um shorter at the south
+same ports and the same function. Revision B is 8.64 um shorter at the south
 edge, with every north, west and east pin at revision A's coordinates.
 
 2. Clocks and resets
