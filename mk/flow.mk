@@ -174,3 +174,17 @@ port-latency:
 	$(call ORFS_WITH,$(PROBE_CORES)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/port_latency.tcl \
 	  RUN_LOG_NAME_STEM=port_latency PORT_LATENCY_DB=$(PORT_LATENCY_DB) PORT_LATENCY_LIMIT=47.6 \
 	  $(if $(wildcard $(RESULTS)/$(basename $(PORT_LATENCY_DB)).spef),PORT_LATENCY_SPEF=$(RESULTS)/$(basename $(PORT_LATENCY_DB)).spef)
+
+# ==============================================================================
+# Clock latency by gate
+# ==============================================================================
+
+# Flops by the clock gate above them, with the gate's own arrivals and the spread below it, and
+# the three worst setup and hold paths with their clock paths. GATE_LATENCY_DB picks the stage.
+GATE_LATENCY_DB ?= 6_final.odb
+
+.PHONY: gate-latency
+gate-latency:
+	$(call ORFS_WITH,$(PROBE_CORES)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/gate_latency.tcl \
+	  RUN_LOG_NAME_STEM=gate_latency GATE_LATENCY_DB=$(GATE_LATENCY_DB) \
+	  $(if $(wildcard $(RESULTS)/$(basename $(GATE_LATENCY_DB)).spef),GATE_LATENCY_SPEF=$(RESULTS)/$(basename $(GATE_LATENCY_DB)).spef)
