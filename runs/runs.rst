@@ -46,6 +46,8 @@ p7     f839ff6           placement           +0.9      0           not run   not
 c6     f839ff6           clock tree          -3.6      n/a         +7.8      not run   n/a      n/a          n/a
 b2     07a09e1           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
 r7     f839ff6           ECO, sign-off       -18.3     -25.2       +0.9      0         467      91,747       12,587
+c7     f839ff6           clock tree          +24.9     n/a         +7.7      not run   n/a      n/a          n/a
+c8     f839ff6           clock tree          +24.6     n/a         +5.6      0         n/a      86,499       n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -91,7 +93,10 @@ empty work folder at LANES = 4; its timing figures are the ECO stage's own
 extraction after repair, its cell count and area those of
 checks/vt_share.tcl and checks/utilization.tcl on the final database, and
 its DRC column the router's count after the ECO stage
-(runs/r7_lanes_four_signoff.rst).
+(runs/r7_lanes_four_signoff.rst). Runs c7 and c8 are the clock tree stage
+with SLVT clock gates, tree buffers and setup repair, c8 also with the scan
+chains grouped by clock gate; their figures are the flow's, and c8's
+overflow is that of its global route (runs/c8_gates_vt_scan.rst).
 
 2. Records
 ==========
@@ -115,6 +120,8 @@ its DRC column the router's count after the ECO stage
   stage.
 * signoff_r3n.rst: the first whole sign-off run, on r3's routed database,
   and the own scripts on it.
+* c8_gates_vt_scan.rst: SLVT clock gates and tree buffers, the Vt plan,
+  hold buffers by cause, and the scan order by clock gate.
 * r4_make_signoff.rst: the power grid repair and its static drop,
   ``make signoff`` from an empty work folder to routing, the ECO stage's
   stops at pins without access, and the checks on the router's database.

@@ -87,5 +87,7 @@ foreach row [lsort -real -decreasing -index 5 $rows] {
 }
 
 # ---- worst paths
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+foreach delay {max min} {
+  report_checks -path_delay $delay -group_path_count 3 -sort_by_slack -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 -path_group core_clk
+}
