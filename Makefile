@@ -8,3 +8,4 @@ include mk/checks.mk
 include mk/scan.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/revb.mk

@@ -1,0 +1,155 @@
+# ==============================================================================
+# revb.mk: revision B from revision A's frozen netlist
+# ==============================================================================
+
+REVB_WORK    ?= build/revb
+REVB_NETLIST ?= netlist/vsu_reva.v.gz
+# Revision A's database that gives the pin table and the outline
+REVA_DB      ?= $(RESULTS)/6_final.odb
+
+REVB_DIR       := $(abspath $(REVB_WORK))
+REVB_RESULTS   := $(REVB_DIR)/results/asap7/vsu/base
+REVB_STAMPS    := $(REVB_DIR)/stamps
+REVB_NETLIST_V := $(REVB_DIR)/netlist/vsu_reva.v
+REVB_PIN_TABLE := $(REVB_DIR)/reva_pins.csv
+REVB_OPENROAD  := openroad -exit -no_init -no_splash
+
+# $(1) is the thread count.
+REVB_ORFS_WITH = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(PROJECT_ROOT)/flow/revb/config.mk \
+               WORK_HOME=$(REVB_DIR) \
+               REVB_NETLIST_FILE=$(REVB_NETLIST_V) \
+               REVB_PIN_TABLE=$(REVB_PIN_TABLE) \
+               NUM_CORES=$(1) \
+               DONT_USE_CELLS="$(DONT_USE)"
+
+# ==============================================================================
+# Netlist and pin table
+# ==============================================================================
+
+# Both are rewritten only when their content changes, since the stages below hash them.
+.PHONY: revb-netlist revb-pin-table
+
+revb-netlist:
+	@test -f $(REVB_NETLIST) || { echo "revb-netlist: $(REVB_NETLIST) does not exist"; exit 1; }
+	@mkdir -p $(dir $(REVB_NETLIST_V))
+	@gzip -dc $(REVB_NETLIST) > $(REVB_NETLIST_V).new
+	@if cmp -s $(REVB_NETLIST_V).new $(REVB_NETLIST_V); then rm $(REVB_NETLIST_V).new; \
+	 else mv $(REVB_NETLIST_V).new $(REVB_NETLIST_V); echo "revb-netlist: $(REVB_NETLIST) unpacked"; fi
+
+revb-pin-table:
+	@test -f $(REVA_DB) || { echo "revb-pin-table: $(REVA_DB) does not exist"; exit 1; }
+	@mkdir -p $(REVB_DIR)
+	@PIN_TABLE_DB=$(abspath $(REVA_DB)) PIN_TABLE_FILE=$(REVB_PIN_TABLE).new \
+	  $(REVB_OPENROAD) flow/revb/pin_table.tcl > $(REVB_DIR)/pin_table.log 2>&1 \
+	  || { cat $(REVB_DIR)/pin_table.log; exit 1; }
+	@tail -1 $(REVB_DIR)/pin_table.log | sed "s/\.new$$//"
+	@if cmp -s $(REVB_PIN_TABLE).new $(REVB_PIN_TABLE); then rm $(REVB_PIN_TABLE).new; \
+	 else mv $(REVB_PIN_TABLE).new $(REVB_PIN_TABLE); fi
+
+# ==============================================================================
+# Stage inputs
+# ==============================================================================
+
+REVB_SETTINGS_UNTIL = sed -e '/^\# $(1)$$$$/,$$$$d' -e '/^ *\#/d' -e '/^ *$$$$/d' -e 's/  */ /g' flow/revb/config.mk
+
+REVB_SYNTH_INPUTS     = $(call REVB_SETTINGS_UNTIL,Floorplan); cat constraints/vsu_func.sdc $(REVB_NETLIST_V)
+REVB_FLOORPLAN_INPUTS = $(call REVB_SETTINGS_UNTIL,Placement); sed 1d $(REVB_PIN_TABLE); cat \
+                          flow/scripts/wire_rc.tcl flow/scripts/macro_place.tcl flow/scripts/pdn.tcl \
+                          flow/revb/pin_file.tcl flow/revb/outline.tcl flow/revb/pins.tcl
+REVB_GPLACE_INPUTS    = $(call REVB_SETTINGS_UNTIL,Clock tree); cat flow/scripts/edge_flops.tcl \
+                          flow/scripts/edge_registers.tcl flow/scripts/supply_connect.tcl
+REVB_PLACE_INPUTS     = $(call REVB_SETTINGS_UNTIL,Clock tree); cat flow/scripts/edge_release.tcl \
+                          flow/scripts/scan_enable.tcl flow/scripts/place_repair.tcl \
+                          flow/scripts/supply_connect.tcl flow/revb/repair_moves.tcl flow/revb/place_repair.tcl
+REVB_CTS_INPUTS       = $(call REVB_SETTINGS_UNTIL,Routing and finishing); cat constraints/vsu_func.sdc \
+                          flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/scan_enable.tcl \
+                          flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl \
+                          flow/revb/repair_moves.tcl flow/revb/cts_post.tcl
+REVB_ROUTE_INPUTS     = $(call REVB_SETTINGS_UNTIL,ECO); cat flow/scripts/grt_layers.tcl
+REVB_ECO_INPUTS       = $(call REVB_SETTINGS_UNTIL,end of settings); cat constraints/vsu_func.sdc \
+                          flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/scan_enable.tcl \
+                          flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
+REVB_FINAL_INPUTS     = $(call REVB_SETTINGS_UNTIL,end of settings)
+
+# ==============================================================================
+# Stage runner
+# ==============================================================================
+
+# As the stage macro of mk/flow.mk, in revision B's work folder: $(1) stage, $(2) previous
+# stage, $(3) command that prints the inputs, $(4) ORFS targets, $(5) database written,
+# $(6) thread count (NUM_CORES if empty), $(7) other prerequisites. The digest covers the
+# inputs' content and the previous stage's stamp, never the files' dates.
+define revb_stage
+.PHONY: $(1)
+$(1): $(2) $(7)
+	@mkdir -p $(REVB_STAMPS)
+	@digest=$$$$( { $(if $(2),cat $(REVB_STAMPS)/$(2).sha256;) $(3); echo '$(call REVB_ORFS_WITH,$(or $(6),$(NUM_CORES))) $(4)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(REVB_RESULTS)/$(5) ] && [ "$$$$digest" = "$$$$(cat $(REVB_STAMPS)/$(1).sha256 2>/dev/null)" ]; then \
+	  echo "$(1): up to date ($(REVB_RESULTS)/$(5))"; \
+	else \
+	  rm -f $(REVB_STAMPS)/$(1).sha256 && \
+	  $(call REVB_ORFS_WITH,$(or $(6),$(NUM_CORES))) $(4) && \
+	  test -f $(REVB_RESULTS)/$(5) && \
+	  echo $$$$digest > $(REVB_STAMPS)/$(1).sha256; \
+	fi
+endef
+
+$(eval $(call revb_stage,revb-synth,,$(REVB_SYNTH_INPUTS),do-yosys do-1_synth,1_synth.odb,,revb-netlist))
+$(eval $(call revb_stage,revb-floorplan,revb-synth,$(REVB_FLOORPLAN_INPUTS),do-floorplan,2_floorplan.odb,,revb-pin-table))
+$(eval $(call revb_stage,revb-gplace,revb-floorplan,$(REVB_GPLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
+$(eval $(call revb_stage,revb-place,revb-gplace,$(REVB_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
+$(eval $(call revb_stage,revb-cts,revb-place,$(REVB_CTS_INPUTS),do-cts,4_cts.odb))
+$(eval $(call revb_stage,revb-route,revb-cts,$(REVB_ROUTE_INPUTS),do-5_1_grt do-5_2_route do-5_3_fillcell,5_3_fillcell.odb,$(ROUTE_CORES)))
+$(eval $(call revb_stage,revb-eco,revb-route,$(REVB_ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc,5_route.odb,$(ROUTE_CORES)))
+$(eval $(call revb_stage,revb-final,revb-eco,$(REVB_FINAL_INPUTS),do-finish do-gds,6_final.gds))
+
+# ==============================================================================
+# Pin check
+# ==============================================================================
+
+# Revision B's pins are held to revision A's database, never to the table that placed them.
+PIN_CHECK     = $(REVB_OPENROAD) checks/pin_check.tcl
+PIN_CHECK_DB ?= $(REVB_RESULTS)/2_floorplan.odb
+PIN_BAD_DIR  := $(REVB_DIR)/pins_bad
+
+.PHONY: check-pins check-pins-bad revb-ci
+
+check-pins: revb-floorplan
+	@PIN_REVA=$(abspath $(REVA_DB)) PIN_REVB=$(PIN_CHECK_DB) $(PIN_CHECK) > $(REVB_DIR)/pin_check.log 2>&1; \
+	status=$$?; cat $(REVB_DIR)/pin_check.log; exit $$status
+
+# $(1) case in tests/cases, $(2) the items that must fail. The case edits a copy of revision
+# B's database; the check must fail on exactly those items and pass every other.
+define pins_bad_case
+.PHONY: check-$(1)
+check-$(1): revb-floorplan
+	@mkdir -p $(PIN_BAD_DIR)
+	@SOURCE_DB=$(PIN_CHECK_DB) BAD_DB=$(PIN_BAD_DIR)/$(1).odb \
+	  $(REVB_OPENROAD) tests/cases/$(1)/edit.tcl > $(PIN_BAD_DIR)/$(1).edit.log 2>&1 \
+	  || { cat $(PIN_BAD_DIR)/$(1).edit.log; exit 1; }
+	@tail -1 $(PIN_BAD_DIR)/$(1).edit.log
+	@PIN_REVA=$(abspath $(REVA_DB)) PIN_REVB=$(PIN_BAD_DIR)/$(1).odb \
+	  $(PIN_CHECK) > $(PIN_BAD_DIR)/$(1).log 2>&1; status=$$$$?; \
+	grep -E '^(PASS|FAIL)' $(PIN_BAD_DIR)/$(1).log; \
+	failed=$$$$(sed -n 's/^FAIL \([a-z_]*\) .*/\1/p' $(PIN_BAD_DIR)/$(1).log | sort | tr '\n' ' '); \
+	if [ $$$$status -eq 1 ] && [ "$$$$failed" = "$(2) " ] && grep -q '^pin_check: [0-9]* failed' $(PIN_BAD_DIR)/$(1).log; then \
+	  echo "check-$(1): the pin check fails on $(2) alone, as it must"; \
+	else \
+	  echo "check-$(1): the pin check did not fail as it must (status $$$$status, failed: $$$$failed, expected: $(2))"; \
+	  exit 1; \
+	fi
+endef
+
+$(eval $(call pins_bad_case,pins_west_moved,west))
+$(eval $(call pins_bad_case,pins_south_swapped,south south_order))
+
+check-pins-bad: check-pins_west_moved check-pins_south_swapped
+
+# Floorplan and pins from the frozen netlist, the pin check with its bad cases, and the early
+# sign-off run on the floorplan. Revision A's pins are placed in its stage gplace and never
+# move after it, so its placed database serves as the reference here.
+revb-ci: gplace
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) REVA_DB=$(RESULTS)/3_3_place_gp.odb \
+	  check-pins check-pins-bad
+	signoff run signoff/vsu_revb.toml -D revb=$(REVB_WORK) --early $(REVB_RESULTS)/2_floorplan.odb
