@@ -153,3 +153,23 @@ revb-ci: gplace
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) REVA_DB=$(RESULTS)/3_3_place_gp.odb \
 	  check-pins check-pins-bad
 	signoff run signoff/vsu_revb.toml -D revb=$(REVB_WORK) --early $(REVB_RESULTS)/2_floorplan.odb
+
+# ==============================================================================
+# Frozen netlist
+# ==============================================================================
+
+# Revision A's final netlist, fill and taps left out, written once revision A is routed and
+# repaired. The committed file names the run and the commit that made it.
+FROZEN_RUN ?=
+
+.PHONY: frozen-netlist
+frozen-netlist:
+	@test -n "$(FROZEN_RUN)" || { echo "frozen-netlist: name the run that made the database (FROZEN_RUN)"; exit 1; }
+	@test -f $(REVA_DB) || { echo "frozen-netlist: $(REVA_DB) does not exist"; exit 1; }
+	@mkdir -p $(REVB_DIR) $(dir $(REVB_NETLIST))
+	HANDOFF_DB=$(abspath $(REVA_DB)) HANDOFF_NETLIST=$(REVB_DIR)/frozen.v \
+	  $(REVB_OPENROAD) flow/handoff/netlist.tcl > $(REVB_DIR)/frozen_netlist.log 2>&1 \
+	  || { cat $(REVB_DIR)/frozen_netlist.log; exit 1; }
+	{ echo "// vsu_reva.v: revision A's final netlist, written by make frozen-netlist from run $(FROZEN_RUN) at commit $$(git rev-parse --short HEAD)"; \
+	  cat $(REVB_DIR)/frozen.v; } | gzip -n -9 > $(REVB_NETLIST)
+	sha256sum $(REVB_NETLIST)
