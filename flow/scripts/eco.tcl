@@ -87,79 +87,11 @@ proc buffer_port {block bterm master index} {
   puts "eco: [$bterm getName] buffered by $name"
 }
 
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # LVT and SLVT masters share footprint and pins, so a Vt swap leaves the signature as it was:
 # the cell neither moves in legalisation nor has its nets routed again.
 proc inst_signature {inst} {
   regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] {_ASAP7_75t_VT} footprint
   return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
-}
-
-# Boxes binned on a square grid of bin database units, in the dictionary named by var
-proc cover_box {var bin box grow} {
-  upvar $var boxes
-  set x0 [expr {[$box xMin] - $grow}]
-  set y0 [expr {[$box yMin] - $grow}]
-  set x1 [expr {[$box xMax] + $grow}]
-  set y1 [expr {[$box yMax] + $grow}]
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend boxes "$bx $by" [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-
-# True when a wire has a segment on M1 or M2, or a via from them, over one of the boxes
-proc wire_covers {wire boxes bin} {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set level [[$via getBottomLayer] getRoutingLevel]
-      } else {
-        set level [[$shape getTechLayer] getRoutingLevel]
-      }
-      if {$level > 2} {
-        continue
-      }
-      set x0 [$shape xMin]
-      set y0 [$shape yMin]
-      set x1 [$shape xMax]
-      set y1 [$shape yMax]
-      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-          if {![dict exists $boxes "$bx $by"]} {
-            continue
-          }
-          foreach box [dict get $boxes "$bx $by"] {
-            lassign $box bx0 by0 bx1 by1
-            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
-              return 1
-            }
-          }
-        }
-      }
-    }
-  }
-  return 0
 }
 
 eco_extract 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_routed.spef
@@ -190,32 +122,8 @@ foreach inst [$block getInsts] {
   }
   dict set insts_before [$inst getName] [inst_signature $inst]
 }
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  dict set nets_before [$net getName] [net_signature $net]
-}
-
-# ---- clock nets' non-default rules
-# The tree's nets carry a double-spacing rule. Against the kept wires the router could not
-# meet it again: in run r4 the stage's routing stalled at 1,344 violations, 906 of them on
-# such nets against the M1 and M2 rails, although their wires had been clean. The rule is taken
-# off before any routing here; the wires keep the spacing they were routed with.
-set ndr_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    dict set ndr_nets [$net getName] 1
-  }
-}
-puts "eco: non-default rule taken off [dict size $ndr_nets] clock nets"
 
 # ---- repair
-# Untouched nets keep their extracted parasitics. Incremental global routing is not used:
-# with -start_incremental, rebuffering found global routes missing for some nets (RSZ-0074),
-# and -end_incremental spent over 25 minutes in maze routing on run r3.
 remove_fillers
 set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 set index 0
@@ -229,6 +137,13 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/grt_layers.tcl
 log_cmd global_route -congestion_iterations 30
 
+# Nets that the repairs change need parasitics of their own. Without a source the resizer took
+# them as bare pins (EST-0027): in run r8 a NAND2x1 that drove 24 fF at 340 ps of slew read
+# 2.5 ps of slack to the repair and -13.3 ps to the extraction. Global routing estimates are
+# the source, and the routed extraction is read again over them for the nets that stay.
+estimate_parasitics -global_routing
+read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+
 # Slew and capacitance first: the routed wires broke the 320 ps slew limit at clock gate
 # enables and scan enables (run r3 before this stage).
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
@@ -236,21 +151,17 @@ source $::env(FLOW_SCRIPTS)/vt_plan.tcl
 source $::env(FLOW_SCRIPTS)/hold_causes.tcl
 vt_report "routed"
 if {$setup < $setup_margin} {
-  # Sizing and Vt swaps only: pin swaps and buffer removal rewire nets.
+  # Buffer removal would take out the tree stage's hold buffers on the same paths.
   vt_free_slvt
-  log_cmd repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
-    -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
+  log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   vt_bar_slvt
   vt_report "after setup repair"
 }
 set names_before_hold [hold_instance_names]
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 hold_causes "eco stage" $names_before_hold
-# Only new and resized cells move: in run r3 a free legalisation moved 5,637 cells, and the
-# router then found a moved flop's pin without an access point (DRT-1231).
-# New and resized cells also keep a site clear on each side while they are legalised. In run
-# r6 the stalled route then kept 611 router violations against r5's 773. The padding does not
-# stop DRT-1231: in r6 the pins without access had no changed cell beside them.
+# Only new and resized cells move, each with a site clear on either side. In run r3 a free
+# legalisation moved 5,637 cells.
 set locked {}
 set moving {}
 foreach inst [$block getInsts] {
@@ -276,175 +187,37 @@ foreach inst $locked {
 }
 check_placement
 
-# ---- nets to route again
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [inst_signature $inst]} {
-    dict set changed $name 1
-  }
-}
-# Wires of untouched nets on M1 and M2 can cover the pins of a new or resized cell, and the
-# router then finds no access point (DRT-1231 in run r3). Such nets are routed again too.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {2 * $dbu}]
-set grow [expr {int(0.054 * $dbu)}]
-set boxes [dict create]
-dict for {name flag} $changed {
-  cover_box boxes $bin [[$block findInst $name] getBBox] $grow
-}
-
-# Pin access is worked out with the neighbours in the row, so cells that abut a changed cell
-# have their nets routed again as well (DRT-1231 at an untouched flop in run r4).
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend row_cells "[$box yMin] [expr {[$box xMin] / $bin}]" $inst
-}
-set neighbours [dict create]
-dict for {name flag} $changed {
-  set box [[$block findInst $name] getBBox]
-  for {set bx [expr {([$box xMin] - $grow) / $bin}]} {$bx <= ([$box xMax] + $grow) / $bin} {incr bx} {
-    if {![dict exists $row_cells "[$box yMin] $bx"]} {
-      continue
-    }
-    foreach other [dict get $row_cells "[$box yMin] $bx"] {
-      set obox [$other getBBox]
-      if {[$obox xMax] >= [$box xMin] - $grow && [$obox xMin] <= [$box xMax] + $grow} {
-        dict set neighbours [$other getName] 1
-      }
-    }
-  }
-}
-# Clock nets are routed again only for cells that changed themselves (below).
-set changed_self $changed
-set changed [dict merge $neighbours $changed]
-
-set rerouted 0
-set covering 0
+# ---- routing
+# Every signal wire is routed again on new guides, as in the route stage. Routing only the
+# changed nets against the kept wires stopped at pins without access points (DRT-1231) at
+# untouched flops in runs r4 to r8, and when that was mended it stalled at 467 to 773 markers.
+set cleared 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]}]
-
-  # A clock net keeps its wires unless its own pins or their cells changed: in run r4 the
-  # clock nets of abutting flops and of wires over changed cells, routed again, ended in 1,911
-  # spacing faults against the rails.
-  set clock [expr {[$net getSigType] eq "CLOCK" || [dict exists $ndr_nets $name]}]
-  set cells [if {$clock} {set changed_self} else {set changed}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $cells [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-  }
   set wire [$net getWire]
-  if {!$touched && !$clock && $wire ne "NULL" && [wire_covers $wire $boxes $bin]} {
-    set touched 1
-    incr covering
-  }
-  if {$touched} {
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts "eco: [dict size $changed] cells new, resized, moved or abutting those; $rerouted nets routed again, $covering of them for wires over those cells"
+puts "eco: the wires of all $cleared routed nets removed"
 
-# Guides for every net again; nets that keep their wires are left as routed by the detailed
-# router. The route stage computes pin access ahead of its global route, and its guides routed
-# clean. Without it here, the incremental and the full route of r6 and r7 both stalled at the
-# same count of markers (611 and 467) in the densest squares.
 log_cmd pin_access
 log_cmd global_route -congestion_iterations 30
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# A pin that still has no access point names its cell: the wires of every net on that cell
-# and of every net over it are removed, and the router runs again. Returns the number of
-# violations after the router's last pass.
-proc eco_route {block bin route_args} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route {*}$route_args} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-      if {[llength $counts] == 0} {
-        error "eco: the router's log gives no violation count"
-      }
-      return [lindex $counts end]
-    }
-    # The router's threads can report several pins before it stops; each one's cell is cleared.
-    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $route_log]]
-    if {$attempt >= 3 || [llength $pins] == 0} {
-      error "eco: detailed routing failed ($message)"
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set boxes [dict create]
-    set cells [dict create]
-    foreach line $pins {
-      # Database names keep the escaped brackets that the message prints
-      set pin [lindex [split $line] 1]
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: detailed routing failed at $pin, whose cell is not in the database"
-      }
-      dict set cells [$inst getName] 1
-      cover_box boxes $bin [$inst getBBox] [expr {int(0.5 * $dbu)}]
-    }
-    set cleared 0
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-      }
-      set on_cell 0
-      foreach iterm [$net getITerms] {
-        if {[dict exists $cells [[$iterm getInst] getName]]} {
-          set on_cell 1
-          break
-        }
-      }
-      if {$on_cell || [wire_covers $wire $boxes $bin]} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    puts "eco: no access point at [dict keys $cells]; $cleared nets on or over them routed again"
-  }
-}
 
-set violations [eco_route $block $bin $route_args]
-puts "eco: incremental routing ended with $violations violations"
-# When the rerouted nets do not converge against the kept wires, every signal wire goes and
-# the router routes the whole design on the same guides, as the route stage did.
-if {$violations > 0} {
-  set cleared 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "eco: the wires of all $cleared routed nets removed; the design is routed again in full"
-  set violations [eco_route $block $bin $route_args]
-  puts "eco: full routing ended with $violations violations"
+utl::teeStringBegin
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set route_log [utl::teeStringEnd]
+set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+if {[llength $counts] == 0} {
+  utl::error FLW 952 "eco: the router's log gives no violation count"
 }
+set violations [lindex $counts end]
+puts "eco: routing ended with $violations violations"
 if {$violations > 0} {
   write_db $::env(RESULTS_DIR)/5_4_eco_markers.odb
   utl::error FLW 951 "eco: the routed database keeps $violations router violations (5_4_eco_markers.odb, [file tail $::env(REPORTS_DIR)]/5_4_eco_drc.rpt)"
 }
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
