@@ -139,9 +139,11 @@ log_cmd global_route -congestion_iterations 30
 
 # Nets that the repairs change need parasitics of their own. Without a source the resizer took
 # them as bare pins (EST-0027): in run r8 a NAND2x1 that drove 24 fF at 340 ps of slew read
-# 2.5 ps of slack to the repair and -13.3 ps to the extraction. Global routing estimates are
-# the source, and the routed extraction is read again over them for the nets that stay.
-estimate_parasitics -global_routing
+# 2.5 ps of slack to the repair and -13.3 ps to the extraction. Placement estimates are the
+# source, and the routed extraction is read again over them for the nets that stay. Global
+# routing estimates fail here (RSZ-0074), since the global router leaves routed nets partly
+# unrouted.
+estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 
 # Slew and capacitance first: the routed wires broke the 320 ps slew limit at clock gate
