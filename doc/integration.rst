@@ -65,3 +65,180 @@ Full scan has 16 chains, 15 on ``core_clk`` and one on ``cfg_clk``. In shift
 mode both clocks run at 10 ns with ``scan_en`` high. ``scan_mode`` high
 bypasses the reset synchronizers, so both resets are controlled from the
 ports during test.
+
+6. Timing models
+================
+
+The partition is timed at the top from Liberty models written by OpenROAD's
+``write_timing_model`` from the routed database. Each model is written in an
+OpenROAD session of its own with one corner loaded, from the extracted
+parasitics of that corner and from constraints/vsu_func.sdc with the clock
+tree built and clocks propagated. The cell is ``vsu`` in both models, and the
+library is named after the revision and the corner (``vsu_reva_ss``, for
+example). The two models are listed below.
+
+============  ====================  ===============================
+File          Corner                Use at the top
+============  ====================  ===============================
+vsu_ss.lib    SS, 0.63 V, 100 C     Setup, and hold at SS
+vsu_ff.lib    FF, 0.77 V, 0 C       Hold at FF
+============  ====================  ===============================
+
+Both models describe functional mode. ``scan_en`` and ``scan_mode`` are held
+at 0 while the model is written, so neither port has an arc and shift mode is
+not modelled. Shift timing across the boundary is taken from the netlist and
+SPEF of the partition in a flat run, with constraints/vsu_shift.sdc.
+
+A model contains the following:
+
+* a setup and a hold margin from each data input to the rising edge of its
+  clock port, as the worst over the registers that the input reaches,
+* a clock-to-output delay and output transition for each output, as tables
+  over the load on the pin,
+* the clock insertion delay of ``core_clk`` and ``cfg_clk`` as
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pins,
+* the capacitance of every input pin, from the routed wires.
+
+Because the clock tree is inside the arcs, the margins and delays count from
+the clock at the partition pin. The top must not add the partition's insertion
+delay a second time. A setup margin can therefore be negative, which lets an
+input arrive after the clock edge at the pin, and the hold margins grow with
+the insertion delay.
+
+A model leaves out the following:
+
+* the derates of the SDC (5% on every cell and net, 10% on the SRAMs), which
+  ``write_timing_model`` sets aside while it writes, so the top applies its
+  own OCV derate to the model's arcs,
+* the SDC's input and output delays and loads, which are the budgets of
+  section 3, not properties of the partition,
+* the driving cell on the clock ports. The model is written from a copy of
+  the SDC in which ``set_driving_cell`` applies to the data inputs only,
+  because OpenROAD counts a clock port's driving cell into every arc,
+* every path that starts and ends inside the partition, including the clock
+  crossings between ``cfg_clk`` and ``core_clk``, which are closed in the
+  partition's own sign-off.
+
+Ports that hold a constant or drive nothing carry no arc. The supply pins
+``VDD`` and ``VSS`` appear in the models as input pins with no arc and zero
+capacitance, since ``write_timing_model`` writes no ``pg_pin``. Their supply
+connection comes from the LEF abstract.
+
+The figures below are read from the models of revision A.
+
+===================================  ==============================================
+Figure                               Value
+===================================  ==============================================
+core_clk insertion delay, SS         to be filled from the revision A hand-off run
+core_clk insertion delay, FF         to be filled from the revision A hand-off run
+cfg_clk insertion delay, SS          to be filled from the revision A hand-off run
+Ports without an arc                 to be filled from the revision A hand-off run
+===================================  ==============================================
+
+7. Pin file
+===========
+
+The pin file (vsu_pins.csv) lists every signal pin shape of the routed
+database, one shape a line, in micrometres. Supply pins are not listed
+because they are M7 straps across the partition, and the LEF abstract gives
+them. A line that begins with ``#`` is a comment. The first line names the
+generator and the run, and the second gives the die as
+``# die x0 y0 x1 y1``, its lower-left and upper-right corners. The third line
+is the header row. Every coordinate is in the database's own frame, the frame
+of the pin file's die line. The columns are as follows.
+
+==========  ===================================================================
+Column      Content
+==========  ===================================================================
+name        Port name, one line for each bit of a bus (``sp_data[0]``)
+direction   ``input`` or ``output``
+layer       Routing layer of the shape
+edge        ``west``, ``north``, ``east`` or ``south``, the die edge that the
+            shape touches
+x, y        Lower-left corner of the shape
+width       Extent of the shape in x
+height      Extent of the shape in y
+==========  ===================================================================
+
+The lines are ordered clockwise from the south-west corner, up the west
+edge, east along the north edge, down the east edge and west along the south
+edge, so the pin order along each edge can be read directly.
+
+8. Hand-off files
+=================
+
+``make handoff REV=reva HANDOFF_RUN=name`` builds the views of revision A
+from its routed database, and ``REV=revb`` those of revision B.
+``HANDOFF_RUN`` names the run of runs/ that made the database. The views are
+written to build/handoff/REV/. The small views are then copied into
+handoff/REV/ with a first line that names the make target, the script that
+wrote them and the run. The large files stay in the build folder, and
+handoff/REV/manifest.txt gives the size and SHA-256 of each.
+``make check-views REV=reva`` checks that the netlist, both Liberty models,
+the LEF abstract and the pin file name the same ports, that the abstract's
+SIZE equals the die and that the pin shapes of the abstract and of the pin
+file equal those of the database.
+
+Each revision is handed off as the following files.
+
+==================  ===============  ===============================================
+File                Kept in          Content
+==================  ===============  ===============================================
+vsu.lef             handoff/REV      LEF abstract, occupied layers blocked over the
+                                     whole partition
+vsu_ss.lib          handoff/REV      Timing model, SS, functional mode
+vsu_ff.lib          handoff/REV      Timing model, FF, functional mode
+vsu_pins.csv        handoff/REV      Pin file (section 7)
+vsu_func.sdc        handoff/REV      Functional mode constraints of the partition
+vsu_shift.sdc       handoff/REV      Scan shift constraints of the partition
+manifest.txt        handoff/REV      Size and SHA-256 of the files below
+vsu.odb             manifest         Routed database
+vsu.gds             manifest         Layout
+vsu.v               manifest         Netlist, fill and tap cells left out
+vsu_ss.spef         manifest         Parasitics for the SS corner
+vsu_ff.spef         manifest         Parasitics for the FF corner
+==================  ===============  ===============================================
+
+ASAP7 has one set of extraction rules, so vsu_ss.spef and vsu_ff.spef hold
+the same RC, and the manifest shows it where their hashes are equal. The two
+SDC files source the sign-off command's sdc.tcl for the mean clock arrival at
+the port registers, so they are read with that file present. They are the
+partition's own constraints, and the top times the partition from the
+Liberty models.
+
+9. Revisions
+============
+
+Revision B is revision A's netlist placed and routed again with the south
+edge moved north by the strip of section 8.1 of the implementation plan,
+8.64 um (run p7).
+Both revisions have the same ports, the same function and the same timing
+targets. Revision B's database keeps revision A's coordinate frame, so its
+die starts 8.64 um above the origin. The revisions differ as follows.
+
+=================================  ==========================  ==========================
+Item                               Revision A                  Revision B
+=================================  ==========================  ==========================
+Die in the database frame (um)     (0, 0) to                   (0, 8.64) to
+                                   (228.528, 144.720)          (228.528, 144.720)
+LEF SIZE (um)                      228.528 BY 144.720          228.528 BY 136.080
+Source of the figures above        die of run p7               derived from run p7
+Die and SIZE on the routed         to be filled from the       to be filled from the
+database (make check-views)        revision A hand-off run     revision B hand-off run
+North, west and east pins          database coordinates        revision A's coordinates
+South pins                         on y = 0                    on y = 8.64, in revision
+                                                               A's order
+Utilization at the floorplan       50.03% (run p7)             to be filled from the
+                                                               revision B floorplan run
+=================================  ==========================  ==========================
+
+``write_abstract_lef`` keeps the database's frame, so for revision B the
+hand-off moves every shape of the abstract down by 8.64 um and gives the
+partition's own height as the SIZE. In both abstracts the lower-left corner of
+the die is at the LEF origin. The top must therefore place revision B with
+its lower-left corner 8.64 um above the point at which revision A was
+placed, so that both share the upper-right corner. The north, west and east
+pins of revision B then lie exactly on revision A's top-level coordinates,
+and the south pins lie 8.64 um higher in the same order. The pin files give
+both sets in the database frame, where the kept-edge pins of the two
+revisions must be equal line for line.
