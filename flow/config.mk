@@ -161,3 +161,17 @@ export ECO_SLEW_MARGIN  = 10
 export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_L
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+
+# ==============================================================================
+# Finishing
+# ==============================================================================
+
+# The finish step mends the last hold misses, slew misses and early port registers by Vt
+# swaps alone (flow/scripts/vt_hold.tcl), since the ECO stage's routing moves clock wires. A
+# cell is swapped slower only while its worst setup slack stays above VT_SETUP_KEEP (ps). Port
+# registers more than VT_PORT_EARLY (ps) before the mean latency get a slower leaf buffer,
+# 3.6 ps inside sign-off's 47.6 ps.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/vt_hold.tcl
+export VT_HOLD_MARGIN       = 3
+export VT_SETUP_KEEP        = 30
+export VT_PORT_EARLY        = 44

@@ -50,10 +50,10 @@ CTS_INPUTS       = $(call SETTINGS_UNTIL,Routing and finishing); cat constraints
                      flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                      flow/scripts/scan_enable.tcl flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
 ROUTE_INPUTS     = $(call SETTINGS_UNTIL,ECO); cat flow/scripts/grt_layers.tcl
-ECO_INPUTS       = $(call SETTINGS_UNTIL,end of settings); cat constraints/vsu_func.sdc \
+ECO_INPUTS       = $(call SETTINGS_UNTIL,Finishing); cat constraints/vsu_func.sdc \
                      flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/scan_enable.tcl \
                      flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
-FINAL_INPUTS     = $(call SETTINGS_UNTIL,end of settings)
+FINAL_INPUTS     = $(call SETTINGS_UNTIL,end of settings); cat flow/scripts/vt_hold.tcl flow/scripts/eco_extract.tcl
 
 # ==============================================================================
 # Stage runner
