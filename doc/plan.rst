@@ -491,6 +491,59 @@ Die                                 228.528 x 144.720 um, aspect 1.579
 Revision B strip                    8.64 um (5% of the height is 7.24 um)
 ==================================  ==============================================
 
+8.5 Revision B
+--------------
+
+Revision B is placed and routed from revision A's frozen netlist with
+revision A's constraints, in an outline whose south edge lies 8.64 um
+(32 rows) further north. Placement, macro moves, buffering, sizing and Vt
+swaps are the only changes. Revision A's repair, clock-tree and hold buffers
+are removed at the floorplan, and placement, the tree and the repairs insert
+revision B's own. Setup repair runs without gate cloning and pin swaps, and
+the scan chains keep the order in which revision A stitched them.
+
+The die and core are revision A's, read from its database, with the south
+edge moved up by the strip. Both revisions keep revision A's die origin, so
+rows and tracks coincide. The outlines compare as follows.
+
+==============================  ==============================  ==============================
+Quantity                        Revision A                      Revision B
+==============================  ==============================  ==============================
+Die                             0, 0 to 228.528, 144.720 um     0, 8.640 to 228.528, 144.720 um
+Core                            1.296, 1.080 to 227.232,        1.296, 9.720 to 227.232,
+                                143.640 um                      143.640 um
+Core area                       32,209 um2                      30,257 um2
+Utilization at the floorplan    50.02% (run r8)                 55.05% (run rb1)
+==============================  ==============================  ==============================
+
+Revision B's pins are placed from revision A's pin file. North, west and
+east pins keep revision A's coordinates, layer and size. South pins keep
+their x, layer and size and move up by the strip. The pin check
+(checks/pin_check.tcl) holds revision B's database or pin file to revision
+A's on the items below, and fails on any input it cannot read.
+
+===========  ================================================================
+Item         Rule
+===========  ================================================================
+outline      die and core are revision A's, with the south edge up by the strip
+ports        the same signal ports, with the same directions
+west         every pin at revision A's coordinates, layer and size
+north        every pin at revision A's coordinates, layer and size
+east         every pin at revision A's coordinates, layer and size
+south        every pin at revision A's x, layer and size, up by the strip
+south_order  south pins from west to east in revision A's order
+strip        no west or east pin of revision A below the strip's top
+===========  ================================================================
+
+The frozen netlist is netlist/vsu_reva.v.gz, written by ``make
+frozen-netlist`` from run r8's final database. Its SHA-256 is given below.
+Revision A is not signed off yet, so the netlist will be written again from
+its signed-off run.
+
+.. code-block:: text
+
+   50a7778e9a2e188aad66a1e3ef35b3ba968d8e7570d7f9feb23d459737fbea944  netlist/vsu_reva.v.gz
+
 9. Power
 ========
 

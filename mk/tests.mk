@@ -9,7 +9,7 @@ SIGNOFF_CFG := signoff/vsu.toml
 
 # Everything that CI runs. .ci/run runs these side by side (make -j), so the bench and mutants
 # take FUNCTION_JOBS=6 threads next to the flow's NUM_CORES.
-ci: model-test function own-checks check-floorplan-bad ci-flow
+ci: model-test function own-checks check-floorplan-bad ci-flow revb-ci
 
 FUNCTION_JOBS ?= 12
 
