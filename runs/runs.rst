@@ -48,6 +48,9 @@ b2     07a09e1           bench, mutants      n/a       n/a         n/a       n/a
 r7     f839ff6           ECO, sign-off       -18.3     -25.2       +0.9      0         467      91,747       12,587
 c7     f839ff6           clock tree          +24.9     n/a         +7.7      not run   n/a      n/a          n/a
 c8     f839ff6           clock tree          +24.6     n/a         +5.6      0         n/a      86,499       n/a
+r8a    f839ff6           ECO, sign-off       +11.9     0           -7.9      0         0        n/a          12,271
+r8     f839ff6           whole sign-off      +11.9     0           -2.9      0         0        87,418       12,271
+rb1    r8 netlist        clock tree, rev B   +14.6     n/a         +5.4      not run   n/a      n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -97,6 +100,13 @@ its DRC column the router's count after the ECO stage
 with SLVT clock gates, tree buffers and setup repair, c8 also with the scan
 chains grouped by clock gate; their figures are the flow's, and c8's
 overflow is that of its global route (runs/c8_gates_vt_scan.rst).
+Runs r8a and r8 continue c8 through routing, the ECO stage and sign-off;
+r8a is the sign-off run before the finish step's Vt swaps, r8 the one after
+them. Their timing figures are sign-off's (setup at SS, hold at FF), the DRC
+column the router's count after the ECO stage, the cells those of
+checks/vt_share.tcl and the area sign-off's cell area
+(runs/r8_make_signoff.rst). Run rb1 is revision B's flow from r8's netlist to
+the clock tree, with the flow's figures; its floorplan starts at 55.05%.
 
 2. Records
 ==========
@@ -122,6 +132,8 @@ overflow is that of its global route (runs/c8_gates_vt_scan.rst).
   and the own scripts on it.
 * c8_gates_vt_scan.rst: SLVT clock gates and tree buffers, the Vt plan,
   hold buffers by cause, and the scan order by clock gate.
+* r8_make_signoff.rst: routing, the three attempts of the reworked ECO
+  stage, the Vt swaps of the finish step, and the sign-off of LANES = 4.
 * r4_make_signoff.rst: the power grid repair and its static drop,
   ``make signoff`` from an empty work folder to routing, the ECO stage's
   stops at pins without access, and the checks on the router's database.
