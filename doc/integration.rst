@@ -228,8 +228,7 @@ database (make check-views)        revision A hand-off run     revision B hand-o
 North, west and east pins          database coordinates        revision A's coordinates
 South pins                         on y = 0                    on y = 8.64, in revision
                                                                A's order
-Utilization at the floorplan       50.03% (run p7)             to be filled from the
-                                                               revision B floorplan run
+Utilization at the floorplan       50.02% (run r8)             55.05% (run rb1)
 =================================  ==========================  ==========================
 
 ``write_abstract_lef`` keeps the database's frame, so for revision B the

@@ -9,41 +9,48 @@ It evaluates one pair (eight pixels) in two slots on four lanes, so at most
 one pair every other cycle, at 1.05 GHz in ASAP7, with 13 SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
 port and register description.
 
-![Revision A with LANES = 4, routed and repaired, run r7 (make signoff from an empty work folder), cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
+![Revision A with LANES = 4, routed and repaired, run r8, cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
 
 ## Targets and results
 
-Each figure names the run in runs/runs.rst that produced it.
+Each figure names the run in runs/runs.rst that produced it. Revision A's
+sign-off figures come from run r8 (flow of commit 452a807).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | placed +0.9 ps (ideal clocks); after the tree setup -3.6 ps, hold +7.8 ps; after routing and the ECO setup -18.3 ps, TNS -25.2 ps, hold +0.9 ps (the ECO stage's own extraction); setup not met | p7, c6, r7 |
-| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | b2 |
-| Size | about 50,000 cells (estimate), at most 100,000 | 80,679 at synthesis with LANES = 4, the nearest to the estimate within 4 to 8 (97,120 with 8); 79,834 placed, taps left out | s3, p7 |
-| Utilization | 50% at the start of placement | 50.03% at the floorplan, 52.39% placed, 57.82% routed and repaired | p7, r7 |
-| Outline | about 1.6:1 | 228.528 x 144.720 um, 1.58:1 | p7 |
-| Revision B strip | multiple of 2.16 um, at least 5% of the height, free of macros and side pins | 8.64 um against 7.24 um, free | p7 |
-| SLVT share | at most 25% of cells | 0% placed, 0% of 91,747 cells routed and repaired | p7, r7 |
-| Coverage | 90% of lines and branches | passed | b2 |
-| Mutants | 26 of 30, 14 of 20 in control | passed; six survivors, each in a class answered in b1 | b2 |
-| Routing | M1 to M7, no overflow | global route without overflow (677,590 um); the router clean before the ECO; after the ECO the router keeps 467 violations of its own | r7 |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup met at +11.9 ps at SS; hold -2.9 ps at FF on one endpoint, not met | r8 |
+| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | r8 |
+| Size | about 50,000 cells (estimate), at most 100,000 | 80,497 at synthesis, 87,418 routed and repaired (taps and fill left out) | r8 |
+| Utilization | 50% at the start of placement | 50.02% at the floorplan | r8 |
+| Outline | about 1.6:1; die area at most 33,250 um2 | 228.528 x 144.720 um, 1.58:1, 33,073 um2 | r8 |
+| Revision B strip | multiple of 2.16 um, at least 5% of the height, free of macros and side pins | 8.64 um against 7.24 um, free | r8 |
+| SLVT share | at most 25% of cells | 2.23% of 87,418 cells | r8 |
+| IR drop | at most 2% per rail | VDD 1.30%, VSS 1.27% | r8 |
+| Routing | M1 to M7, no overflow | no overflow; 0 router violations after the route and ECO stages | r8 |
+| Slew | 320 ps | five pins of one 80 um net at FF, up to 3.7 ps over; met at SS | r8 |
+| Port registers | within 47.6 ps of the mean clock latency | one register 49.9 ps early at SS | r8 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | passed | r8 |
+| Revision B | start utilization about 55% | 55.05%; placed and clock tree built, not routed | rb1 |
 
 ## Status
 
-Revision A is placed at full size with LANES = 4 at +0.9 ps of setup slack
-(run p7, runs/p7_lanes_four.rst), which meets the placement target, and the
-bench, coverage and mutants pass at that size (run b2). Run r7 is
-`make signoff` from an empty work folder on that RTL. Its ECO stage ended at
--18.3 ps of setup on its own extraction, and its routed database keeps 467
-router violations, as r6's did with 8 lanes (runs/r6_make_signoff.rst).
-The sign-off run of r7 had not ended when this was written. Of its checks,
-placement, size, structure, LVS, crossings, grid and equivalence pass, and
-slack, routing, DRC, IR drop and power are not yet known at LANES = 4.
-signoff/pending still carries r6's setup figure.
+Revision A is not signed off. Run r8 placed, routed and repaired the
+LANES = 4 design with SLVT clock gates and tree buffers and a Vt plan for
+setup repair (runs/c8_gates_vt_scan.rst, runs/r8_make_signoff.rst). Its
+whole sign-off run ended SIGNOFF FAIL with 25 checks passed. Setup is met at
++11.9 ps, and DRC, LVS, IR drop, power (104.9 mW), equivalence, gate-level
+simulation and both goals pass. Three misses remain, each in
+signoff/pending with its figure: hold at FF on one endpoint (-2.9 ps), slew
+at FF on one long net, and one port register 2.3 ps past its limit. Each
+needs a repeater, a hold buffer or a clock-tree change with new wires. The
+own scripts pass on r8's final database. Run r8 was built stage by stage
+with make in one work folder, so `make signoff` has not yet run as one call
+at the final commit.
 
-Routing, IR drop, power, DRC and LVS figures of the 8-lane design are in
-runs/r6_make_signoff.rst and no longer describe the RTL. Revision B is not
-started.
+Revision B's flow starts from revision A's frozen netlist
+(netlist/vsu_reva.v.gz, from run r8) and has reached the clock tree (run
+rb1). Its pin check passes. The hand-off views (`make handoff`) have been
+run only on a placed stand-in.
 
 The RTL is frozen at commit f839ff6 (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
@@ -60,13 +67,18 @@ is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Model tests, the bench, coverage and mutants through `signoff`, then synthesis to global placement with the floorplan check and the early sign-off run |
+| `make ci` | Model tests, the bench, coverage and mutants through `signoff`, then synthesis to global placement with the floorplan check and the early sign-off run, and revision B's floorplan and pin check from the frozen netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages, each saved as a database under build/flow; `eco` repairs the routed database |
 | `make ir-probe` | Static drop of the placed design with vectorless activity, to find where the drop lies before routing |
 | `make port-latency` | Port registers off the mean clock latency, by leaf buffer, and the tree above the worst (`PORT_LATENCY_DB` picks the stage) |
 | `make own-checks` | Four-state reset run, reset fan-out check, and each one's bad input |
-| `make signoff` | Every stage to GDS, the whole `signoff` run with `--record`, and the own scripts with their bad inputs: scan shift through every chain, four-state reset run, SLVT share, utilization, floorplan and scan targets, reset fan-out. About 3.5 hours on 15 cores and 47 GB (run r6) |
+| `make signoff` | Every stage to GDS, the whole `signoff` run with `--record`, and the own scripts with their bad inputs: scan shift through every chain, four-state reset run, SLVT share, utilization, floorplan and scan targets, reset fan-out. About 3 hours on 15 cores and 47 GB (run r8, stage by stage) |
 | `make check-scan`, `check-vt`, `check-util` | One own script on the final database (`SCAN_ODB`, `VT_DB`, `UTIL_FINAL_DB` choose another) |
+| `make gate-latency` | Clock latency by clock gate and the worst setup and hold paths (`GATE_LATENCY_DB` picks the stage) |
+| `make frozen-netlist FROZEN_RUN=name` | Revision A's final netlist, gzipped into netlist/ with the run and commit that made it |
+| `make revb-floorplan` ... `revb-final` | Revision B's stages from the frozen netlist, in build/revb |
+| `make check-pins`, `check-pins-bad` | Revision B's pins against revision A's, and the two bad inputs |
+| `make handoff REV=reva HANDOFF_RUN=name`, `check-views` | Hand-off views of a routed revision, and the own check that holds them to each other |
 
 The test command that CI runs (through `.ci/run`) is
 `make -j 5 --output-sync=target FUNCTION_JOBS=6 ci`, which runs the bench,
