@@ -124,15 +124,16 @@ Ports that hold a constant or drive nothing carry no arc. The supply pins
 capacitance, since ``write_timing_model`` writes no ``pg_pin``. Their supply
 connection comes from the LEF abstract.
 
-The figures below are read from the models of revision A.
+The figures below are read from the models of revision A, run r8
+(``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 ===================================  ==============================================
 Figure                               Value
 ===================================  ==============================================
-core_clk insertion delay, SS         to be filled from the revision A hand-off run
-core_clk insertion delay, FF         to be filled from the revision A hand-off run
-cfg_clk insertion delay, SS          to be filled from the revision A hand-off run
-Ports without an arc                 to be filled from the revision A hand-off run
+core_clk insertion delay, SS         294.9 to 408.0 ps
+core_clk insertion delay, FF         199.0 to 280.5 ps
+cfg_clk insertion delay, SS          53.6 to 65.5 ps
+cfg_clk insertion delay, FF          34.7 to 44.5 ps
 ===================================  ==============================================
 
 7. Pin file
@@ -200,7 +201,8 @@ vsu_ff.spef         manifest         Parasitics for the FF corner
 ==================  ===============  ===============================================
 
 ASAP7 has one set of extraction rules, so vsu_ss.spef and vsu_ff.spef hold
-the same RC, and the manifest shows it where their hashes are equal. The two
+the same RC. In revision A's hand-off (run r8) the two files differ only in
+their ``*DATE`` lines, so their hashes in the manifest differ. The two
 SDC files source the sign-off command's sdc.tcl for the mean clock arrival at
 the port registers, so they are read with that file present. They are the
 partition's own constraints, and the top times the partition from the
@@ -222,9 +224,7 @@ Item                               Revision A                  Revision B
 Die in the database frame (um)     (0, 0) to                   (0, 8.64) to
                                    (228.528, 144.720)          (228.528, 144.720)
 LEF SIZE (um)                      228.528 BY 144.720          228.528 BY 136.080
-Source of the figures above        die of run p7               derived from run p7
-Die and SIZE on the routed         to be filled from the       to be filled from the
-database (make check-views)        revision A hand-off run     revision B hand-off run
+Source of the figures above        run r8, make check-views    floorplan of run rb1
 North, west and east pins          database coordinates        revision A's coordinates
 South pins                         on y = 0                    on y = 8.64, in revision
                                                                A's order
