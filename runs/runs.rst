@@ -50,7 +50,7 @@ c7     f839ff6           clock tree          +24.9     n/a         +7.7      not
 c8     f839ff6           clock tree          +24.6     n/a         +5.6      0         n/a      86,499       n/a
 r8a    f839ff6           ECO, sign-off       +11.9     0           -7.9      0         0        n/a          12,271
 r8     f839ff6           whole sign-off      +11.9     0           -2.9      0         0        87,418       12,271
-rb1    r8 netlist        global route, B     +14.6     n/a         +5.4      0         n/a      n/a          n/a
+rb1    r8 netlist        detailed route, B   +14.6     n/a         +5.4      0         0        n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -105,9 +105,10 @@ r8a is the sign-off run before the finish step's Vt swaps, r8 the one after
 them. Their timing figures are sign-off's (setup at SS, hold at FF), the DRC
 column the router's count after the ECO stage, the cells those of
 checks/vt_share.tcl and the area sign-off's cell area
-(runs/r8_make_signoff.rst). Run rb1 is revision B's flow from r8's netlist to
-global routing, with the flow's figures at the tree and the overflow of its
-global route (705,323 um of wire); its floorplan starts at 55.05%.
+(runs/r8_make_signoff.rst). Run rb1 is revision B's flow from r8's netlist
+through detailed routing, with the flow's figures at the tree, the overflow
+of its global route (705,323 um of wire) and the router's count after 7
+passes; its floorplan starts at 55.05%. Its ECO stage has not run.
 
 2. Records
 ==========

@@ -30,7 +30,7 @@ sign-off figures come from run r8 (flow of commit 452a807).
 | Slew | 320 ps | five pins of one 80 um net at FF, up to 3.7 ps over; met at SS | r8 |
 | Port registers | within 47.6 ps of the mean clock latency | one register 49.9 ps early at SS | r8 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | passed | r8 |
-| Revision B | start utilization about 55% | 55.05%; placed and clock tree built, not routed | rb1 |
+| Revision B | start utilization about 55% | 55.05%; routed with 0 router violations, ECO stage and sign-off not run | rb1 |
 
 ## Status
 
@@ -48,9 +48,10 @@ with make in one work folder, so `make signoff` has not yet run as one call
 at the final commit.
 
 Revision B's flow starts from revision A's frozen netlist
-(netlist/vsu_reva.v.gz, from run r8) and has reached the clock tree (run
-rb1). Its pin check passes. The hand-off views (`make handoff`) have been
-run only on a placed stand-in.
+(netlist/vsu_reva.v.gz, from run r8) and has been routed with no router
+violation (run rb1). Its ECO stage and sign-off have not run. Its pin check
+passes. Revision A's hand-off views from run r8 are in handoff/reva, and the
+own view check passes on them.
 
 The RTL is frozen at commit f839ff6 (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
