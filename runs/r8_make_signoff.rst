@@ -161,7 +161,16 @@ result. The recorded figures of r8 are in runs/signoff.csv.
 5. Not done
 ===========
 
-``make signoff`` was not run as one call from an empty folder. The slew
+``make signoff`` was not run as one call from an empty folder. After the
+run, vt_hold.tcl was tidied (its buffer walk built on its driver lookup, and
+its log line names cells, not buffers). Run again on r8's filled database it
+made the same 24 swaps and reached the same -1.0 ps. The stamp of the
+finish step no longer matches r8's, so ``make`` runs that step again.
+
+After the swaps the script's own ``report_worst_slack -max`` reads -482.9 ps,
+while ``report_checks -path_delay max -slack_max 0`` in the same session
+finds no path and sign-off reads +11.9 ps. The cause of that figure was not
+found. The slew
 and hold misses need a repeater and hold buffers, and so another ECO round
 with routing. The port-register step of vt_hold.tcl does not find the
 register that sign-off names, since the two sets of port registers differ.

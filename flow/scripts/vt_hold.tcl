@@ -48,30 +48,6 @@ proc worst_setup_through {inst} {
   return $worst
 }
 
-# The buffers in front of a pin, through buffers only
-proc buffers_before {block pin_name} {
-  set buffers {}
-  set pin [get_pins -quiet $pin_name]
-  if {[llength $pin] == 0} {
-    return $buffers
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      break
-    }
-    lappend buffers $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  return $buffers
-}
-
 proc driver_of {block pin_name} {
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] == 0} {
@@ -87,6 +63,17 @@ proc driver_of {block pin_name} {
     }
   }
   return NULL
+}
+
+# The buffers in front of a pin, through buffers only
+proc buffers_before {block pin_name} {
+  set buffers {}
+  set driver [driver_of $block $pin_name]
+  while {$driver ne "NULL" && [llength $buffers] < 40 && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    lappend buffers $driver
+    set driver [driver_of $block "[$driver getName]/A"]
+  }
+  return $buffers
 }
 
 # ---- hold
@@ -128,7 +115,7 @@ for {set round 1} {$round <= 6} {incr round} {
       }
     }
   }
-  puts "vt_hold round $round: [dict size $swapped] buffers one flavour slower"
+  puts "vt_hold round $round: [dict size $swapped] cells one flavour slower"
   incr hold_swaps [dict size $swapped]
   if {[dict size $swapped] == 0} {
     break
@@ -150,6 +137,7 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLA
     }
   }
 }
+
 # ---- port registers clocked early
 # Port registers must be clocked within 5% of the period of the mean register latency. A leaf
 # buffer that clocks one more than VT_PORT_EARLY ps early goes one flavour slower.
