@@ -120,6 +120,11 @@ workload at TT), the bench, coverage, mutants and both goals (pair rate 97,
 die area 33,073 um2 against 33,250). Setup at SS is met at +11.9 ps. The
 three misses now stand in signoff/pending with these figures.
 
+The routed and repaired design, cells coloured by unit and fill left out
+(``make layout-image IMAGE_STAGE=6_final``):
+
+.. image:: img/vsu_6_final.png
+
 The three worst setup paths at SS and hold paths at FF in mode func, from
 sign-off's reports:
 
