@@ -25,11 +25,19 @@ MACRO_LEFS  = $(foreach name,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(name).lef)
 MACRO_LIBS  = $(foreach name,$(MACRO_NAMES),$(ASAP7_DIR)/lib/NLDM/$(name).lib)
 
 # The RTL's clock gate is ICGx1_ASAP7_75t_R and the port driver is BUFx4_ASAP7_75t_R, so the
-# RVT sequential and buffer views are loaded beside LVT. Every RVT cell is dont-use (mk/flow.mk).
+# RVT views are loaded beside LVT. Every RVT cell is dont-use (mk/flow.mk) until the finish
+# step, whose hold swaps may slow any cell to RVT: run r9c's last hold miss (-0.02 ps at FF)
+# ran through OAI22, OR3 and AO21 cells, whose RVT views were not loaded then.
 RVT_SLOW_LIBS = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 RVT_FAST_LIBS = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
-                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz
 
 export ADDITIONAL_LEFS = $(MACRO_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(RVT_SLOW_LIBS)
@@ -180,3 +188,4 @@ export VT_PORT_EARLY        = 44
 # above VT_HOLD_KEEP (ps).
 export VT_SETUP_MARGIN = 3
 export VT_HOLD_KEEP    = 8
+
