@@ -170,6 +170,10 @@ export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_L
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 
+# Nets whose far pins the full route leaves over the slew limit get an ECO_REPEATER before
+# those pins, and the design is routed again on the kept guides (flow/scripts/eco_procs.tcl).
+export ECO_REPEATER = BUFx4_ASAP7_75t_L
+
 # ==============================================================================
 # Finishing
 # ==============================================================================

@@ -162,3 +162,85 @@ proc eco_detailed_route {label passes} {
   puts "eco $label: routing ended with $violations violations"
   return $violations
 }
+
+# ---- settling round after the full route
+# The full route moves wires after the repairs. In run r9b it left a net of 41 fF of wire whose
+# far pins read 370 ps of slew at SS against the 320 ps limit while its driver's own pin read
+# 88 ps: the wire, not the driver, sets that slew, so neither a Vt swap nor repair_design (which
+# left that net as it was in a trial on r9b's database) mends it. This round puts a repeater in
+# front of the far pins of each such net, at their centre, legalises only the new cells, gives
+# their nets guides of their own, and routes every signal wire again on the kept guides. Routing
+# the changed nets alone against the kept wiring was tried on r9b's database and dropped: 779
+# and then 676 markers, and DRT-1231 at two flops that the round had not touched (the same two
+# as in run r8's trial).
+
+# Input pins over the slew limit by the loaded parasitics, grouped by net name
+proc eco_slew_loads {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set loads [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || ([dict exists $loads [$net getName]] && $name in [dict get $loads [$net getName]])} {
+      continue
+    }
+    dict lappend loads [$net getName] $name
+  }
+  return $loads
+}
+
+# One repeater of the named cell in front of the given loads of each net, at the loads' centre.
+# Returns the count.
+proc eco_repeaters {block loads cell} {
+  set master [lindex [get_lib_cells */$cell] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  dict for {net_name pins} $loads {
+    set sx 0.0
+    set sy 0.0
+    foreach name $pins {
+      lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x [expr {$sx / [llength $pins] / $dbu}]
+    set y [expr {$sy / [llength $pins] / $dbu}]
+    insert_buffer -buffer_cell $master -net [get_nets $net_name] -load_pins [get_pins $pins] \
+      -location [list $x $y] -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
+    puts [format "eco settle: eco_repeater_%d on %s before %s at (%.1f, %.1f)" $index $net_name $pins $x $y]
+    incr index
+  }
+  return $index
+}
+
+# Returns the count of repeaters placed and routed, 0 where no input pin missed, or -1 where
+# routing did not end clean.
+proc eco_settle {block cell} {
+  set loads [eco_slew_loads]
+  puts "eco settle: [dict size $loads] nets with input pins over the slew limit"
+  if {[dict size $loads] == 0} {
+    return 0
+  }
+  set before [eco_signatures $block]
+  remove_fillers
+  global_route -start_incremental
+  set count [eco_repeaters $block $loads $cell]
+  eco_place_changed $block $before
+  global_route -end_incremental
+  set cleared [eco_clear_wires $block]
+  puts "eco settle: $count repeaters, the wires of all $cleared routed nets removed, guides kept"
+  log_cmd pin_access
+  set violations [eco_detailed_route "settle" 64]
+  if {$violations != 0} {
+    return -1
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  return $count
+}
