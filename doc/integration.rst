@@ -53,10 +53,29 @@ The blender may still hold ``bl_ready`` low at any time.
 4. Power
 ========
 
-The supply pins are M7 straps. M8 and M9 over the partition belong to the
-top's grid, which must connect down to the M7 straps. The static drop limit
-of 2% per rail is the partition's own share. The top's share of drop adds to
-it, so the top must budget its grid for the remainder of its total.
+The supply pins are vertical M7 straps, which the top's grid must reach from
+M8. The partition's own grid below them is given in section 9 of the
+implementation plan. The straps are listed below in the database frame of
+revision A.
+
+==============  ==========================================================
+Item            Value
+==============  ==========================================================
+Width           0.544 um
+Pitch           10.8 um for each net, VSS 0.864 um west of VDD
+First straps    VSS at x = 3.724 um, VDD at x = 4.588 um (left edges)
+Extent in y     1.071 to 143.649 um
+Count           22 VDD and 22 VSS
+==============  ==========================================================
+
+M8 and M9 over the partition belong to the top, whose M8 straps must cross
+every M7 strap and join it through V7 vias. Sign-off's drop analysis of the
+partition fed every M7 strap along its whole length, so its figure holds for
+a top grid that reaches each strap at short intervals. The static drop limit
+of 2% per rail is the partition's own share, and the top's drop adds to it.
+
+The LEF abstract blocks M1 to M7 over the whole partition. The top routes
+over it on M8 and M9 only, and no top cell may be placed inside it.
 
 5. Test
 =======

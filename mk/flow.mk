@@ -56,7 +56,8 @@ CTS_INPUTS       = $(call SETTINGS_UNTIL,Routing and finishing); cat constraints
                      flow/scripts/scan_enable.tcl flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
 ROUTE_INPUTS     = $(call SETTINGS_UNTIL,ECO); cat flow/scripts/grt_layers.tcl
 ECO_INPUTS       = $(call SETTINGS_UNTIL,Finishing); cat constraints/vsu_func.sdc \
-                     flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_extract.tcl \
+                     flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_settle.tcl \
+                     flow/scripts/eco_extract.tcl \
                      flow/scripts/spef_corners.tcl flow/scripts/scan_enable.tcl \
                      flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
 FINAL_INPUTS     = $(call SETTINGS_UNTIL,end of settings); cat flow/scripts/vt_hold.tcl flow/scripts/eco_extract.tcl \

@@ -54,6 +54,10 @@ rb1    r8 netlist        detailed route, B   +14.6     n/a         +5.4      0  
 r9     f839ff6           ECO stage           +0.1      0           -20.1     0         0        n/a          n/a
 r9b    f839ff6           whole sign-off      -10.6     -91.0       -0.02     0         0        87,298       12,263
 r9c    f839ff6           whole sign-off      +8.3      0           -0.02     0         0        n/a          n/a
+r9d    f839ff6           finish step         >= +3.0   n/a         +2.25     n/a       n/a      n/a          n/a
+r9e    f839ff6           ECO settle (stop)   n/a       n/a         n/a       n/a       686      n/a          n/a
+r9f    f839ff6           ECO settle (stop)   n/a       n/a         n/a       n/a       676      n/a          n/a
+r9g    f839ff6           ECO settle (stop)   n/a       n/a         n/a       n/a       23,674   n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -118,6 +122,17 @@ corner. Run r9b reran the ECO stage with a full route, the finish step and
 sign-off in r9's work folder at 8916c58, and its figures are sign-off's.
 Run r9c redid the finish step with setup swaps and sign-off at 572a469
 (runs/r9_make_signoff.rst).
+Runs r9d to r9g are trials on r9b's ECO database, each in a session of its
+own (runs/r10_make_signoff.rst, section 1). Run r9d is the finish step with
+the RVT views of every logic family loaded (commit 5cd0d91's settings); its
+figures are the step's own, read once for each corner, and its setup column
+says that no endpoint lay under the step's 3 ps margin. Runs r9e and r9f
+put buffers after the full route and routed the changed nets alone against
+the kept wiring; both stopped at DRT-1231, and their DRC column is the
+router's count after its second pass. Run r9g placed the same repeaters as
+r9f and routed every signal wire again on the kept guides; it was stopped
+after the router's first pass to free the machine for run r10, and its DRC
+column is the count after that pass (r9b's full route had 23,747 there).
 
 2. Records
 ==========
@@ -145,6 +160,9 @@ Run r9c redid the finish step with setup swaps and sign-off at 572a469
   hold buffers by cause, and the scan order by clock gate.
 * r8_make_signoff.rst: routing, the three attempts of the reworked ECO
   stage, the Vt swaps of the finish step, and the sign-off of LANES = 4.
+* r10_make_signoff.rst: the causes of r9c's two misses, the RVT views for
+  the finish step's hold swaps, the settling rounds tried after the ECO
+  route, and ``make signoff-reva`` from a clean checkout.
 * r9_make_signoff.rst: the causes of r8's three misses, ``make signoff``
   from a clean checkout, the ECO route with kept clock wires, and setup by
   Vt swaps in the finish step.

@@ -108,15 +108,9 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract 5_route.odb $::env(RESULTS_DIR)/5_4_eco_repaired.spef
 eco_slacks "after repair"
 
-# ---- settling round (eco_procs.tcl): repeaters before the far pins of nets whose wire the
+# ---- settling round (eco_settle.tcl): repeaters before the far pins of nets whose wire the
 # full route made too slow, then every signal wire routed again on the kept guides
-set repeaters [eco_settle $block $::env(ECO_REPEATER)]
-if {$repeaters < 0} {
-  # 5_route.odb stays as written before the round, and sign-off judges what it left
-  puts "eco settle: routing did not end clean; the database before the round is kept"
-} elseif {$repeaters > 0} {
-  write_db $::env(RESULTS_DIR)/5_route.odb
-  eco_extract 5_route.odb $::env(RESULTS_DIR)/5_4_eco_settled.spef
-  eco_slacks "after settling"
-}
 report_check_types -max_slew -max_capacitance -violators
+set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_4_eco_repaired.spef
+exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+  $::env(FLOW_SCRIPTS)/eco_settle.tcl >@ stdout 2>@ stderr

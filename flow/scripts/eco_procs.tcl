@@ -164,15 +164,11 @@ proc eco_detailed_route {label passes} {
 }
 
 # ---- settling round after the full route
-# The full route moves wires after the repairs. In run r9b it left a net of 41 fF of wire whose
-# far pins read 370 ps of slew at SS against the 320 ps limit while its driver's own pin read
-# 88 ps: the wire, not the driver, sets that slew, so neither a Vt swap nor repair_design (which
-# left that net as it was in a trial on r9b's database) mends it. This round puts a repeater in
-# front of the far pins of each such net, at their centre, legalises only the new cells, gives
-# their nets guides of their own, and routes every signal wire again on the kept guides. Routing
-# the changed nets alone against the kept wiring was tried on r9b's database and dropped: 779
-# and then 676 markers, and DRT-1231 at two flops that the round had not touched (the same two
-# as in run r8's trial).
+# The full route can leave a wire so slow that its far pins miss the slew limit while the
+# driver's own pin is well inside it (run r9b: 370 ps against 88 ps). Neither a Vt swap nor
+# repair_design mends that, so a repeater goes before the far pins and every signal wire is
+# routed again on the kept guides. Routing the changed nets alone stopped at DRT-1231 on
+# untouched flops (runs r9e and r9f).
 
 # Input pins over the slew limit by the loaded parasitics, grouped by net name
 proc eco_slew_loads {} {
