@@ -136,7 +136,7 @@ stage, so ``make`` will run it again.
    Stage              Elapsed     Result
    =================  ==========  ==========================================
    Synthesis          3 min       r9's netlist
-   Placement          6 min       setup +1.1 ps at SS, ideal clocks
+   Placement          7 min       setup +1.1 ps at SS, ideal clocks
    Clock tree         6 min       setup +24.6 ps, hold +5.6 ps, 4,273 hold
                                   buffers
    Global route       5 min       no overflow
@@ -144,3 +144,58 @@ stage, so ``make`` will run it again.
    ECO stage          56 min      0 violations after the full route; the
                                   settling round stopped (EST-0104)
    =================  ==========  ==========================================
+
+3. Run r10b: the settling round in a session of its own
+=======================================================
+
+Run r10b continues r10 in its work folder. flow/scripts/eco_settle.tcl of
+commit 615a011 ran on the database that r10's ECO stage had written after
+its full route, with that stage's extraction. It then ran ORFS's finish
+step and GDS, the own scripts and the whole sign-off run, each as
+``make signoff-reva`` runs them. The other scripts are those of commit
+710a9fa, and the ECO stage's stamp stayed unwritten.
+
+.. code-block:: text
+
+   eco settle: 3 nets with input pins over the slew limit
+   eco settle: eco_repeater_0 on bucket_store/net8962 before bucket_store/place8961/A bucket_store/_13649_/B at (157.5, 92.1)
+   eco settle: eco_repeater_1 on head_single\[42\] before walker/_21972_/A2 at (167.2, 92.3)
+   eco settle: eco_repeater_2 on bucket_store/net8981 before bucket_store/place8980/A bucket_store/_13340_/B at (190.6, 92.6)
+   eco settle: 3 repeaters, the wires of all 87940 routed nets removed, guides kept
+   [INFO DRT-0199]   Number of violations = 23674.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco settle: routing ended with 0 violations
+   eco after settling: worst setup 11.7 ps, setup TNS 0.0 ps, worst hold -5.5 ps
+
+The route on the kept guides took 41 minutes and 7 passes. No pin missed
+slew or capacitance afterwards, and setup came out 36 ps better than after
+the first full route. The finish step then found no setup endpoint under
+its 3 ps margin and took hold from -5.5 ps to +1.4 ps with 61 cells one
+flavour slower, all of them now RVT:
+
+.. code-block:: text
+
+   vt_hold setup round 1: 0 endpoints below 3.0 ps of setup, worst 0.0 ps
+   vt_hold round 1: 37 endpoints below 3.0 ps of hold, worst -5.5 ps
+   vt_hold round 1: 61 cells one flavour slower
+   vt_hold round 2: 1 endpoints below 3.0 ps of hold, worst 1.4 ps
+   worst slack min 1.37
+
+.. table:: Figures before and after the settling round and the RVT views
+
+   ==========================  ===============  ===============
+   Figure                      r9c              r10b
+   ==========================  ===============  ===============
+   Setup after the ECO stage   -24.7 ps         +11.7 ps
+   Hold after the finish step  -0.02 ps         +1.37 ps
+   Slew misses                 2 pins, 370.4    none
+   Cells (taps and fill out)   87,298           87,301
+   SLVT share                  2.25%            2.23%
+   RVT cells                   0                61
+   Final utilization           n/a              56.33%
+   ==========================  ===============  ===============
+
+The r10b figures in this table are the flow's and the own scripts' on
+r10b's final database. Every own script passed and failed on its bad input
+(scan shift through all 16 chains, four-state reset run, SLVT share,
+utilization, floorplan, reset fan-out).
