@@ -68,19 +68,19 @@ R11   serious   A reset asserted just before a cfg_clk      Two plain flops afte
                 held configuration took the reset and the   on one edge. The direct output only gates   ``reset_cfg``. Zero-delay simulation cannot
                 core could capture a mixed set.             the ports. The held data has no reset and   show the mixed capture itself.
                                                             changes only while no handshake is open.
-V1    serious   No sign-off verdict existed for LANES = 4.  A whole sign-off run of the LANES = 4       Run r8 (runs/r8_make_signoff.rst), recorded
-                The pending list and the recorded figures   design, recorded, with the pending list     in runs/signoff.csv
+V1    serious   No sign-off verdict existed for LANES = 4.  A whole sign-off run of the LANES = 4       Runs r8 to r10b, r10b's recorded in
+                The pending list and the recorded figures   design, recorded, with the pending list     runs/signoff.csv (runs/r10_make_signoff.rst)
                 were still those of the 8-lane design.      rewritten from its report.
-V2    serious   Setup missed by 24.0 ps at sign-off (r6)    Clock gates ICGx2 in SLVT, tree buffers     Slack check of run r8 at SS, and the tree
-                and 18.3 ps in the ECO stage (r7), from     swapped to SLVT, setup repair after the     stage's figures of runs c7 and c8
+V2    serious   Setup missed by 24.0 ps at sign-off (r6)    Clock gates ICGx2 in SLVT, tree buffers     Slack check of runs r8 and r10b at SS, and
+                and 18.3 ps in the ECO stage (r7), from     swapped to SLVT, setup repair after the     the tree stage's figures of runs c7 and c8
                 26 to 59 ps of skew between gated           tree to a 25 ps margin with SLVT swaps,
                 subtrees on 20-cell products.               and the ECO's repairs given parasitics
                                                             for the nets they change.
-V3    serious   The ECO stage's router kept 467 markers     The ECO stage routes every signal net       ECO stage of run r8
+V3    serious   The ECO stage's router kept 467 markers     The ECO stage routes every signal net       ECO stages of runs r8, r9b and r10
                 (r7) and the stage went on with a warning.  again after pin access and a new global
                                                             route, and fails on any marker.
-V4    minor     The tree stage added 8,428 hold buffers     Hold buffers are counted by cause at        hold_causes lines of runs c7, c8 and r8
-                with no account of their causes.            each repair. Scan chains keep one clock     (6,647 to 4,256 at the tree)
+V4    minor     The tree stage added 8,428 hold buffers     Hold buffers are counted by cause at        hold_causes lines of runs c7, c8, r8 and r10
+                with no account of their causes.            each repair. Scan chains keep one clock     (6,647 in c7 and 4,273 in r10 at the tree)
                                                             gate's flops together in 10 um bins.
 V5    minor     The plan's introduction still gave about    The introduction gives the 80,679 cells     Run s3
                 50,000 cells.                               of synthesis at LANES = 4 as the planned

@@ -199,3 +199,50 @@ The r10b figures in this table are the flow's and the own scripts' on
 r10b's final database. Every own script passed and failed on its bad input
 (scan shift through all 16 chains, four-state reset run, SLVT share,
 utilization, floorplan, reset fan-out).
+
+4. Sign-off of run r10b
+=======================
+
+The whole sign-off run on r10b's final database (``make signoff-run``, with
+``--record``) ended SIGNOFF PASS with 28 checks passed, and runs/signoff.csv
+holds its figures. A first run was stopped after 14 minutes, since the work
+folder's copy of signoff/pending still held r9c's two rows, which fail once
+nothing fails under them. The list was emptied and the run started again.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 488 s
+   PASS  slack        42 of 42 items passed, 489 s
+   PASS  clocks       16 of 16 items passed, 1228 s
+   PASS  drc          3 of 3 items passed, 1464 s
+   figures: ... setup_slack_ns=0.012587 hold_slack_ns=0.001372 ...
+   SIGNOFF PASS vsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Three worst paths at sign-off, func mode
+
+   ======  ==============  ====================================================================
+   Check   Slack (ps)      Path
+   ======  ==============  ====================================================================
+   setup   +12.6 (SS)      g_lane[3] a3_dx_magnitude[2] to p1_cross_low[19]
+   setup   +13.5 (SS)      g_lane[1] a3_cross_factor[0] to p1_cross_low[19]
+   setup   +13.6 (SS)      u_axis a1_mantissa_b[16] to a2_cross_factor[42]
+   hold    +1.4 (FF)       walker/entry_record[4][113] to pair_pipe/slot_id[1]
+   hold    +3.2 (FF)       u_axis a2_dx_magnitude[12] to g_lane[1] a3_dx_magnitude[12]
+   hold    +3.4 (FF)       bucket_store/threshold_q[0][20] to pair_pipe/slot_subtile[11]
+   ======  ==============  ====================================================================
+
+Other figures of the run: IR drop 1.30%, power 104.9 mW, port skew
+42.5 ps against 47.6 ps, clock skew 98.5 ps, 513,192 um of wire. The layout
+picture (runs/img/vsu_6_final.png) is of r10b's final database, and the
+clock-tree picture (runs/img/vsu_6_final_clock.png) drew the same image as
+r9c's.
+
+Run r10b is not one call of ``make signoff`` at one commit: its ECO stage
+was r10's, at 710a9fa, with the settling round of 615a011 run by hand on its
+output. A clean ``make signoff`` at a commit that holds eco_settle.tcl has
+not run. The whole flow now takes about 3 h 40 min for revision A alone,
+since the ECO stage routes the design twice (47 and 41 minutes here), and
+both revisions in one call would not fit 5 hours. The settling route on the
+kept guides gave setup 36 ps better than the ECO stage's route on new
+guides, so routing the ECO stage itself on kept guides is the next change
+to judge.

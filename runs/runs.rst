@@ -58,6 +58,8 @@ r9d    f839ff6           finish step         >= +3.0   n/a         +2.25     n/a
 r9e    f839ff6           ECO settle (stop)   n/a       n/a         n/a       n/a       686      n/a          n/a
 r9f    f839ff6           ECO settle (stop)   n/a       n/a         n/a       n/a       676      n/a          n/a
 r9g    f839ff6           ECO settle (stop)   n/a       n/a         n/a       n/a       23,674   n/a          n/a
+r10    f839ff6           ECO stage (stop)    -24.7     -289.0      -4.7      0         0        n/a          n/a
+r10b   f839ff6           whole sign-off      +12.6     0           +1.4      0         0        87,301       12,263
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -133,6 +135,13 @@ router's count after its second pass. Run r9g placed the same repeaters as
 r9f and routed every signal wire again on the kept guides; it was stopped
 after the router's first pass to free the machine for run r10, and its DRC
 column is the count after that pass (r9b's full route had 23,747 there).
+Run r10 is ``make signoff-reva`` from a clean checkout at 710a9fa. It
+stopped in the ECO stage's settling round, so its figures are the ECO
+stage's after its full route. Run r10b ran the round in a session of its
+own (eco_settle.tcl of 615a011) on r10's ECO database, then the finish
+step, the own scripts and the whole sign-off run in r10's work folder; its
+figures are sign-off's, its cell count that of checks/vt_share.tcl, and its
+DRC column the router's count after the round (runs/r10_make_signoff.rst).
 
 2. Records
 ==========

@@ -1,15 +1,15 @@
 name,figure,value
 vsu,bench_pair_rate_pct,97
-vsu,cell_area_um2,12262.9
+vsu,cell_area_um2,12263.2
 vsu,core_area_um2,32209.4
 vsu,die_area_um2,33072.6
 vsu,excepted_endpoints,1350
 vsu,exceptions,20
-vsu,hold_slack_ns,-1.9e-05
+vsu,hold_slack_ns,0.001372
 vsu,max_delays_ns,15.952
 vsu,period_ns,0.952
-vsu,power_mw,104.909
-vsu,setup_slack_ns,0.008292
+vsu,power_mw,104.908
+vsu,setup_slack_ns,0.012587
 vsu,synth_cells,80497
 vsu,timed_endpoints,51340
-vsu,wire_length_um,513505
+vsu,wire_length_um,513192

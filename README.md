@@ -9,56 +9,56 @@ It evaluates one pair (eight pixels) in two slots on four lanes, so at most
 one pair every other cycle, at 1.05 GHz in ASAP7, with 13 SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
 port and register description.
 
-![Revision A with LANES = 4, routed and repaired, run r9c, cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
+![Revision A with LANES = 4, routed and repaired, run r10b, cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
 
 ## Targets and results
 
 Each figure names the run in runs/runs.rst that produced it. Revision A's
-sign-off figures come from runs r9b and r9c (ECO stage of commit 8916c58 and
-finish step of 572a469 on the route that run r9 made from an empty work
-folder at d30f2f2), the others from r8 where those have none.
+sign-off figures come from run r10b (r10's work folder, made from an empty
+folder at commit 710a9fa, with the ECO stage's settling round of 615a011
+run on r10's ECO database), the others from r8 where r10b has none.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup met at +8.3 ps at SS; hold -0.02 ps at FF on one endpoint, not met | r9c |
-| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | r9b |
-| Size | about 50,000 cells (estimate), at most 100,000 | 80,497 at synthesis, 87,298 placed at the end (taps and fill left out) | r9b |
-| Utilization | 50% at the start of placement | 50.02% at the floorplan | r8 |
-| Outline | about 1.6:1; die area at most 33,250 um2 | 228.528 x 144.720 um, 1.58:1, 33,073 um2 | r9b |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +12.6 ps at SS, hold +1.4 ps at FF, both modes met | r10b |
+| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | r10b |
+| Size | about 50,000 cells (estimate), at most 100,000 | 80,497 at synthesis, 87,301 placed at the end (taps and fill left out) | r10b |
+| Utilization | 50% at the start of placement | 50.02% at the floorplan, 56.33% final | r10b |
+| Outline | about 1.6:1; die area at most 33,250 um2 | 228.528 x 144.720 um, 1.58:1, 33,073 um2 | r10b |
 | Revision B strip | multiple of 2.16 um, at least 5% of the height, free of macros and side pins | 8.64 um against 7.24 um, free | r8 |
-| SLVT share | at most 25% of cells | 2.25% of 87,298 cells | r9c |
-| IR drop | at most 2% per rail | 1.30% | r9b |
-| Routing | M1 to M7, no overflow | no overflow; 0 router violations after the route and ECO stages | r9b |
-| Slew | 320 ps | two pins of one net over at every corner, 370.4 ps at SS | r9c |
-| Port registers | within 47.6 ps of the mean clock latency | 42.8 ps | r9b |
-| Power | workload | 104.9 mW | r9b |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.9%; 29 of 30, 15 of 20 | r9b |
+| SLVT share | at most 25% of cells | 2.23% of 87,301 cells (61 RVT) | r10b |
+| IR drop | at most 2% per rail | 1.30% | r10b |
+| Routing | M1 to M7, no overflow | no overflow; 0 router violations after the route and ECO stages | r10b |
+| Slew | 320 ps | met | r10b |
+| Port registers | within 47.6 ps of the mean clock latency | 42.5 ps | r10b |
+| Power | workload | 104.9 mW | r10b |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both checks passed; 99.8% and 98.9%, 29 of 30 and 15 of 20 in r9b | r10b, r9b |
 | Revision B | start utilization about 55% | 55.05%; routed with 0 router violations, ECO stage and sign-off not run | rb1 |
 
 ## Status
 
-Revision A is not signed off. Run r9 built the LANES = 4 design with
-`make signoff` from a clean checkout in one call, with the flow's
-extraction now read once for each corner (as sign-off reads it) and the
-scan chains' ends counted as port registers. Its ECO stage kept the clock
-wires, which routed clean but left hold at -20.1 ps, and its finish step
-stopped on a script fault. Run r9b redid the ECO stage with a full route in
-the same work folder and ran sign-off: SIGNOFF FAIL with 25 checks passed.
-The port-register limit is now met. In r9b setup missed by 10.6 ps at SS,
-which the ECO stage's full route had taken from its 10 ps margin. The finish step now mends setup by SLVT swaps without new wires: run r9c
-redid that step on r9b's database (23 cells to SLVT). Its sign-off ended
-SIGNOFF OPEN with 26 checks passed and setup met at +8.3 ps, with hold
--0.02 ps at FF on one endpoint and the slew miss left. These two stay in signoff/pending; each needs a new wire
-(runs/r9_make_signoff.rst). Neither r9b nor r9c is one call of
-`make signoff` at one commit.
+Run r10b gave SIGNOFF PASS for revision A, with every own script passing.
+It is not yet the sign-off that the project asks for, because it was not one
+call of `make signoff` at one commit.
 
-`make signoff` now builds and signs off both revisions in one call, with
-the route and ECO stages and the sign-off runs taking one lock in turn. It
-has not yet run in that form. Revision B's flow starts from revision A's
-frozen netlist (netlist/vsu_reva.v.gz, from run r8) and has been routed
-with no router violation (run rb1). Its ECO stage and sign-off have not
-run. Its pin check passes. Revision A's hand-off views from run r8 are in
-handoff/reva, and the own view check passes on them.
+Run r10 was `make signoff-reva` from a clean checkout at commit 710a9fa in
+one call. It reproduced run r9 exactly up to the ECO stage's full route,
+and stopped in the ECO stage's new settling round (EST-0104). That round,
+which puts a repeater before the far pins of a wire that the full route
+made too slow and routes again on the kept guides, now runs in a session of
+its own (commit 615a011). Run r10b ran it so on r10's ECO database, then
+the finish step and sign-off in r10's work folder. The finish step now can
+slow any logic cell to RVT for hold (commit 5cd0d91), which took r9c's last
+hold miss away. signoff/pending is empty. A clean `make signoff` at a
+commit holding eco_settle.tcl has not yet run (runs/r10_make_signoff.rst).
+
+`make signoff` builds and signs off both revisions in one call, with the
+route and ECO stages and the sign-off runs taking one lock in turn. It has
+not yet run in that form. Revision B's flow starts from revision A's frozen
+netlist (netlist/vsu_reva.v.gz, from run r8) and has been routed with no
+router violation (run rb1). Its ECO stage and sign-off have not run. Its pin
+check passes. Revision A's hand-off views from run r8 are in handoff/reva,
+and the own view check passes on them.
 
 The RTL is frozen at commit f839ff6 (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
