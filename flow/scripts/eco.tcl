@@ -3,24 +3,8 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-# ORFS's own stages set this each; a run-target script must do it itself. Without it, run r4e's
-# repair used 882 RVT delay cells (HB4xp67) for hold and HB1xp67 as wire buffers, whose
-# 600 ps slew failed sign-off.
-set_dont_use $::env(DONT_USE_CELLS)
-# The scan flops' sizes stay free, as at placement and after the tree.
-unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
-
-set block [ord::get_db_block]
-
-# ---- constraints as after the tree
-set ::clock_tree_built 1
-read_sdc $::env(CTS_SDC_FILE)
-source $::env(FLOW_SCRIPTS)/scan_enable.tcl
-set_propagated_clock [all_clocks]
-source $::env(FLOW_SCRIPTS)/spef_corners.tcl
-
 source $::env(FLOW_SCRIPTS)/eco_procs.tcl
+set block [eco_open 5_3_fillcell.odb]
 
 eco_extract 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_routed.spef
 lassign [eco_slacks "routed"] setup hold

@@ -1,7 +1,26 @@
 # ==============================================================================
 # eco_procs.tcl: procedures of the ECO stage (eco.tcl)
 # ==============================================================================
-# Sourced by eco.tcl once the design, constraints and spef_corners.tcl are loaded.
+# Sourced by eco.tcl and eco_settle.tcl after ORFS's load.tcl.
+
+source $::env(FLOW_SCRIPTS)/spef_corners.tcl
+
+# A routed database of the stage with the constraints as after the tree. Returns the block.
+proc eco_open {db} {
+  load_design $db 5_1_grt.sdc
+  # ORFS's own stages set this each; a run-target script must do it itself. Without it, run
+  # r4e's repair used 882 RVT delay cells (HB4xp67) for hold and HB1xp67 as wire buffers,
+  # whose 600 ps slew failed sign-off.
+  set_dont_use $::env(DONT_USE_CELLS)
+  # The scan flops' sizes stay free, as at placement and after the tree.
+  unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
+
+  set ::clock_tree_built 1
+  read_sdc $::env(CTS_SDC_FILE)
+  source $::env(FLOW_SCRIPTS)/scan_enable.tcl
+  set_propagated_clock [all_clocks]
+  return [ord::get_db_block]
+}
 
 # Extraction runs in a session of its own, since extract_parasitics drops the router's patches
 # from the database in memory, and this session writes the database.

@@ -6,17 +6,8 @@
 # resizer stopped at EST-0104 (inconsistent parasitics state) once the routed extraction had
 # been read over placement estimates (run r10).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_1_grt.sdc
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
-set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc $::env(CTS_SDC_FILE)
-source $::env(FLOW_SCRIPTS)/scan_enable.tcl
-set_propagated_clock [all_clocks]
-source $::env(FLOW_SCRIPTS)/spef_corners.tcl
 source $::env(FLOW_SCRIPTS)/eco_procs.tcl
+set block [eco_open 5_route.odb]
 read_spef_corners $::env(ECO_SPEF)
 
 source $::env(FASTROUTE_TCL)
