@@ -28,8 +28,8 @@ ORFS_WITH = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
           NUM_CORES=$(1) \
           DONT_USE_CELLS="$(DONT_USE)"
 
-# Detailed routing peaks at about 30 GB and a whole sign-off run at about 34 GB, so the route
-# and ECO stages and the sign-off runs of both revisions take turns on one lock.
+# Detailed routing peaks at about 30 GB and a whole sign-off run at about 34 GB, so the
+# detailed route and ECO stages and the sign-off runs of both revisions take turns on one lock.
 HEAVY_LOCK ?= build/heavy.lock
 HEAVY       = flock --verbose $(HEAVY_LOCK)
 
@@ -92,7 +92,10 @@ $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,2_floorplan
 $(eval $(call stage,gplace,floorplan,$(GPLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
 $(eval $(call stage,place,gplace,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
 $(eval $(call stage,cts,place,$(CTS_INPUTS),do-cts,4_cts.odb))
-$(eval $(call stage,route,cts,$(ROUTE_INPUTS),do-5_1_grt do-5_2_route do-5_3_fillcell,5_3_fillcell.odb,$(ROUTE_CORES),$(HEAVY)))
+# Global routing needs a few GB and takes no lock, so one revision routes globally while the
+# other holds the lock for detailed routing.
+$(eval $(call stage,grt,cts,$(ROUTE_INPUTS),do-5_1_grt,5_1_grt.odb,$(ROUTE_CORES)))
+$(eval $(call stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell,5_3_fillcell.odb,$(ROUTE_CORES),$(HEAVY)))
 $(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc,5_route.odb,$(ROUTE_CORES),$(HEAVY)))
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish do-gds,6_final.gds))
 

@@ -77,8 +77,8 @@ REVB_CTS_INPUTS       = $(call REVB_SETTINGS_UNTIL,Routing and finishing); cat c
                           flow/revb/repair_moves.tcl flow/revb/cts_post.tcl
 REVB_ROUTE_INPUTS     = $(call REVB_SETTINGS_UNTIL,ECO); cat flow/scripts/grt_layers.tcl
 REVB_ECO_INPUTS       = $(call REVB_SETTINGS_UNTIL,Finishing); cat constraints/vsu_func.sdc \
-                          flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_extract.tcl \
-                          flow/scripts/spef_corners.tcl flow/scripts/scan_enable.tcl \
+                          flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_settle.tcl \
+                          flow/scripts/eco_extract.tcl flow/scripts/spef_corners.tcl flow/scripts/scan_enable.tcl \
                           flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl \
                           flow/revb/repair_moves.tcl flow/revb/eco.tcl
 REVB_FINAL_INPUTS     = $(call REVB_SETTINGS_UNTIL,end of settings); cat flow/scripts/vt_hold.tcl \
@@ -113,7 +113,8 @@ $(eval $(call revb_stage,revb-floorplan,revb-synth,$(REVB_FLOORPLAN_INPUTS),do-f
 $(eval $(call revb_stage,revb-gplace,revb-floorplan,$(REVB_GPLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
 $(eval $(call revb_stage,revb-place,revb-gplace,$(REVB_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
 $(eval $(call revb_stage,revb-cts,revb-place,$(REVB_CTS_INPUTS),do-cts,4_cts.odb))
-$(eval $(call revb_stage,revb-route,revb-cts,$(REVB_ROUTE_INPUTS),do-5_1_grt do-5_2_route do-5_3_fillcell,5_3_fillcell.odb,$(ROUTE_CORES),,$(HEAVY)))
+$(eval $(call revb_stage,revb-grt,revb-cts,$(REVB_ROUTE_INPUTS),do-5_1_grt,5_1_grt.odb,$(ROUTE_CORES)))
+$(eval $(call revb_stage,revb-route,revb-grt,$(REVB_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell,5_3_fillcell.odb,$(ROUTE_CORES),,$(HEAVY)))
 $(eval $(call revb_stage,revb-eco,revb-route,$(REVB_ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/revb/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc,5_route.odb,$(ROUTE_CORES),,$(HEAVY)))
 $(eval $(call revb_stage,revb-final,revb-eco,$(REVB_FINAL_INPUTS),do-finish do-gds,6_final.gds))
 

@@ -31,8 +31,7 @@ remove_fillers
 set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 set index 0
 foreach bterm [unbuffered_ports $block] {
-  buffer_port $block $bterm $port_master $index
-  incr index
+  set index [expr {[buffer_port $block $bterm $port_master $index] + 1}]
 }
 # Sizing on a routed database read afresh crashed in the global router's callback
 # (addDirtyNet) until the global router had routed the design in this session.

@@ -62,9 +62,23 @@ proc unbuffered_ports {block} {
   return $ports
 }
 
-# A buffer between the port and its net, placed at the port and legalised later
+# The first index from the given one at which neither the cell nor the net that the two
+# format strings name exists. Revision B's netlist already holds revision A's port buffers
+# and repeaters, and a taken name made odb return no instance (ODB-0440 in a trial on run
+# rb1's routed database).
+proc free_index {block inst_format net_format index} {
+  while {[$block findInst [format $inst_format $index]] ne "NULL"
+         || [$block findNet [format $net_format $index]] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
+# A buffer between the port and its net, placed at the port and legalised later. Returns the
+# index of the name taken.
 proc buffer_port {block bterm master index} {
   set net [$bterm getNet]
+  set index [free_index $block port_buffer_%d port_buffer_%d_net $index]
   set name "port_buffer_$index"
   set buffer [odb::dbInst_create $block $master $name]
   set inner [odb::dbNet_create $block "${name}_net"]
@@ -88,6 +102,7 @@ proc buffer_port {block bterm master index} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "eco: [$bterm getName] buffered by $name"
+  return $index
 }
 
 # LVT and SLVT masters share footprint and pins, so a Vt swap leaves the signature as it was:
@@ -215,7 +230,9 @@ proc eco_repeaters {block loads cell} {
   set master [lindex [get_lib_cells */$cell] 0]
   set dbu [$block getDbUnitsPerMicron]
   set index 0
+  set count 0
   dict for {net_name pins} $loads {
+    set index [free_index $block eco_repeater_%d eco_repeater_net_%d $index]
     set sx 0.0
     set sy 0.0
     foreach name $pins {
@@ -229,8 +246,9 @@ proc eco_repeaters {block loads cell} {
       -location [list $x $y] -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
     puts [format "eco settle: eco_repeater_%d on %s before %s at (%.1f, %.1f)" $index $net_name $pins $x $y]
     incr index
+    incr count
   }
-  return $index
+  return $count
 }
 
 # Returns the count of repeaters placed and routed, 0 where no input pin missed, or -1 where
