@@ -29,6 +29,32 @@ together, because the sorter restarts at a tile boundary and the binner, the
 depth source and the blender must do the same (doc/interface.rst, section 5).
 Both resets may assert at any time. The partition synchronizes their release.
 
+The top brings the partition up as follows. Each step is specified in
+doc/interface.rst, sections 4 and 5.
+
+1. Both clocks run, and both resets are held low. Assertion is asynchronous,
+   so no clock edge is needed to enter reset, but each domain leaves reset
+   only on edges of its own clock.
+2. ``cfg_rst_n`` and ``core_rst_n`` are released in either order. Each
+   domain leaves reset at the fourth rising edge of its own clock after its
+   reset input rises.
+3. A register request held on ``cfg_req`` from the first ``cfg_clk`` cycle
+   after the release is acknowledged after the fifth edge and completes at
+   the sixth. THRESHOLD and BUCKET_SCALE are written here if their defaults
+   (0x010 and 0x13) do not serve.
+4. ``sp_ready`` and ``dp_ready`` rise once the core holds the register set,
+   which the register file sends again after either reset ends. A tile uses
+   a written value if its first splat beat is accepted 16 ``cfg_clk`` cycles
+   or more after the write completes, so the binner holds its first tile back
+   for that long after the last write.
+5. The status registers read 0 within 32 ``cfg_clk`` cycles after a core
+   reset ends, and follow the core's counters within 32 ``cfg_clk`` cycles
+   after a counter changes.
+
+A core reset alone keeps the register values and restarts the sorter at a
+tile boundary with the rest of the slice. A register reset alone returns
+THRESHOLD and BUCKET_SCALE to their defaults while the core keeps running.
+
 3. Port timing
 ==============
 
@@ -45,6 +71,25 @@ Prefix     Budget        Outside the partition
 ``bl_``    475 ps        Blender input flops
 ``cfg_``   2.0 ns        Register bus, on ``cfg_clk``
 =========  ============  =============================================
+
+The clock arrival at the port registers, which the budgets count from, was
+measured by sign-off's clocks check on revision A's routed database in run
+r11t (figures ``clock_arrival_*`` and ``port_skew_ns`` of its report). It is
+the mean arrival over the registers that the ports reach, from the clock pin
+of the partition, with the partition's own tree propagated.
+
+=============  ==========  ==========  ==========
+Clock          SS          TT          FF
+=============  ==========  ==========  ==========
+core_clk       378.0 ps    291.7 ps    245.3 ps
+cfg_clk        74.3 ps     55.7 ps     45.9 ps
+=============  ==========  ==========  ==========
+
+Every port register lies within 42.3 ps of its clock's mean arrival, against
+the specification's 5% of the period (47.6 ps). The top's clock tree delivers
+``core_clk`` to the partition pin as for any other leaf. The timing models of
+section 6 carry the arrival inside their arcs, so a top-level timing run with
+the models adds nothing for it.
 
 With ``LANES`` = 4 the sorter issues at most one pair every other cycle, so
 the east port carries at most one beat every two cycles in sustained work.
@@ -76,6 +121,26 @@ of 2% per rail is the partition's own share, and the top's drop adds to it.
 
 The LEF abstract blocks M1 to M7 over the whole partition. The top routes
 over it on M8 and M9 only, and no top cell may be placed inside it.
+
+Power at the workload is sign-off's power check on revision A's routed
+database in run r11t: the TT corner (0.70 V, 25 C) with the extracted
+parasitics and the switching activity of the gate-level run of the workload
+bench (tests/cases/workload, seven scene tiles), 38,577 ns of simulated
+time. The groups below are those of the check's report.
+
+====================  ====================
+Group                 Power
+====================  ====================
+SRAM macros           72.0 mW (estimate)
+Clock network         15.3 mW
+Registers             11.7 mW
+Combinational cells   6.0 mW
+Total                 104.9 mW (estimate)
+====================  ====================
+
+The macro figure and so the total are estimates: they rest on the
+platform's fakeram views, which are abstract models with a typical corner
+only. Leakage is 1.9 mW of the total. The workload's energy is 4,048 nJ.
 
 5. Test
 =======

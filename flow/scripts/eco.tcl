@@ -27,17 +27,20 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical_misses == 0 
 set insts_before [eco_signatures $block]
 
 # ---- repair
+# The route stage's guides stay in the database. The global router starts in incremental mode
+# on them, so that the repairs below mark the nets they change, and only those get new guides.
+# Sizing on a routed database read afresh had crashed in the global router's callback
+# (addDirtyNet) while the router held no routes in the session; the settling round's repeaters
+# went in the same way on kept guides (run r10b).
 remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_SCRIPTS)/grt_layers.tcl
+log_cmd global_route -start_incremental
 set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 set index 0
 foreach bterm [unbuffered_ports $block] {
   set index [expr {[buffer_port $block $bterm $port_master $index] + 1}]
 }
-# Sizing on a routed database read afresh crashed in the global router's callback
-# (addDirtyNet) until the global router had routed the design in this session.
-source $::env(FASTROUTE_TCL)
-source $::env(FLOW_SCRIPTS)/grt_layers.tcl
-log_cmd global_route -congestion_iterations 30
 
 # Nets that the repairs change need parasitics of their own. Without a source the resizer took
 # them as bare pins (EST-0027): in run r8 a NAND2x1 that drove 24 fF at 340 ps of slew read
@@ -67,15 +70,17 @@ hold_causes "eco stage" $names_before_hold
 eco_place_changed $block $insts_before
 
 # ---- routing
-# Every signal wire is routed again on new guides, as in the route stage. Routing only the
-# changed nets against the kept wires stopped at pins without access points (DRT-1231) at
-# untouched flops in runs r4 to r8 and in a trial on r8's database, and stalled at 467 to 858
-# markers. Keeping the clock wires alone (run r9) routed clean, but hold then read -20.1 ps
-# with 88 slew and capacitance misses, against -7.9 ps and 5 after r8's full route.
+# The changed nets get guides by the incremental global route, every other net keeps the route
+# stage's, and every signal wire is routed again on them. Routing only the changed nets against
+# the kept wires stopped at pins without access points (DRT-1231) at untouched flops in runs r4
+# to r8 and in trials on r8's and r9b's databases, and stalled at 467 to 873 markers. New guides
+# for every net (runs r8 to r10) routed clean, but left setup 36 ps below a second route on kept
+# guides (run r10b) and nets whose far pins missed the slew limit, at a second detailed route's
+# cost.
+log_cmd global_route -end_incremental
 set cleared [eco_clear_wires $block]
-puts "eco: the wires of all $cleared routed nets removed"
+puts "eco: the wires of all $cleared routed nets removed, guides kept"
 log_cmd pin_access
-log_cmd global_route -congestion_iterations 30
 set violations [eco_detailed_route "full" 64]
 if {$violations != 0} {
   write_db $::env(RESULTS_DIR)/5_4_eco_markers.odb
