@@ -97,7 +97,10 @@ $(eval $(call stage,cts,place,$(CTS_INPUTS),do-cts,4_cts.odb))
 $(eval $(call stage,grt,cts,$(ROUTE_INPUTS),do-5_1_grt,5_1_grt.odb,$(ROUTE_CORES)))
 $(eval $(call stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell,5_3_fillcell.odb,$(ROUTE_CORES),$(HEAVY)))
 $(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc,5_route.odb,$(ROUTE_CORES),$(HEAVY)))
-$(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish do-gds,6_final.gds))
+# The settling round reads and rewrites 5_route.odb in a session of its own, so the ECO
+# session's router memory is gone before its own route starts.
+$(eval $(call stage,settle,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_settle.tcl RUN_LOG_NAME_STEM=5_4_eco_settle,5_route.odb,$(ROUTE_CORES),$(HEAVY)))
+$(eval $(call stage,final,settle,$(FINAL_INPUTS),do-finish do-gds,6_final.gds))
 
 # ==============================================================================
 # Checks

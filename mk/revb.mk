@@ -116,7 +116,8 @@ $(eval $(call revb_stage,revb-cts,revb-place,$(REVB_CTS_INPUTS),do-cts,4_cts.odb
 $(eval $(call revb_stage,revb-grt,revb-cts,$(REVB_ROUTE_INPUTS),do-5_1_grt,5_1_grt.odb,$(ROUTE_CORES)))
 $(eval $(call revb_stage,revb-route,revb-grt,$(REVB_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell,5_3_fillcell.odb,$(ROUTE_CORES),,$(HEAVY)))
 $(eval $(call revb_stage,revb-eco,revb-route,$(REVB_ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/revb/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc,5_route.odb,$(ROUTE_CORES),,$(HEAVY)))
-$(eval $(call revb_stage,revb-final,revb-eco,$(REVB_FINAL_INPUTS),do-finish do-gds,6_final.gds))
+$(eval $(call revb_stage,revb-settle,revb-eco,$(REVB_ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_settle.tcl RUN_LOG_NAME_STEM=5_4_eco_settle,5_route.odb,$(ROUTE_CORES),,$(HEAVY)))
+$(eval $(call revb_stage,revb-final,revb-settle,$(REVB_FINAL_INPUTS),do-finish do-gds,6_final.gds))
 
 # ==============================================================================
 # Pin check

@@ -20,6 +20,7 @@ puts "eco routed: $port_misses signal ports without a buffer"
 if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical_misses == 0 && $port_misses == 0} {
   puts "eco: setup, hold, slew and capacitance are met; the routed database is copied unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_4_eco_routed.spef $::env(RESULTS_DIR)/5_4_eco_repaired.spef
   exit
 }
 
@@ -96,9 +97,7 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract 5_route.odb $::env(RESULTS_DIR)/5_4_eco_repaired.spef
 eco_slacks "after repair"
 
-# ---- settling round (eco_settle.tcl): repeaters before the far pins of nets whose wire the
-# full route made too slow, then every signal wire routed again on the kept guides
+# The settling round (eco_settle.tcl) follows as a stage of its own. Run from this session, it
+# ran beside this session's 26 GB of router memory, and in run r10 the kernel stopped the ECO
+# session for want of memory once the round's own detailed route had ended.
 report_check_types -max_slew -max_capacitance -violators
-set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_4_eco_repaired.spef
-exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit \
-  $::env(FLOW_SCRIPTS)/eco_settle.tcl >@ stdout 2>@ stderr
