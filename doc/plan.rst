@@ -536,13 +536,13 @@ strip        no west or east pin of revision A below the strip's top
 ===========  ================================================================
 
 The frozen netlist is netlist/vsu_reva.v.gz, written by ``make
-frozen-netlist`` from run r8's final database. Its SHA-256 is given below.
-Revision A is not signed off yet, so the netlist will be written again from
-its signed-off run.
+frozen-netlist`` at commit 20a3f56 from the final database of run r11t,
+whose whole sign-off run gave SIGNOFF PASS (runs/r11_make_signoff.rst). Its
+SHA-256 is given below.
 
 .. code-block:: text
 
-   50a7778e9a2e188aad66a1e3ef35b3ba968d8e7570d7f9feb23d459737fbea944  netlist/vsu_reva.v.gz
+   6b3ec583ea20dea74a2a48c8715bd6ca1624c25a30e5cd90df2c9deb5238d8c4  netlist/vsu_reva.v.gz
 
 9. Power
 ========
