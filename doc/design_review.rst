@@ -76,9 +76,10 @@ V2    serious   Setup missed by 24.0 ps at sign-off (r6)    Clock gates ICGx2 in
                 26 to 59 ps of skew between gated           tree to a 25 ps margin with SLVT swaps,
                 subtrees on 20-cell products.               and the ECO's repairs given parasitics
                                                             for the nets they change.
-V3    serious   The ECO stage's router kept 467 markers     The ECO stage routes every signal net       ECO stages of runs r8, r9b and r10
-                (r7) and the stage went on with a warning.  again after pin access and a new global
-                                                            route, and fails on any marker.
+V3    serious   The ECO stage's router kept 467 markers     The ECO stage routes every signal net       ECO stages of runs r8, r9b, r10 and
+                (r7) and the stage went on with a warning.  again on the route stage's guides, with     r11t (one route, 0 markers)
+                                                            new guides for the nets that it changes,
+                                                            and fails on any marker.
 V4    minor     The tree stage added 8,428 hold buffers     Hold buffers are counted by cause at        hold_causes lines of runs c7, c8, r8 and r10
                 with no account of their causes.            each repair. Scan chains keep one clock     (6,647 in c7 and 4,273 in r10 at the tree)
                                                             gate's flops together in 10 um bins.

@@ -60,6 +60,9 @@ r9f    f839ff6           ECO settle (stop)   n/a       n/a         n/a       n/a
 r9g    f839ff6           ECO settle (stop)   n/a       n/a         n/a       n/a       23,674   n/a          n/a
 r10    f839ff6           ECO stage (stop)    -24.7     -289.0      -4.7      0         0        n/a          n/a
 r10b   f839ff6           whole sign-off      +12.6     0           +1.4      0         0        87,301       12,263
+r11    f839ff6           ECO stage (stop)    +11.7     0           -5.5      0         0        n/a          n/a
+r11t   f839ff6           whole sign-off      +12.8     0           +3.6      0         0        87,298       12,263
+rb2    r10b netlist      detailed route, B   n/a       n/a         n/a       0         0        n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -142,6 +145,14 @@ own (eco_settle.tcl of 615a011) on r10's ECO database, then the finish
 step, the own scripts and the whole sign-off run in r10's work folder; its
 figures are sign-off's, its cell count that of checks/vt_share.tcl, and its
 DRC column the router's count after the round (runs/r10_make_signoff.rst).
+Run r11 is ``make signoff-reva`` from a clean checkout at 167ddc0. It gave
+r10b's figures up to the end of the ECO stage's settling round, and then the
+kernel stopped the ECO session for want of memory, so it has no verdict.
+Run r11t is the ECO stage of commit 20a3f56 (the route on the kept guides),
+the finish step and the whole sign-off run on r11's route-stage database, in
+a work folder of its own; its figures are sign-off's. Run rb2 is revision
+B's flow in the main work folder from r10b's final netlist through detailed
+routing, with the router's count (runs/r11_make_signoff.rst).
 
 2. Records
 ==========

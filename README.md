@@ -9,14 +9,16 @@ It evaluates one pair (eight pixels) in two slots on four lanes, so at most
 one pair every other cycle, at 1.05 GHz in ASAP7, with 13 SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
 port and register description.
 
-![Revision A with LANES = 4, routed and repaired, run r10b, cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
+![Revision A with LANES = 4, routed and repaired, run r11t, cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
 
 ## Targets and results
 
 Each figure names the run in runs/runs.rst that produced it. Revision A's
 sign-off figures come from run r10b (r10's work folder, made from an empty
 folder at commit 710a9fa, with the ECO stage's settling round of 615a011
-run on r10's ECO database), the others from r8 where r10b has none.
+run on r10's ECO database), the others from r8 where r10b has none. Run
+r11t (section Status) read setup +12.8 ps, hold +3.6 ps, IR 1.30%, port
+skew 42.3 ps and 104.9 mW.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,28 +39,29 @@ run on r10's ECO database), the others from r8 where r10b has none.
 
 ## Status
 
-Run r10b gave SIGNOFF PASS for revision A, with every own script passing.
-It is not yet the sign-off that the project asks for, because it was not one
-call of `make signoff` at one commit.
+Run r11t gave SIGNOFF PASS for revision A (setup +12.8 ps at SS, hold
++3.6 ps at FF, 29 checks passed), with the ECO stage of commit 20a3f56,
+which routes every wire again on the route stage's guides in one detailed
+route. r11t is not yet the sign-off that the project asks for: it continues
+the route stage of run r11, and its ECO stage, finish step and sign-off run
+were started by hand with the stages' own commands. runs/signoff.csv holds
+run r10b's recorded figures, which r11t did not replace.
 
-Run r10 was `make signoff-reva` from a clean checkout at commit 710a9fa in
-one call. It reproduced run r9 exactly up to the ECO stage's full route,
-and stopped in the ECO stage's new settling round (EST-0104). That round,
-which puts a repeater before the far pins of a wire that the full route
-made too slow and routes again on the kept guides, now runs in a session of
-its own (commit 615a011). Run r10b ran it so on r10's ECO database, then
-the finish step and sign-off in r10's work folder. The finish step now can
-slow any logic cell to RVT for hold (commit 5cd0d91), which took r9c's last
-hold miss away. signoff/pending is empty. A clean `make signoff` at a
-commit holding eco_settle.tcl has not yet run (runs/r10_make_signoff.rst).
+Run r11 was `make signoff-reva` from a clean checkout at 167ddc0. It
+reproduced r10b up to the end of the ECO stage's settling round and was
+then stopped by the kernel for want of memory, because the ECO session held
+its router's 26 GB while the round routed in a child session. The round is
+now a stage of its own (commit 6356c32). No clean `make signoff` at a commit
+with both changes has run (runs/r11_make_signoff.rst).
 
 `make signoff` builds and signs off both revisions in one call, with the
-route and ECO stages and the sign-off runs taking one lock in turn. It has
-not yet run in that form. Revision B's flow starts from revision A's frozen
-netlist (netlist/vsu_reva.v.gz, from run r8) and has been routed with no
-router violation (run rb1). Its ECO stage and sign-off have not run. Its pin
-check passes. Revision A's hand-off views from run r8 are in handoff/reva,
-and the own view check passes on them.
+detailed route, ECO and settling stages and the sign-off runs taking one
+lock in turn. It has not yet run in that form; the measured stage times put
+it at about 4 h 30 min. The frozen netlist (netlist/vsu_reva.v.gz) is now
+r11t's. Revision B's flow, run from r10b's netlist (run rb2), was routed
+with no router violation; its ECO stage and sign-off have not run, and it
+must be run again from r11t's netlist. Revision A's hand-off views in
+handoff/reva are r11t's, and the own view check passes on them.
 
 The RTL is frozen at commit f839ff6 (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
@@ -76,7 +79,7 @@ is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | Model tests, the bench, coverage and mutants through `signoff`, then synthesis to global placement with the floorplan check and the early sign-off run, and revision B's floorplan and pin check from the frozen netlist |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages, each saved as a database under build/flow; `eco` repairs the routed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `settle`, `final` | Flow stages, each saved as a database under build/flow; `eco` repairs the routed database |
 | `make ir-probe` | Static drop of the placed design with vectorless activity, to find where the drop lies before routing |
 | `make port-latency` | Port registers off the mean clock latency, by leaf buffer, and the tree above the worst (`PORT_LATENCY_DB` picks the stage) |
 | `make own-checks` | Four-state reset run, reset fan-out check, and each one's bad input |
