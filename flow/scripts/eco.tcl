@@ -78,11 +78,7 @@ eco_place_changed $block $insts_before
 # for every net (runs r8 to r10) routed clean, but left setup 36 ps below a second route on kept
 # guides (run r10b) and nets whose far pins missed the slew limit, at a second detailed route's
 # cost.
-log_cmd global_route -end_incremental
-set cleared [eco_clear_wires $block]
-puts "eco: the wires of all $cleared routed nets removed, guides kept"
-log_cmd pin_access
-set violations [eco_detailed_route "full" 64]
+set violations [eco_route_on_guides $block "full"]
 if {$violations != 0} {
   write_db $::env(RESULTS_DIR)/5_4_eco_markers.odb
   utl::error FLW 951 "eco: the routed database keeps $violations router violations (5_4_eco_markers.odb, [file tail $::env(REPORTS_DIR)]/5_4_eco_drc.rpt)"
@@ -98,6 +94,6 @@ eco_extract 5_route.odb $::env(RESULTS_DIR)/5_4_eco_repaired.spef
 eco_slacks "after repair"
 
 # The settling round (eco_settle.tcl) follows as a stage of its own. Run from this session, it
-# ran beside this session's 26 GB of router memory, and in run r10 the kernel stopped the ECO
+# ran beside this session's 26 GB of router memory, and in run r11 the kernel stopped the ECO
 # session for want of memory once the round's own detailed route had ended.
 report_check_types -max_slew -max_capacitance -violators

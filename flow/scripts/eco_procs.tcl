@@ -197,6 +197,17 @@ proc eco_detailed_route {label passes} {
   return $violations
 }
 
+# Ends the incremental global route that the caller started, so that the changed nets get
+# guides and every other net keeps its own, then routes every signal wire again on them.
+# Returns eco_detailed_route's count.
+proc eco_route_on_guides {block label} {
+  log_cmd global_route -end_incremental
+  set cleared [eco_clear_wires $block]
+  puts "eco $label: the wires of all $cleared routed nets removed, guides kept"
+  log_cmd pin_access
+  return [eco_detailed_route $label 64]
+}
+
 # ---- settling round after the full route
 # The full route can leave a wire so slow that its far pins miss the slew limit while the
 # driver's own pin is well inside it (run r9b: 370 ps against 88 ps). Neither a Vt swap nor
@@ -264,11 +275,8 @@ proc eco_settle {block cell} {
   global_route -start_incremental
   set count [eco_repeaters $block $loads $cell]
   eco_place_changed $block $before
-  global_route -end_incremental
-  set cleared [eco_clear_wires $block]
-  puts "eco settle: $count repeaters, the wires of all $cleared routed nets removed, guides kept"
-  log_cmd pin_access
-  set violations [eco_detailed_route "settle" 64]
+  puts "eco settle: $count repeaters"
+  set violations [eco_route_on_guides $block "settle"]
   if {$violations != 0} {
     return -1
   }
