@@ -105,8 +105,17 @@ timing/func/FF/hold.rpt of r11t's output):
 
 r11t is not the one call of ``make signoff`` that the project asks for: it
 continues r11's route stage, and its ECO and finish steps ran by hand with
-the stages' own commands. runs/signoff.csv still holds r10b's figures. The
-layout picture runs/img/vsu_6_final.png is now r11t's final database. The
+the stages' own commands. A second whole sign-off run on the same final
+database, with ``--record``, at commit 0213697 (whose ECO scripts differ
+from 20a3f56's only by the settling stage and one shared procedure, neither
+of which ran in r11t) wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   figures: bench_pair_rate_pct=97 synth_cells=80497 die_area_um2=33073 core_area_um2=32209 cell_area_um2=12263 wire_length_um=5.1118e+05 power_mw=104.94 period_ns=0.952 setup_slack_ns=0.012844 hold_slack_ns=0.003588 ...
+   SIGNOFF PASS vsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout picture runs/img/vsu_6_final.png is now r11t's final database. The
 clock-tree picture made from r11t (``make clock-image``) came out byte for
 byte the committed one of r10b, so runs/img/vsu_6_final_clock.png stands
 for both.

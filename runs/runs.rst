@@ -150,7 +150,8 @@ r10b's figures up to the end of the ECO stage's settling round, and then the
 kernel stopped the ECO session for want of memory, so it has no verdict.
 Run r11t is the ECO stage of commit 20a3f56 (the route on the kept guides),
 the finish step and the whole sign-off run on r11's route-stage database, in
-a work folder of its own; its figures are sign-off's. Run rb2 is revision
+a work folder of its own; its figures are sign-off's, and a second sign-off
+run on its final database at 0213697 recorded them in runs/signoff.csv. Run rb2 is revision
 B's flow in the main work folder from r10b's final netlist through detailed
 routing, with the router's count (runs/r11_make_signoff.rst).
 

@@ -14,27 +14,26 @@ port and register description.
 ## Targets and results
 
 Each figure names the run in runs/runs.rst that produced it. Revision A's
-sign-off figures come from run r10b (r10's work folder, made from an empty
-folder at commit 710a9fa, with the ECO stage's settling round of 615a011
-run on r10's ECO database), the others from r8 where r10b has none. Run
-r11t (section Status) read setup +12.8 ps, hold +3.6 ps, IR 1.30%, port
-skew 42.3 ps and 104.9 mW.
+sign-off figures come from run r11t (r11's route-stage database from a
+clean checkout at 167ddc0, with the ECO stage of commit 20a3f56, the finish
+step and a sign-off run recorded with `--record` at commit 0213697), the
+others from r9b and r8 where r11t has none.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +12.6 ps at SS, hold +1.4 ps at FF, both modes met | r10b |
-| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | r10b |
-| Size | about 50,000 cells (estimate), at most 100,000 | 80,497 at synthesis, 87,301 placed at the end (taps and fill left out) | r10b |
-| Utilization | 50% at the start of placement | 50.02% at the floorplan, 56.33% final | r10b |
-| Outline | about 1.6:1; die area at most 33,250 um2 | 228.528 x 144.720 um, 1.58:1, 33,073 um2 | r10b |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +12.8 ps at SS, hold +3.6 ps at FF, both modes met | r11t |
+| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | r11t |
+| Size | about 50,000 cells (estimate), at most 100,000 | 80,497 at synthesis, 87,298 placed at the end (taps and fill left out) | r11t |
+| Utilization | 50% at the start of placement | 50.02% at the floorplan, 56.33% final | r11t |
+| Outline | about 1.6:1; die area at most 33,250 um2 | 228.528 x 144.720 um, 1.58:1, 33,073 um2 | r11t |
 | Revision B strip | multiple of 2.16 um, at least 5% of the height, free of macros and side pins | 8.64 um against 7.24 um, free | r8 |
-| SLVT share | at most 25% of cells | 2.23% of 87,301 cells (61 RVT) | r10b |
-| IR drop | at most 2% per rail | 1.30% | r10b |
-| Routing | M1 to M7, no overflow | no overflow; 0 router violations after the route and ECO stages | r10b |
-| Slew | 320 ps | met | r10b |
-| Port registers | within 47.6 ps of the mean clock latency | 42.5 ps | r10b |
-| Power | workload | 104.9 mW | r10b |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both checks passed; 99.8% and 98.9%, 29 of 30 and 15 of 20 in r9b | r10b, r9b |
+| SLVT share | at most 25% of cells | 2.23% of 87,298 cells (4 RVT) | r11t |
+| IR drop | at most 2% per rail | 1.30% | r11t |
+| Routing | M1 to M7, no overflow | no overflow; 0 router violations after the route and ECO stages | r11t |
+| Slew | 320 ps | met | r11t |
+| Port registers | within 47.6 ps of the mean clock latency | 42.3 ps | r11t |
+| Power | workload | 104.9 mW (estimate: fakeram views) | r11t |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both checks passed; 99.8% and 98.9%, 29 of 30 and 15 of 20 in r9b | r11t, r9b |
 | Revision B | start utilization about 55% | 55.05%; routed with 0 router violations, ECO stage and sign-off not run | rb1 |
 
 ## Status
@@ -45,7 +44,8 @@ which routes every wire again on the route stage's guides in one detailed
 route. r11t is not yet the sign-off that the project asks for: it continues
 the route stage of run r11, and its ECO stage, finish step and sign-off run
 were started by hand with the stages' own commands. runs/signoff.csv holds
-run r10b's recorded figures, which r11t did not replace.
+r11t's figures, from a second whole sign-off run on its final database with
+`--record` (SIGNOFF PASS, 28 checks).
 
 Run r11 was `make signoff-reva` from a clean checkout at 167ddc0. It
 reproduced r10b up to the end of the ECO stage's settling round and was
