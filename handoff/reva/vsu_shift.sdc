@@ -1,4 +1,4 @@
-# Copied from constraints/vsu_shift.sdc by make handoff REV=reva (flow/handoff/publish.sh), run r11t
+# Copied from constraints/vsu_shift.sdc by make handoff REV=reva (flow/handoff/publish.sh), run r12
 # ==============================================================================
 # vsu_shift.sdc: scan shift mode constraints (ps, fF)
 # ==============================================================================
