@@ -74,7 +74,7 @@ Prefix     Budget        Outside the partition
 
 The clock arrival at the port registers, which the budgets count from, was
 measured by sign-off's clocks check on revision A's routed database in run
-r11t (figures ``clock_arrival_*`` and ``port_skew_ns`` of its report). It is
+r12 (figures ``clock_arrival_*`` and ``port_skew_ns`` of its report). It is
 the mean arrival over the registers that the ports reach, from the clock pin
 of the partition, with the partition's own tree propagated.
 
@@ -86,7 +86,9 @@ cfg_clk        74.3 ps     55.7 ps     45.9 ps
 =============  ==========  ==========  ==========
 
 Every port register lies within 42.3 ps of its clock's mean arrival, against
-the specification's 5% of the period (47.6 ps). The top's clock tree delivers
+the specification's 5% of the period (47.6 ps). Revision B's figures in run
+r12 are 361.6, 278.9 and 234.2 ps for ``core_clk`` and 69.7, 52.9 and
+44.2 ps for ``cfg_clk`` at SS, TT and FF, within 34.8 ps. The top's clock tree delivers
 ``core_clk`` to the partition pin as for any other leaf. The timing models of
 section 6 carry the arrival inside their arcs, so a top-level timing run with
 the models adds nothing for it.
@@ -123,7 +125,7 @@ The LEF abstract blocks M1 to M7 over the whole partition. The top routes
 over it on M8 and M9 only, and no top cell may be placed inside it.
 
 Power at the workload is sign-off's power check on revision A's routed
-database in run r11t: the TT corner (0.70 V, 25 C) with the extracted
+database in run r12: the TT corner (0.70 V, 25 C) with the extracted
 parasitics and the switching activity of the gate-level run of the workload
 bench (tests/cases/workload, seven scene tiles), 38,577 ns of simulated
 time. The groups below are those of the check's report.
@@ -141,6 +143,7 @@ Total                 104.9 mW (estimate)
 The macro figure and so the total are estimates: they rest on the
 platform's fakeram views, which are abstract models with a typical corner
 only. Leakage is 1.9 mW of the total. The workload's energy is 4,048 nJ.
+Revision B's total in the same run is 104.5 mW (estimate).
 
 5. Test
 =======
@@ -208,17 +211,17 @@ Ports that hold a constant or drive nothing carry no arc. The supply pins
 capacitance, since ``write_timing_model`` writes no ``pg_pin``. Their supply
 connection comes from the LEF abstract.
 
-The figures below are read from the models of revision A, run r8
-(``min_clock_tree_path`` and ``max_clock_tree_path``).
+The figures below are read from the models of run r12
+(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge).
 
-===================================  ==============================================
-Figure                               Value
-===================================  ==============================================
-core_clk insertion delay, SS         294.9 to 408.0 ps
-core_clk insertion delay, FF         199.0 to 280.5 ps
-cfg_clk insertion delay, SS          53.6 to 65.5 ps
-cfg_clk insertion delay, FF          34.7 to 44.5 ps
-===================================  ==============================================
+===================================  ===================  ===================
+Figure                               Revision A           Revision B
+===================================  ===================  ===================
+core_clk insertion delay, SS         292.4 to 409.0 ps    289.8 to 394.8 ps
+core_clk insertion delay, FF         198.6 to 281.5 ps    193.1 to 265.4 ps
+cfg_clk insertion delay, SS          53.2 to 65.7 ps      52.9 to 62.3 ps
+cfg_clk insertion delay, FF          34.4 to 44.7 ps      35.4 to 43.3 ps
+===================================  ===================  ===================
 
 7. Pin file
 ===========
@@ -308,11 +311,11 @@ Item                               Revision A                  Revision B
 Die in the database frame (um)     (0, 0) to                   (0, 8.64) to
                                    (228.528, 144.720)          (228.528, 144.720)
 LEF SIZE (um)                      228.528 BY 144.720          228.528 BY 136.080
-Source of the figures above        run r8, make check-views    floorplan of run rb1
+Source of the figures above        run r12, make check-views   run r12, make check-views
 North, west and east pins          database coordinates        revision A's coordinates
 South pins                         on y = 0                    on y = 8.64, in revision
                                                                A's order
-Utilization at the floorplan       50.02% (run r8)             55.05% (run rb1)
+Utilization at the floorplan       50.02% (run r12)            55.05% (run r12)
 =================================  ==========================  ==========================
 
 ``write_abstract_lef`` keeps the database's frame, so for revision B the

@@ -537,8 +537,11 @@ strip        no west or east pin of revision A below the strip's top
 
 The frozen netlist is netlist/vsu_reva.v.gz, written by ``make
 frozen-netlist`` at commit 20a3f56 from the final database of run r11t,
-whose whole sign-off run gave SIGNOFF PASS (runs/r11_make_signoff.rst). Its
-SHA-256 is given below.
+whose whole sign-off run gave SIGNOFF PASS (runs/r11_make_signoff.rst). Run
+r12, ``make signoff`` from a clean checkout at 2c96623, rebuilt revision A's
+final database with the same SHA-256 and gave SIGNOFF PASS, and its final
+netlist equals the body of this file line for line (runs/r12_make_signoff.rst).
+Its SHA-256 is given below.
 
 .. code-block:: text
 

@@ -63,6 +63,8 @@ r10b   f839ff6           whole sign-off      +12.6     0           +1.4      0  
 r11    f839ff6           ECO stage (stop)    +11.7     0           -5.5      0         0        n/a          n/a
 r11t   f839ff6           whole sign-off      +12.8     0           +3.6      0         0        87,298       12,263
 rb2    r10b netlist      detailed route, B   n/a       n/a         n/a       0         0        n/a          n/a
+r12    f839ff6           whole sign-off      +12.8     0           +3.6      0         0        87,298       12,263
+r12b   r11t netlist      whole sign-off, B   +11.4     0           +3.3      0         0        86,694       12,108
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -154,6 +156,11 @@ a work folder of its own; its figures are sign-off's, and a second sign-off
 run on its final database at 0213697 recorded them in runs/signoff.csv. Run rb2 is revision
 B's flow in the main work folder from r10b's final netlist through detailed
 routing, with the router's count (runs/r11_make_signoff.rst).
+Run r12 is ``make signoff`` from a clean checkout at 2c96623, both
+revisions in one call. Row r12 is revision A, whose final database equals
+r11t's, and row r12b revision B from the frozen netlist. Both rows give
+sign-off's figures and the cell counts of checks/vt_share.tcl
+(runs/r12_make_signoff.rst).
 
 2. Records
 ==========
@@ -181,6 +188,12 @@ routing, with the router's count (runs/r11_make_signoff.rst).
   hold buffers by cause, and the scan order by clock gate.
 * r8_make_signoff.rst: routing, the three attempts of the reworked ECO
   stage, the Vt swaps of the finish step, and the sign-off of LANES = 4.
+* r12_make_signoff.rst: ``make signoff`` of both revisions from a clean
+  checkout in one call, its stage times, and revision B's slow wires after
+  the ECO route.
+* r11_make_signoff.rst: the run stopped for want of memory, the ECO
+  stage's route on the kept guides (r11t), and revision B's first route
+  from r10b's netlist (rb2).
 * r10_make_signoff.rst: the causes of r9c's two misses, the RVT views for
   the finish step's hold swaps, the settling rounds tried after the ECO
   route, and ``make signoff-reva`` from a clean checkout.
