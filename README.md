@@ -24,7 +24,7 @@ from a clean checkout at commit 2c96623 in one call
 | Size | about 50,000 cells (estimate), at most 100,000 | 80,497 at synthesis, 87,298 at the end (taps and fill left out) | 86,694 at the end |
 | Utilization | 50% at the start of placement (B: about 55%) | 50.02% at the floorplan, 56.33% final | 55.05% at the floorplan, 61.10% final |
 | Outline | about 1.6:1; die area at most 33,250 um2 | 228.528 x 144.720 um, 33,073 um2 | 228.528 x 136.080 um, south edge 8.64 um up |
-| Pins | B: north, west, east at A's coordinates, south in A's order | | pin check passed, 556 pins |
+| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed | pin check passed on all 556 |
 | SLVT share | at most 25% of cells | 2.23% | 2.24% |
 | IR drop | at most 2% per rail | 1.30% | 1.33% |
 | Routing | M1 to M7, no overflow | no overflow, 0 router violations | no overflow, 0 router violations |
@@ -44,7 +44,8 @@ that of run r11t, whose netlist is the frozen netlist in netlist/.
 Revision B is not signed off. In the same run its sign-off gave SIGNOFF FAIL
 on two checks, listed in signoff/pending: the clock slew at TT on 10 clock
 pins, and the slew at the inputs of two repeaters that the settling round
-placed at the far end of long wires. Setup, hold, equivalence with the RTL,
+placed at the centre of their far loads, which left the wire from the
+driver long. Setup, hold, equivalence with the RTL,
 the frozen netlist check, DRC, LVS, IR drop and the pin check passed. The
 hand-off views of both revisions are in handoff/ (run r12), and the view
 check passes on both. Release 1.0 waits for revision B's sign-off.
