@@ -97,10 +97,11 @@ extraction:
         2   36.4  352.7  183.7  833.9 v bucket_store/_09309_/Y (INVx2_ASAP7_75t_L)
                                       -167.0   slack (VIOLATED)
 
-All 55 failing endpoints lay in the bucket store and the walker behind
-such wires. The route had left 55 nets whose far pins broke the slew
-limit, up to 746 ps against 320 ps, while the repairs had judged them by
-placement estimates. The settling round put one repeater before the far
+The 55 failing endpoints lay in the bucket store, the walker and the
+output queue. The route on the kept guides had left 55 nets whose far pins
+broke the slew limit, up to 746 ps against 320 ps. The repairs ran before
+that route, on placement estimates for the nets they changed, so they could
+not see these wires. The settling round put one repeater before the far
 pins of each and routed again:
 
 .. code-block:: text
@@ -126,9 +127,13 @@ Revision B's whole sign-off run then gave SIGNOFF FAIL on two checks:
            fail slew/func/TT: 73.157 ps (at most 60), pair_pipe/u_axis/p1_column_term[44]$_SDFF_PP1_/CLK; 10 of 12043 pins over
    SIGNOFF FAIL vsu_revb (not signed off): 27 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-Two of the settling round's repeaters stand at the centre of their far
-loads, so the wire from the driver to each repeater is now the long one. The
-round runs once and does not judge what its own repeaters leave. The clock
+The round's log places eco_repeater_32 and eco_repeater_34 each at its one
+far load (bucket_store/_15430_/B at (196.7, 115.6) and walker/_20752_/E at
+(134.5, 87.2)). The two pins that sign-off names (eco_repeater_3216855/A and
+eco_repeater_3416857/A) are taken to be these two, which was not checked
+against the database. A repeater at its only load leaves the whole wire
+from the driver in front of it, which would explain the miss. The round
+runs once and does not judge what its own repeaters leave. The clock
 slew miss is at TT only, on 10 clock pins, and its cause has not yet been
 read from the reports. Setup (+11.4 ps at SS), hold (+3.3 ps at FF),
 equivalence with the RTL, the frozen check (logic and ports kept), DRC,

@@ -43,9 +43,9 @@ that of run r11t, whose netlist is the frozen netlist in netlist/.
 
 Revision B is not signed off. In the same run its sign-off gave SIGNOFF FAIL
 on two checks, listed in signoff/pending: the clock slew at TT on 10 clock
-pins, and the slew at the inputs of two repeaters that the settling round
-placed at the centre of their far loads, which left the wire from the
-driver long. Setup, hold, equivalence with the RTL,
+pins, and the slew at the inputs of two repeaters of the settling round.
+The round's log places each of those two at its one far load, which would
+leave the whole wire from the driver in front of it (runs/r12_make_signoff.rst). Setup, hold, equivalence with the RTL,
 the frozen netlist check, DRC, LVS, IR drop and the pin check passed. The
 hand-off views of both revisions are in handoff/ (run r12), and the view
 check passes on both. Release 1.0 waits for revision B's sign-off.
