@@ -170,9 +170,18 @@ export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_L
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 
-# Nets whose far pins the full route leaves over the slew limit get an ECO_REPEATER before
-# those pins, and the design is routed again on the kept guides (flow/scripts/eco_procs.tcl).
-export ECO_REPEATER = BUFx4_ASAP7_75t_L
+
+# ==============================================================================
+# Settling
+# ==============================================================================
+
+# Nets whose far pins the ECO stage's route leaves over the slew limit get an ECO_REPEATER
+# halfway from the driver to those pins, and the design is routed again on the kept guides
+# (flow/scripts/eco_settle.tcl). The round is run again while its own route leaves input pins
+# over the limit, ECO_SETTLE_ROUNDS rounds at most, since each costs a full detailed route
+# (about 50 minutes).
+export ECO_REPEATER      = BUFx4_ASAP7_75t_L
+export ECO_SETTLE_ROUNDS = 2
 
 # ==============================================================================
 # Finishing

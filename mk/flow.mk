@@ -55,11 +55,12 @@ CTS_INPUTS       = $(call SETTINGS_UNTIL,Routing and finishing); cat constraints
                      flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/port_registers.tcl \
                      flow/scripts/scan_enable.tcl flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
 ROUTE_INPUTS     = $(call SETTINGS_UNTIL,ECO); cat flow/scripts/grt_layers.tcl
-ECO_INPUTS       = $(call SETTINGS_UNTIL,Finishing); cat constraints/vsu_func.sdc \
-                     flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_settle.tcl \
-                     flow/scripts/eco_extract.tcl \
-                     flow/scripts/spef_corners.tcl flow/scripts/scan_enable.tcl \
-                     flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
+ECO_FILES        = constraints/vsu_func.sdc flow/scripts/eco.tcl flow/scripts/eco_procs.tcl \
+                     flow/scripts/eco_extract.tcl flow/scripts/spef_corners.tcl \
+                     flow/scripts/scan_enable.tcl flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
+ECO_INPUTS       = $(call SETTINGS_UNTIL,Settling); cat $(ECO_FILES)
+# The settling round's own files and settings rerun it alone, never the ECO stage before it.
+SETTLE_INPUTS    = $(call SETTINGS_UNTIL,Finishing); cat $(ECO_FILES) flow/scripts/eco_settle.tcl
 FINAL_INPUTS     = $(call SETTINGS_UNTIL,end of settings); cat flow/scripts/vt_hold.tcl flow/scripts/eco_extract.tcl \
                      flow/scripts/spef_corners.tcl flow/scripts/port_registers.tcl
 
@@ -99,7 +100,7 @@ $(eval $(call stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell,5_3_f
 $(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc,5_route.odb,$(ROUTE_CORES),$(HEAVY)))
 # The settling round reads and rewrites 5_route.odb in a session of its own, so the ECO
 # session's router memory is gone before its own route starts.
-$(eval $(call stage,settle,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_settle.tcl RUN_LOG_NAME_STEM=5_4_eco_settle,5_route.odb,$(ROUTE_CORES),$(HEAVY)))
+$(eval $(call stage,settle,eco,$(SETTLE_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_settle.tcl RUN_LOG_NAME_STEM=5_4_eco_settle,5_route.odb,$(ROUTE_CORES),$(HEAVY)))
 $(eval $(call stage,final,settle,$(FINAL_INPUTS),do-finish do-gds,6_final.gds))
 
 # ==============================================================================

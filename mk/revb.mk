@@ -76,11 +76,9 @@ REVB_CTS_INPUTS       = $(call REVB_SETTINGS_UNTIL,Routing and finishing); cat c
                           flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl \
                           flow/revb/repair_moves.tcl flow/revb/cts_post.tcl
 REVB_ROUTE_INPUTS     = $(call REVB_SETTINGS_UNTIL,ECO); cat flow/scripts/grt_layers.tcl
-REVB_ECO_INPUTS       = $(call REVB_SETTINGS_UNTIL,Finishing); cat constraints/vsu_func.sdc \
-                          flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_settle.tcl \
-                          flow/scripts/eco_extract.tcl flow/scripts/spef_corners.tcl flow/scripts/scan_enable.tcl \
-                          flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl \
-                          flow/revb/repair_moves.tcl flow/revb/eco.tcl
+REVB_ECO_FILES        = $(ECO_FILES) flow/revb/repair_moves.tcl flow/revb/eco.tcl
+REVB_ECO_INPUTS       = $(call REVB_SETTINGS_UNTIL,Settling); cat $(REVB_ECO_FILES)
+REVB_SETTLE_INPUTS    = $(call REVB_SETTINGS_UNTIL,Finishing); cat $(REVB_ECO_FILES) flow/scripts/eco_settle.tcl
 REVB_FINAL_INPUTS     = $(call REVB_SETTINGS_UNTIL,end of settings); cat flow/scripts/vt_hold.tcl \
                           flow/scripts/eco_extract.tcl flow/scripts/spef_corners.tcl flow/scripts/port_registers.tcl
 
@@ -116,7 +114,7 @@ $(eval $(call revb_stage,revb-cts,revb-place,$(REVB_CTS_INPUTS),do-cts,4_cts.odb
 $(eval $(call revb_stage,revb-grt,revb-cts,$(REVB_ROUTE_INPUTS),do-5_1_grt,5_1_grt.odb,$(ROUTE_CORES)))
 $(eval $(call revb_stage,revb-route,revb-grt,$(REVB_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell,5_3_fillcell.odb,$(ROUTE_CORES),,$(HEAVY)))
 $(eval $(call revb_stage,revb-eco,revb-route,$(REVB_ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/revb/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc,5_route.odb,$(ROUTE_CORES),,$(HEAVY)))
-$(eval $(call revb_stage,revb-settle,revb-eco,$(REVB_ECO_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_settle.tcl RUN_LOG_NAME_STEM=5_4_eco_settle,5_route.odb,$(ROUTE_CORES),,$(HEAVY)))
+$(eval $(call revb_stage,revb-settle,revb-eco,$(REVB_SETTLE_INPUTS),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_settle.tcl RUN_LOG_NAME_STEM=5_4_eco_settle,5_route.odb,$(ROUTE_CORES),,$(HEAVY)))
 $(eval $(call revb_stage,revb-final,revb-settle,$(REVB_FINAL_INPUTS),do-finish do-gds,6_final.gds))
 
 # ==============================================================================

@@ -235,8 +235,34 @@ proc eco_slew_loads {} {
   return $loads
 }
 
-# One repeater of the named cell in front of the given loads of each net, at the loads' centre.
-# Returns the count.
+# Where a net's driver pin lies, in microns: an instance's output pin or a port
+proc net_driver_xy {block net} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+  }
+  return {}
+}
+
+# One repeater of the named cell in front of the given loads of each net, halfway from the
+# driver to the loads' centre, so that the wire is split in two. In run r12 revision B's round
+# put each repeater at the centre of its loads; for a net with one far load that left the whole
+# wire before the repeater, and two repeater inputs missed the slew limit at sign-off (405 and
+# 369 ps against 320 ps). Returns the count.
 proc eco_repeaters {block loads cell} {
   set master [lindex [get_lib_cells */$cell] 0]
   set dbu [$block getDbUnitsPerMicron]
@@ -247,15 +273,32 @@ proc eco_repeaters {block loads cell} {
     set sx 0.0
     set sy 0.0
     foreach name $pins {
-      lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
     }
-    set x [expr {$sx / [llength $pins] / $dbu}]
-    set y [expr {$sy / [llength $pins] / $dbu}]
+    set lx [expr {$sx / [llength $pins] / $dbu}]
+    set ly [expr {$sy / [llength $pins] / $dbu}]
+    set driver [net_driver_xy $block [$block findNet $net_name]]
+    if {[llength $driver] == 2} {
+      lassign $driver dx dy
+      set x [expr {($dx + $lx) / 2.0}]
+      set y [expr {($dy + $ly) / 2.0}]
+      set driver_text [format "(%.1f, %.1f)" $dx $dy]
+    } else {
+      # no driver pin found: at the loads' centre
+      set x $lx
+      set y $ly
+      set driver_text "not found"
+    }
     insert_buffer -buffer_cell $master -net [get_nets $net_name] -load_pins [get_pins $pins] \
       -location [list $x $y] -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
-    puts [format "eco settle: eco_repeater_%d on %s before %s at (%.1f, %.1f)" $index $net_name $pins $x $y]
+    puts [format "eco settle: eco_repeater_%d on %s before %s at (%.1f, %.1f), driver at %s, loads' centre at (%.1f, %.1f)" \
+      $index $net_name $pins $x $y $driver_text $lx $ly]
     incr index
     incr count
   }

@@ -19,13 +19,34 @@ read_spef_corners $spef
 
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/grt_layers.tcl
-set repeaters [eco_settle $block $::env(ECO_REPEATER)]
-if {$repeaters < 0} {
-  # 5_route.odb stays as the ECO stage wrote it, and sign-off judges what it left
-  puts "eco settle: routing did not end clean; the database before the round is kept"
-} elseif {$repeaters > 0} {
+# A round judges the slew that the round before it left, its own repeaters' inputs included,
+# and the stage ends at the first round with no input pin over the limit or after
+# ECO_SETTLE_ROUNDS rounds. In run r12 one round ran and two of its repeaters missed.
+set rounds $::env(ECO_SETTLE_ROUNDS)
+if {![string is integer -strict $rounds] || $rounds < 1} {
+  utl::error FLW 955 "eco settle: ECO_SETTLE_ROUNDS is '$rounds', not a count of one or more"
+}
+set total 0
+set round 1
+while {1} {
+  puts "eco settle: round $round"
+  set repeaters [eco_settle $block $::env(ECO_REPEATER)]
+  if {$repeaters < 0} {
+    # 5_route.odb stays as the round before wrote it, and sign-off judges what it left
+    puts "eco settle: round $round: routing did not end clean; the database before the round is kept"
+    break
+  } elseif {$repeaters == 0} {
+    break
+  }
+  incr total $repeaters
   write_db $::env(RESULTS_DIR)/5_route.odb
   eco_extract 5_route.odb $spef
-  eco_slacks "after settling"
+  eco_slacks "after settling round $round"
   report_check_types -max_slew -max_capacitance -violators
+  if {$round == $rounds} {
+    set left [dict size [eco_slew_loads]]
+    puts "eco settle: $total repeaters in $round rounds; $left nets still with input pins over the slew limit"
+    break
+  }
+  incr round
 }
