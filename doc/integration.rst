@@ -87,8 +87,8 @@ cfg_clk        74.3 ps     55.7 ps     45.9 ps
 
 Every port register lies within 42.3 ps of its clock's mean arrival, against
 the specification's 5% of the period (47.6 ps). Revision B's figures in run
-r12 are 361.6, 278.9 and 234.2 ps for ``core_clk`` and 69.7, 52.9 and
-44.2 ps for ``cfg_clk`` at SS, TT and FF, within 34.8 ps. The top's clock tree delivers
+r13 are 367.3, 283.5 and 238.4 ps for ``core_clk`` and 69.9, 53.1 and
+44.3 ps for ``cfg_clk`` at SS, TT and FF, within 32.8 ps. The top's clock tree delivers
 ``core_clk`` to the partition pin as for any other leaf. The timing models of
 section 6 carry the arrival inside their arcs, so a top-level timing run with
 the models adds nothing for it.
@@ -143,7 +143,7 @@ Total                 104.9 mW (estimate)
 The macro figure and so the total are estimates: they rest on the
 platform's fakeram views, which are abstract models with a typical corner
 only. Leakage is 1.9 mW of the total. The workload's energy is 4,048 nJ.
-Revision B's total in the same run is 104.5 mW (estimate).
+Revision B's total in run r13 is 104.5 mW (estimate).
 
 5. Test
 =======
@@ -211,16 +211,17 @@ Ports that hold a constant or drive nothing carry no arc. The supply pins
 capacitance, since ``write_timing_model`` writes no ``pg_pin``. Their supply
 connection comes from the LEF abstract.
 
-The figures below are read from the models of run r12
-(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge).
+The figures below are read from the models of run r12 for revision A and
+run r13 for revision B (``min_clock_tree_path`` and ``max_clock_tree_path``,
+rising edge).
 
 ===================================  ===================  ===================
 Figure                               Revision A           Revision B
 ===================================  ===================  ===================
-core_clk insertion delay, SS         292.4 to 409.0 ps    289.8 to 394.8 ps
-core_clk insertion delay, FF         198.6 to 281.5 ps    193.1 to 265.4 ps
-cfg_clk insertion delay, SS          53.2 to 65.7 ps      52.9 to 62.3 ps
-cfg_clk insertion delay, FF          34.4 to 44.7 ps      35.4 to 43.3 ps
+core_clk insertion delay, SS         292.4 to 409.0 ps    290.5 to 461.6 ps
+core_clk insertion delay, FF         198.6 to 281.5 ps    194.4 to 333.1 ps
+cfg_clk insertion delay, SS          53.2 to 65.7 ps      53.0 to 62.0 ps
+cfg_clk insertion delay, FF          34.4 to 44.7 ps      35.5 to 42.9 ps
 ===================================  ===================  ===================
 
 7. Pin file
@@ -311,11 +312,11 @@ Item                               Revision A                  Revision B
 Die in the database frame (um)     (0, 0) to                   (0, 8.64) to
                                    (228.528, 144.720)          (228.528, 144.720)
 LEF SIZE (um)                      228.528 BY 144.720          228.528 BY 136.080
-Source of the figures above        run r12, make check-views   run r12, make check-views
+Source of the figures above        run r12, make check-views   run r13, make check-views
 North, west and east pins          database coordinates        revision A's coordinates
 South pins                         on y = 0                    on y = 8.64, in revision
                                                                A's order
-Utilization at the floorplan       50.02% (run r12)            55.05% (run r12)
+Utilization at the floorplan       50.02% (run r12)            55.05% (run r13)
 =================================  ==========================  ==========================
 
 ``write_abstract_lef`` keeps the database's frame, so for revision B the

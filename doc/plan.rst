@@ -502,6 +502,15 @@ are removed at the floorplan, and placement, the tree and the repairs insert
 revision B's own. Setup repair runs without gate cloning and pin swaps, and
 the scan chains keep the order in which revision A stitched them.
 
+The tree builder places the leaf buffers of the gated subtrees at the taps
+of its H-tree rather than at their registers. In revision B's shorter
+outline the farthest stood 83 um from the centre of its registers, and their
+clock slew missed the 60 ps limit at TT (run r12). After the tree, a leaf
+buffer more than ``LEAF_BUFFER_DISTANCE`` (40 um) from that centre is moved
+there with the tree's dummy loads on its net (flow/revb/cts_post.tcl).
+Revision A's farthest leaf stands 53 um off and meets the limit, so its flow
+is unchanged.
+
 The die and core are revision A's, read from its database, with the south
 edge moved up by the strip. Both revisions keep revision A's die origin, so
 rows and tracks coincide. The outlines compare as follows.

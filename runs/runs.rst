@@ -65,6 +65,7 @@ r11t   f839ff6           whole sign-off      +12.8     0           +3.6      0  
 rb2    r10b netlist      detailed route, B   n/a       n/a         n/a       0         0        n/a          n/a
 r12    f839ff6           whole sign-off      +12.8     0           +3.6      0         0        87,298       12,263
 r12b   r11t netlist      whole sign-off, B   +11.4     0           +3.3      0         0        86,694       12,108
+r13    r11t netlist      whole sign-off, B   +12.8     0           +0.9      0         0        87,390       12,159
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -161,6 +162,10 @@ revisions in one call. Row r12 is revision A, whose final database equals
 r11t's, and row r12b revision B from the frozen netlist. Both rows give
 sign-off's figures and the cell counts of checks/vt_share.tcl
 (runs/r12_make_signoff.rst).
+Run r13 is revision B alone from the frozen netlist at 0866a7f, with the
+leaf buffers moved to their registers after the tree and the settling round
+in two rounds, in an empty work folder; its figures are sign-off's and its
+cell count that of checks/vt_share.tcl (runs/r13_revb_closure.rst).
 
 2. Records
 ==========
@@ -188,6 +193,9 @@ sign-off's figures and the cell counts of checks/vt_share.tcl
   hold buffers by cause, and the scan order by clock gate.
 * r8_make_signoff.rst: routing, the three attempts of the reworked ECO
   stage, the Vt swaps of the finish step, and the sign-off of LANES = 4.
+* r13_revb_closure.rst: revision B's clock slew miss traced to leaf
+  buffers far from their registers, the slow wires of its crowded global
+  route, the settling round in two rounds, and its whole sign-off run.
 * r12_make_signoff.rst: ``make signoff`` of both revisions from a clean
   checkout in one call, its stage times, and revision B's slow wires after
   the ECO route.

@@ -1,4 +1,4 @@
-# Copied from constraints/vsu_func.sdc by make handoff REV=revb (flow/handoff/publish.sh), run r12
+# Copied from constraints/vsu_func.sdc by make handoff REV=revb (flow/handoff/publish.sh), run r13
 # ==============================================================================
 # vsu_func.sdc: functional mode constraints (ps, fF)
 # ==============================================================================

@@ -1,4 +1,4 @@
-# Copied from constraints/vsu_shift.sdc by make handoff REV=revb (flow/handoff/publish.sh), run r12
+# Copied from constraints/vsu_shift.sdc by make handoff REV=revb (flow/handoff/publish.sh), run r13
 # ==============================================================================
 # vsu_shift.sdc: scan shift mode constraints (ps, fF)
 # ==============================================================================

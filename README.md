@@ -13,47 +13,55 @@ port and register description.
 
 ## Targets and results
 
-Every figure below comes from run r12, `make signoff` of both revisions
+Revision A's figures come from run r12, `make signoff` of both revisions
 from a clean checkout at commit 2c96623 in one call
-(runs/r12_make_signoff.rst), unless its row names another run.
+(runs/r12_make_signoff.rst). Revision B's come from run r13, revision B's
+flow and whole sign-off run from an empty work folder at commit 0866a7f
+(runs/r13_revb_closure.rst).
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +12.8 ps at SS, hold +3.6 ps at FF, both modes met | setup +11.4 ps at SS, hold +3.3 ps at FF, both modes met |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +12.8 ps at SS, hold +3.6 ps at FF, both modes met | setup +12.8 ps at SS, hold +0.9 ps at FF, both modes met |
 | Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | same netlist, proved equivalent |
-| Size | about 50,000 cells (estimate), at most 100,000 | 80,497 at synthesis, 87,298 at the end (taps and fill left out) | 86,694 at the end |
-| Utilization | 50% at the start of placement (B: about 55%) | 50.02% at the floorplan, 56.33% final | 55.05% at the floorplan, 61.10% final |
+| Size | about 50,000 cells (estimate), at most 100,000 | 80,497 at synthesis, 87,298 at the end (taps and fill left out) | 87,390 at the end |
+| Utilization | 50% at the start of placement (B: about 55%) | 50.02% at the floorplan, 56.33% final | 55.05% at the floorplan, 61.36% final |
 | Outline | about 1.6:1; die area at most 33,250 um2 | 228.528 x 144.720 um, 33,073 um2 | 228.528 x 136.080 um, south edge 8.64 um up |
-| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed | pin check passed on all 556 |
-| SLVT share | at most 25% of cells | 2.23% | 2.24% |
+| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed | pin check passed on all 556 (against revision A's placed pins in r13) |
+| SLVT share | at most 25% of cells | 2.23% | 2.33% |
 | IR drop | at most 2% per rail | 1.30% | 1.33% |
 | Routing | M1 to M7, no overflow | no overflow, 0 router violations | no overflow, 0 router violations |
-| Port registers | within 47.6 ps of the mean clock latency | 42.3 ps | 34.8 ps |
+| Port registers | within 47.6 ps of the mean clock latency | 42.3 ps | 32.8 ps |
 | Power | workload | 104.9 mW (estimate: fakeram views) | 104.5 mW (estimate) |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.9%; 29 of 30 and 15 of 20 | same RTL |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL: clock slew 73.2 ps at TT on 10 of 12,043 clock pins (limit 60 ps), and slew at 2 repeater inputs, 405 ps at SS (limit 320 ps) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 
 ## Status
 
-Revision A is signed off. Run r12, `make signoff` from a clean checkout
-at 2c96623 with an empty work folder, gave SIGNOFF PASS for `vsu` (28
-checks), and every own script passed. runs/signoff.csv holds the figures
-of both levels from that run. Revision A's final database is byte for byte
-that of run r11t, whose netlist is the frozen netlist in netlist/.
+Both revisions are signed off, each by its own run. Revision A: run r12,
+`make signoff` from a clean checkout at 2c96623 with an empty work folder,
+gave SIGNOFF PASS for `vsu` (28 checks), and every own script passed.
+Revision A's final database is byte for byte that of run r11t, whose
+netlist is the frozen netlist in netlist/. Revision B: run r13, at
+0866a7f, rebuilt revision B from the frozen netlist and gave SIGNOFF PASS
+for `vsu_revb` (29 checks), and its own scripts passed. runs/signoff.csv
+holds the figures of `vsu` from r12 and of `vsu_revb` from r13.
+Revision B meets hold at FF by 0.9 ps only, below the 4 to 6 ps that a
+top's flat timing can lose (runs/r13_revb_closure.rst, section 5).
 
-Revision B is not signed off. In the same run its sign-off gave SIGNOFF FAIL
-on two checks, listed in signoff/pending: the clock slew at TT on 10 clock
-pins, and the slew at the inputs of two repeaters of the settling round.
-The round's log places each of those two at its one far load, which would
-leave the whole wire from the driver in front of it (runs/r12_make_signoff.rst). Setup, hold, equivalence with the RTL,
-the frozen netlist check, DRC, LVS, IR drop and the pin check passed. The
-hand-off views of both revisions are in handoff/ (run r12), and the view
-check passes on both. Release 1.0 waits for revision B's sign-off.
+Revision B's tree stage now moves a leaf buffer that stands more than
+40 um from its registers to them, which cleared r12's clock slew miss at TT,
+and the settling round places its repeaters halfway from the driver and
+runs a second round while its own route leaves slew misses. In r13 the
+pin check held revision B's final database to revision A's placed database
+(stage gplace, after which revision A's pins do not move), since revision A
+was not routed in that run. The hand-off views of revision A come from r12
+and those of revision B from r13, and the view check passes on both.
 
-`make signoff` built and judged both revisions in one call in 5 h 54 min,
-against the 5 h that a release run is allowed. The detailed route, ECO and
-settling stages and the sign-off runs take one lock in turn, and revision
-B's three detailed routes (54, 55 and 50 minutes) are the longest.
+Release 1.0 is not made. `make signoff` of both revisions took 5 h 54 min
+in r12, against the 5 h that a release run is allowed, and revision B's
+stages from the clock tree to GDS took 4 h in r13, with two settling rounds. The
+detailed route, ECO and settling stages and the sign-off runs take one lock
+in turn. `signoff run --release` has not been run on either level.
 
 The RTL is frozen at commit f839ff6 (doc/plan.rst section 11). A later RTL
 change needs a reason from a report, a review or a failing test, given in
