@@ -1,6 +1,6 @@
-=====================================================
+=========================================================
 Run r13: revision B with leaf moves and halfway repeaters
-=====================================================
+=========================================================
 
 1. Run
 ======
@@ -70,8 +70,8 @@ Global routing needed 28 of its 30 extra rip-up iterations to clear
 overflow, against 12 for revision A, and ended with 711,812 um of wire
 (661,240 um for revision A). Its congestion reports place the overflow at
 x = 118 to 121 um, y = 95 to 104 um, on the read-data nets of the depth
-store's SRAM (``depth_in/ram_rdata``). The detoured nets are those of the
-bucket store and the walker that pass that region. The ECO stage and the
+store's SRAM (``depth_in/ram_rdata``). Whether each detoured net crosses that region
+was not traced; section 4 gives where their drivers lie. The ECO stage and the
 settling round buffer them, but the root cause, the crowding at the SRAM's
 pins, is not removed in this run.
 
@@ -154,6 +154,16 @@ That run was stopped, the two rows were removed, and the second whole run,
 
    SIGNOFF PASS vsu_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The items behind the two mended misses and the worst paths, from the
+report (report.json):
+
+.. code-block:: text
+
+   clocks      slew/func/TT   40.577 ps (at most 60), pair_pipe/u_axis/p1_column_term[8]$_SDFF_PP1_/CLK; 0 of 12043 pins over
+   electrical  slew/func/SS   0 pins over; worst depth_in/_6113_/A 0.3087 ns (at most 0.32)
+   slack       setup/func/SS  0.012839 ns (at least 0), pair_pipe/u_axis/a2_dx_square[37]$_DFF_P_/QN to pair_pipe/u_axis/a3_column_high[40]$_DFF_P_/D
+   slack       hold/func/FF   0.000908 ns (at least 0), dp_last to depth_in/port_last$_DFF_P_/D
+
 .. table:: Revision B's sign-off figures in r12 and r13
 
    ===============================  ===============  ===============
@@ -170,7 +180,8 @@ That run was stopped, the two rows were removed, and the second whole run,
    Wire                             542,529 um       544,267 um
    ===============================  ===============  ===============
 
-Hold at FF is met by 0.9 ps only. The finish step read +3.2 ps and swapped
+Hold at FF is met by 0.9 ps only, on the path from the north port
+``dp_last`` to its port register. The finish step read +3.2 ps and swapped
 nothing, so the flow's fast-corner reading was 2.3 ps above sign-off's
 here. A top whose flat timing reads 4 to 6 ps worse than the block alone
 would see hold misses at these endpoints, so this is listed as a weakness.
@@ -186,3 +197,11 @@ to 461.6 ps; its cause was not read.
 * Revision A was not rebuilt past global routing, so ``make signoff`` of
   both revisions in one call was not run at 0866a7f, and neither was
   ``signoff run --release``.
+
+7. Pictures
+===========
+
+The layout of revision B's final database in r13 is
+runs/img/vsu_revb_6_final.png and its clock trees
+runs/img/vsu_revb_6_final_clock.png, both made from r13's 6_final.odb with
+flow/scripts/layout_image.tcl and flow/scripts/clock_image.tcl.
