@@ -117,7 +117,9 @@ and x << n is x * 2^n.
 The footprint is the subtile bounding box of the ellipse on which alpha
 reaches 1/255. It is computed at intake in integer arithmetic with a
 log-domain radius and a margin, so it contains that ellipse for every valid
-record.
+record whose half-widths are below the radius limit of 8191/16 pixel
+(512 pixels). A wider splat whose centre lies more than 512 pixels from a
+tile gets no footprint in that tile.
 
 The cut-off exponent comes from a table of opacity. A record with opacity 0
 or 1 has no footprint.
@@ -157,11 +159,7 @@ pixel follows from LX (and RY from LY alike).
    otherwise         RX = ((256 + (LX mod 256)) << (LX div 256)) >> 8
 
 The margin of 48/256 in log2 covers the error of lg and of the inverse, so
-RX is at least the true half-width of the ellipse. Note that the footprint
-bounds the exponent before the saturation of its terms at 65535 (section
-3.6). Far along the long axis of a thin, rotated splat, that saturation can
-make q smaller than the true exponent, but such pixels lie outside the box and
-are never evaluated. Subtile column sx
+RX is at least the true half-width of the ellipse, up to that limit. Subtile column sx
 (0 to 3) and subtile row sy (0 to 7) belong to the footprint when these hold,
 with cx and cy the record's centre.
 
@@ -209,23 +207,27 @@ the output stream.
 -------------------
 
 For pixel p of subtile k, with tile coordinates (x, y), the distances to the
-splat centre are clamped to 12-bit signed values.
+splat centre are taken in 1/16 pixel.
 
 .. code-block:: text
 
-   DX = clamp(16 x + 8 - cx, -2047, 2047)
-   DY = clamp(16 y + 8 - cy, -2047, 2047)
+   DX = 16 x + 8 - cx
+   DY = 16 y + 8 - cy
 
-The column terms depend on DX alone and the row terms on DY alone, so they
-are formed once per pair for the four columns and two rows of the subtile.
-Each term is truncated and saturated at 65535. The exponent q of the pixel is
-in units of 1/256.
+A pixel of the footprint box lies in a column and a row that pass the tests of
+section 3.3, so |DX| <= RX + 48 and |DY| <= RY + 16, and both magnitudes fit
+in 14 bits. The column terms depend on DX alone and the row terms on DY alone,
+so they are formed once per pair for the four columns and two rows of the
+subtile. Each term is truncated and kept at full width. Only the sum q is
+clamped, so the exponent of every pixel of the box is exact up to the
+truncation of its three terms. The exponent q of the pixel is in units of
+1/256.
 
 .. code-block:: text
 
-   A(DX) = min(65535, floor(ma * DX^2 * 2^(Ea - 26)))
-   C(DY) = min(65535, floor(mc * DY^2 * 2^(Ec - 26)))
-   B     = min(65535, floor(mb * |DX| * |DY| * 2^(Eb - 25)))
+   A(DX) = floor(ma * DX^2 * 2^(Ea - 26))             below 2^43
+   C(DY) = floor(mc * DY^2 * 2^(Ec - 26))             below 2^43
+   B     = floor(mb * |DX| * |DY| * 2^(Eb - 25))      below 2^44
    sB    = sb xor (DX < 0) xor (DY < 0)
    q     = A + C + (sB ? -B : B)
    Q     = clamp(q, 0, 4095)
