@@ -215,8 +215,8 @@ splat centre are taken in 1/16 pixel.
    DY = 16 y + 8 - cy
 
 A pixel of the footprint box lies in a column and a row that pass the tests of
-section 3.3, so |DX| <= RX + 48 and |DY| <= RY + 16, and both magnitudes fit
-in 14 bits. The column terms depend on DX alone and the row terms on DY alone,
+section 3.3, so ``|DX| <= RX + 48`` and ``|DY| <= RY + 16``, and both
+magnitudes fit in 14 bits. The column terms depend on DX alone and the row terms on DY alone,
 so they are formed once per pair for the four columns and two rows of the
 subtile. Each term is truncated and kept at full width. Only the sum q is
 clamped, so the exponent of every pixel of the box is exact up to the
