@@ -61,7 +61,7 @@ THRESHOLD and BUCKET_SCALE to their defaults while the core keeps running.
 Port budgets count from the mean arrival of the clock at the port registers,
 so the top's clock tree must deliver ``core_clk`` to the partition pin with
 the latency that the partition's timing model states. The budgets below are
-the partition's share of one period.
+the time spent outside the partition within one period.
 
 =========  ============  =============================================
 Prefix     Budget        Outside the partition

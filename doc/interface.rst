@@ -144,22 +144,25 @@ A write to THRESHOLD or BUCKET_SCALE is used by every tile whose first splat
 beat is accepted 16 ``cfg_clk`` cycles or more after the write completes.
 A tile whose first beat is accepted earlier uses either the old or the new
 value, and which one is not specified. Writes that follow each other within
-that window may be merged, so a tile uses the old value or the last written
-one, never an older one.
+that window may reach tiles one by one or merged, so a tile uses the old
+value or one of the written ones, and never one older than an earlier tile
+used.
 
 4.2 Status timing
 -----------------
 
 The status registers TILES, CULLED, OVERFLOW and DEPTH_ERR copy the core's
 counters. A register equals its counter within 32 ``cfg_clk`` cycles after
-the counter last changed. While counters change, a read returns a value
-that the counter held within the last 32 ``cfg_clk`` cycles.
+the counter last changed, while the core is out of reset. While counters
+change, a read returns a value that the counter held within the 32
+``cfg_clk`` cycles before the read is first sampled.
 
 5. Resets
 =========
 
 Both resets are active low, assert asynchronously and are released on an
-edge of their own clock after synchronization. The table below gives what
+edge of their own clock after synchronization. ``cfg_rst_n`` is held low
+across at least two rising edges of ``cfg_clk``. The table below gives what
 each reset does alone.
 
 ============  ==========================================================================
@@ -171,17 +174,20 @@ core_rst_n    ``sp_ready``, ``dp_ready`` and ``bl_valid`` fall as the reset asse
               THRESHOLD and BUCKET_SCALE keep their values and are sent to the core
               again. ``sp_ready`` and ``dp_ready`` rise only once the core holds
               them. The binner, the depth source and the blender are reset with the
-              same domain and restart at a tile boundary. The status registers read
-              0 within 32 ``cfg_clk`` cycles after the release.
+              same domain and restart at a tile boundary. The status registers keep
+              their values during the reset and read 0 within 32 ``cfg_clk`` cycles
+              after the release.
 cfg_rst_n     ``cfg_ack`` falls as the reset asserts, so no request completes at the
               next edge. THRESHOLD and BUCKET_SCALE return to their defaults, which
               are sent to the core and used from the first tile whose first beat is
               accepted 16 ``cfg_clk`` cycles or more after the release. The core
               keeps running meanwhile. A tile that starts earlier, during the
-              reset included, uses the values held before the reset, the
-              defaults, or the value of a write whose last cycle met the reset's
-              assertion, never a mixture. The status registers read the core's
-              counters again within 32 ``cfg_clk`` cycles after the release.
+              reset included, uses a set that a tile whose first beat is accepted
+              as the reset asserts may use (4.1), the defaults, or the value of a
+              write whose last cycle met the reset's assertion, never a mixture.
+              The status registers read the core's counters again within 32
+              ``cfg_clk`` cycles after the release. Before then their value is not
+              specified.
 ============  ==========================================================================
 
 A domain leaves reset at the fourth rising edge of its clock after its reset
@@ -196,7 +202,11 @@ rises.
 =====================
 
 The table below gives the outcome wherever two requests can meet on one
-register or resource.
+register or resource. Each wait below ends no later than 24 ``core_clk``
+cycles after the ports show its event, which is the acceptance of the last
+beat of depth tile n + 1 or the transfer of the first residual beat of
+tile n. After either reset, the register set reaches the core within 16
+``cfg_clk`` cycles after both domains have left reset.
 
 ===============================================  ===========================================
 Case                                             Outcome

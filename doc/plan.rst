@@ -196,7 +196,8 @@ order within a bucket. For each record the subtiles of its footprint box are
 taken in ascending index k. A subtile is skipped when it is occluded
 (the record's depth is greater than or equal to far(k)) or saturated (all
 eight of its pixels are done, see 3.7). Every other subtile forms a pair that
-is evaluated.
+is evaluated. A record none of whose subtiles is left to issue still takes
+one walker cycle.
 
 A pair that would issue 12 or more cycles after the pair that saturated its
 subtile is skipped. One that would issue earlier may still be evaluated, and
@@ -274,7 +275,11 @@ tile n leaves before any beat of tile n + 1.
 
 The core counts completed tiles (at the transfer of each ``bl_last`` beat),
 culled records, overflowed records and depth framing errors, each in a 16-bit
-counter that wraps. The counters are copied to the status registers of the
+counter that wraps. The ``CULLED`` and ``OVERFLOW`` counters change within
+16 ``core_clk`` cycles after the record's beat is accepted. The
+``DEPTH_ERR`` counter changes within 16 ``core_clk`` cycles after the beat
+that makes the tile malformed, which for a missing ``dp_last`` is beat 32.
+The counters are copied to the status registers of the
 ``cfg_clk`` domain (doc/interface.rst, section 4).
 
 4. Pipeline
@@ -384,8 +389,9 @@ keeps the register values. It resets the whole ``core_clk`` domain of the
 slice, so the binner, the depth source and the blender restart at a tile
 boundary. A cfg reset alone returns the registers to their defaults, which
 reach the core before its next tile. After either reset ends the whole
-configuration set is sent to the core again, and ``sp_ready`` and
-``dp_ready`` stay low until the core holds a received set.
+configuration set is sent to the core again. After a core reset
+``sp_ready`` and ``dp_ready`` stay low until the core holds a received set.
+A cfg reset alone leaves them as they are.
 
 6.3 Clock gating and scan
 -------------------------
