@@ -71,7 +71,9 @@
       "+test=reset_cfg",
       "+test=reset_midcycle",
       "+test=depth_compare",
-      "+test=spacing"
+      "+test=spacing",
+      "+test=exponent_range",
+      "+test=thin_far"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,9 +14,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from vsu_model import (DEFAULT_BUCKET_SCALE, REG_BUCKET_SCALE, REG_THRESHOLD, SUBTILES,
-                       Splat, alphas, box_subtiles, cutoff, footprint, lg, radii, run,
-                       scaled, sort_tile, write_folder)
+from vsu_model import (DEFAULT_BUCKET_SCALE, GAUSS, REG_BUCKET_SCALE, REG_THRESHOLD, SUBTILES,
+                       Splat, alphas, box_subtiles, clamp, cutoff, decode_fp16, footprint, lg,
+                       radii, run, scaled, sort_tile, write_folder)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -591,11 +591,12 @@ def edge_splats(rng, ids):
     return splats
 
 
-def clamped_splats(rng, ids, count):
+def far_axis_splats(rng, ids, count):
     """Splats far off the tile on one axis, with the smallest conic exponent on that axis.
 
-    Every distance on that axis clamps at 2047, so the term reaches 2^32 before it is
-    scaled, and it scales to a value that still leaves a weight above zero.
+    Every distance on that axis is 2048 or more, outside the range of a 12-bit signed value,
+    so the term reaches 2^32 before it is scaled, and it scales to a value that still leaves
+    a weight above zero.
     """
     splats = []
     while len(splats) < count:
@@ -618,7 +619,7 @@ def cross_splats(rng, ids):
 
     Each is a thin splat on a diagonal. At one pixel the cross term cancels A + C down to
     an exponent below the alpha cut-off, so B sets that pixel's weight. Where the product
-    can reach it, B lies between 2^14 and 2^16 and does not saturate.
+    can reach it, B lies between 2^14 and 2^16.
     """
     words = [depth_word([FAR] * 8)] * SUBTILES
     splats = []
@@ -637,10 +638,10 @@ def cross_splats(rng, ids):
 
 def cross_candidate(rng, ident, field):
     mb = rng.randint(1024, 2047)
-    reach = min(65535, scaled(mb * 2047 * 2047, field - 25))
+    reach = scaled(mb * 2047 * 2047, field - 25)
     target = rng.randint(17000, min(reach, 60000)) if reach > 20000 else rng.randint(reach // 4, reach)
     distance = max(1, min(2047, round(math.sqrt(scaled(target, 25 - field) / mb))))
-    cross = min(65535, scaled(mb * distance * distance, field - 25))
+    cross = scaled(mb * distance * distance, field - 25)
     half = (cross + rng.randint(0, 1000)) // 2
 
     # a = c, at the exponent that keeps the mantissa normal
@@ -680,8 +681,8 @@ def make_random():
         case.tile(splats, words)
 
     # own generator, so the tiles above stay as they were
-    clamp_rng = random.Random(0x5714)
-    case.tile(clamped_splats(clamp_rng, Ids(clamp_rng), 24), [depth_word([FAR] * 8)] * SUBTILES)
+    far_rng = random.Random(0x5714)
+    case.tile(far_axis_splats(far_rng, Ids(far_rng), 24), [depth_word([FAR] * 8)] * SUBTILES)
     cross_rng = random.Random(0x5715)
     case.write(REG_THRESHOLD, 0)
     case.tile(cross_splats(cross_rng, Ids(cross_rng)), [depth_word([FAR] * 8)] * SUBTILES)
@@ -981,6 +982,124 @@ def make_spacing_bad():
     return result
 
 
+# ==============================================================================
+# Exponent range
+# ==============================================================================
+
+RANGE_RECORDS = [
+    # long splat across the tile's diagonal, all three terms above 2^16
+    Splat(0x0f02, 0x000100, 255, 0x3c01, 0xbbff, 0x3c01, -384, -384),
+    # thin splat whose large A and B cancel
+    Splat(0x0f02, 0x000100, 168, 0x690c, 0xe775, 0x658b, 179, 185),
+    # broad splat centred 270 pixels off the tile
+    Splat(0x0f02, 0x000100, 255, 0x0470, 0x880b, 0x0be6, 4371, 3929),
+]
+
+FORMAT_CORNERS = [(-32768, 128), (32767, 100), (128, -32768), (-32768, 32767)]
+
+
+def clamped_exponents(splat, subtile):
+    """exponents() with DX and DY clamped at 2047 and A, C and B saturated at 65535."""
+    ma, ea = decode_fp16(splat.conic_a)
+    mb, eb = decode_fp16(splat.conic_b)
+    mc, ec = decode_fp16(splat.conic_c)
+    result = []
+    for p in range(8):
+        x, y = pixel_xy(subtile, p)
+        dx = clamp(16 * x + 8 - splat.center_x, -2047, 2047)
+        dy = clamp(16 * y + 8 - splat.center_y, -2047, 2047)
+        cross = min(65535, scaled(mb * abs(dx) * abs(dy), eb - 25))
+        negative = (splat.conic_b >> 15) ^ (dx < 0) ^ (dy < 0)
+        q = (min(65535, scaled(ma * dx * dx, ea - 26)) + min(65535, scaled(mc * dy * dy, ec - 26))
+             + (-cross if negative else cross))
+        result.append(clamp(q, 0, 4095))
+    return result
+
+
+def clamp_changes(splat):
+    """Whether the clamp and the saturation of clamped_exponents() change an alpha of the box."""
+    box = footprint(splat)
+    return box is not None and any(
+        alphas(splat, k) != [(GAUSS[q >> 3] * splat.opacity) >> 8 for q in clamped_exponents(splat, k)]
+        for k in box_subtiles(box))
+
+
+def lights_the_tile(splat):
+    box = footprint(splat)
+    return box is not None and any(any(alphas(splat, k)) for k in box_subtiles(box))
+
+
+def make_exponent_range():
+    case = Case()
+    for splat in RANGE_RECORDS:
+        case.tile([splat], [depth_word([FAR] * 8)] * SUBTILES)
+    result = save("exponent_range", case, "a long, a thin and a far broad splat, one tile each")
+    assert all(clamp_changes(splat) for splat in RANGE_RECORDS)
+    return result
+
+
+def thin_splat(rng, ident, angle):
+    """A splat 10 to 45 pixels long and 0.55 to 1 pixel across whose axis crosses the tile.
+
+    The centre lies up to 24 pixels off the tile.
+    """
+    cos, sin = math.cos(angle), math.sin(angle)
+    while True:
+        along = rng.uniform(-40.0, 40.0)
+        cx, cy = rng.uniform(0.0, 16.0) + along * cos, rng.uniform(0.0, 16.0) + along * sin
+        if -24.0 <= cx <= 40.0 and -24.0 <= cy <= 40.0:
+            break
+    low, high = math.log(10.0), math.log(45.0)
+    return gaussian(ident, rng.randrange(0x100000), rng.randint(64, 255), cx, cy,
+                    math.exp(rng.uniform(low, high)), rng.uniform(0.55, 1.0), angle)
+
+
+def far_splat(rng, ident):
+    """A broad or long splat that lights the tile from a centre 128 to 2048 pixels away.
+
+    Only a centre within about 520 pixels of the tile gives a footprint, so most draws are
+    rejected. Every record kept has an alpha that clamped_exponents() changes.
+    """
+    while True:
+        distance = math.exp(rng.uniform(math.log(128.0), math.log(2048.0)))
+        heading = rng.uniform(0.0, 2.0 * math.pi)
+        cx = clamp(8.0 + distance * math.cos(heading), -2048.0, 2047.9)
+        cy = clamp(8.0 + distance * math.sin(heading), -2048.0, 2047.9)
+        low, high = math.log(20.0), math.log(600.0)
+        splat = gaussian(ident, rng.randrange(0x100000), rng.randint(64, 255), cx, cy,
+                         math.exp(rng.uniform(low, high)), math.exp(rng.uniform(0.0, high)),
+                         rng.uniform(0.0, math.pi))
+        if lights_the_tile(splat) and clamp_changes(splat):
+            return splat
+
+
+def make_thin_far():
+    rng = random.Random(0x570f)
+    ids = Ids(rng)
+    case = Case()
+    words = [depth_word([FAR] * 8)] * SUBTILES
+
+    # thin splats, the half-turn spread over the tiles
+    count = 72
+    angles = [math.pi * (step + rng.random()) / count for step in range(count)]
+    rng.shuffle(angles)
+    thin = [thin_splat(rng, ids(), angle) for angle in angles]
+    for tile in range(3):
+        case.tile(thin[tile::3], words)
+
+    # far centres, and records at the corners of the centre fields
+    splats = [far_splat(rng, ids()) for _ in range(30)]
+    splats += [Splat(ids(), rng.randrange(0x100000), 255, 0x0001, 0, 0x0001, cx, cy)
+               for cx, cy in FORMAT_CORNERS]
+    rng.shuffle(splats)
+    case.tile(splats, words)
+
+    result = save("thin_far", case, "thin splats at every angle, broad splats centred far off the tile")
+    assert sum(map(clamp_changes, thin)) >= 12
+    assert result.tiles[3].culled == len(FORMAT_CORNERS)
+    return result
+
+
 CASES = {
     "workload":       make_workload,
     "backpressure":   make_backpressure,
@@ -995,6 +1114,8 @@ CASES = {
     "depth_compare":  make_depth_compare,
     "spacing":        make_spacing,
     "spacing_bad":    make_spacing_bad,
+    "exponent_range": make_exponent_range,
+    "thin_far":       make_thin_far,
 }
 
 

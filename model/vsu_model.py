@@ -177,16 +177,16 @@ def exponents(splat, subtile):
     sx, sy = subtile % 4, subtile // 4
 
     # column and row terms
-    dxs = [clamp(16 * (4 * sx + i) + 8 - splat.center_x, -2047, 2047) for i in range(4)]
-    dys = [clamp(16 * (2 * sy + j) + 8 - splat.center_y, -2047, 2047) for j in range(2)]
-    a_terms = [min(65535, scaled(ma * dx * dx, ea - 26)) for dx in dxs]
-    c_terms = [min(65535, scaled(mc * dy * dy, ec - 26)) for dy in dys]
+    dxs = [16 * (4 * sx + i) + 8 - splat.center_x for i in range(4)]
+    dys = [16 * (2 * sy + j) + 8 - splat.center_y for j in range(2)]
+    a_terms = [scaled(ma * dx * dx, ea - 26) for dx in dxs]
+    c_terms = [scaled(mc * dy * dy, ec - 26) for dy in dys]
 
     # cross term and sum per pixel
     result = []
     for p in range(PIXELS):
         dx, dy = dxs[p % 4], dys[p // 4]
-        b_term = min(65535, scaled(mb * abs(dx) * abs(dy), eb - 25))
+        b_term = scaled(mb * abs(dx) * abs(dy), eb - 25)
         negative = sb ^ (dx < 0) ^ (dy < 0)
         q = a_terms[p % 4] + c_terms[p // 4] + (-b_term if negative else b_term)
         result.append(clamp(q, 0, 4095))

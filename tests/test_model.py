@@ -22,7 +22,7 @@ from vsu_model import (GAUSS, RECORDS_PER_TILE, Registers, Splat, Status, alphas
 
 CASE_NAMES = ["workload", "backpressure", "overflow_empty", "saturate", "reset_core",
               "reset_cfg", "reset_midcycle", "config_depth", "light_tiles", "random",
-              "depth_compare", "spacing", "spacing_bad"]
+              "depth_compare", "spacing", "spacing_bad", "exponent_range", "thin_far"]
 
 FAR = 0xffffff
 ONE = 0x3c00
@@ -185,11 +185,21 @@ def test_cross_term_sign():
     assert exponents(negative, 18)[0] == 32
 
 
-def test_distance_clamp():
-    near = Splat(1, 0x10, 255, 0x0001, 0, 0x0001, -2039, 8)
-    far = Splat(1, 0x10, 255, 0x0001, 0, 0x0001, -30000, 8)
-    assert exponents(near, 0)[0] == exponents(far, 0)[0]
-    assert exponents(near, 0)[1] == exponents(far, 0)[1]
+def test_distances_are_not_clamped():
+    # a = c = 2^-16, centred 375 pixels left of the tile; p0 has DX 6008, p3 DX 6056
+    splat = Splat(1, 0x10, 255, 0x0100, 0, 0x0100, -6000, 8)
+    assert footprint(splat) == (0, 3, 0, 7)
+    q = exponents(splat, 0)
+    assert q[0] == 6008 * 6008 >> 17 == 275
+    assert q[3] == 6056 * 6056 >> 17 == 279
+    assert q[4] == (6008 * 6008 + 16 * 16) >> 17
+
+
+def test_terms_are_not_saturated():
+    # DX = DY = 392 at pixel (0, 0): A = C = 76907 and B = 153588 cancel down to 226
+    splat = Splat(1, 0x10, 255, 0x3c01, 0xbbff, 0x3c01, -384, -384)
+    assert exponents(splat, 0)[0] == 226
+    assert alphas(splat, 0)[0] == 105
 
 
 def test_transmittance_by_hand():
@@ -243,19 +253,27 @@ def test_walk_order_and_bucket_scale():
 # Footprint against a brute-force exponent over the tile
 # ==============================================================================
 
-def exact_exponent(splat, x, y):
-    """q of pixel (x, y) without the 65535 limit of each term."""
+def exact_terms(splat, x, y):
+    """(DX, DY, A, C, B, q) of pixel (x, y) from whole products, before the clamp of q."""
     ma, ea = decode_fp16(splat.conic_a)
     mb, eb = decode_fp16(splat.conic_b)
     mc, ec = decode_fp16(splat.conic_c)
-    dx = max(-2047, min(2047, 16 * x + 8 - splat.center_x))
-    dy = max(-2047, min(2047, 16 * y + 8 - splat.center_y))
-    cross = scaled(mb * abs(dx) * abs(dy), eb - 25)
+    dx = 16 * x + 8 - splat.center_x
+    dy = 16 * y + 8 - splat.center_y
+
+    # every exponent is at least 1, so the left shift comes first and the floor last
+    a_term = (ma * dx * dx << ea) >> 26
+    c_term = (mc * dy * dy << ec) >> 26
+    b_term = (mb * abs(dx) * abs(dy) << eb) >> 25
     negative = (splat.conic_b >> 15) ^ (dx < 0) ^ (dy < 0)
-    return scaled(ma * dx * dx, ea - 26) + scaled(mc * dy * dy, ec - 26) + (-cross if negative else cross)
+    return dx, dy, a_term, c_term, b_term, a_term + c_term + (-b_term if negative else b_term)
 
 
-def random_conic_splat(rng, smallest, largest):
+def exact_exponent(splat, x, y):
+    return exact_terms(splat, x, y)[5]
+
+
+def random_conic_splat(rng, smallest, largest, reach=(-640, 900)):
     while True:
         low, high = math.log(smallest), math.log(largest)
         sigma_u, sigma_v = math.exp(rng.uniform(low, high)), math.exp(rng.uniform(low, high))
@@ -272,8 +290,7 @@ def random_conic_splat(rng, smallest, largest):
             continue
         if fp16_value(a) * fp16_value(c) - fp16_value(b) ** 2 <= 0:
             continue
-        return Splat(1, 0, rng.randint(2, 255), a, b, c,
-                     rng.randrange(-640, 900), rng.randrange(-640, 900))
+        return Splat(1, 0, rng.randint(2, 255), a, b, c, rng.randrange(*reach), rng.randrange(*reach))
 
 
 @pytest.mark.parametrize("smallest, largest, count", [(0.3, 6.0, 400), (0.05, 60.0, 200)])
@@ -294,15 +311,106 @@ def test_footprint_contains_every_lit_pixel(smallest, largest, count):
     assert lit_outside == []
 
 
-def test_exponent_matches_pair_arithmetic_below_the_limit():
+def test_exponent_matches_whole_products():
     rng = random.Random(5)
-    for _ in range(200):
-        splat = random_conic_splat(rng, 0.5, 6.0)
+    splats = [random_conic_splat(rng, 0.5, 6.0) for _ in range(200)]
+    splats += [random_conic_splat(rng, 0.5, 600.0, reach=(-8400, 8700)) for _ in range(200)]
+    splats += [Splat.from_bits(rng.getrandbits(128)) for _ in range(200)]
+    for splat in splats:
         for k in range(32):
             for p, q in enumerate(exponents(splat, k)):
                 exact = exact_exponent(splat, 4 * (k % 4) + p % 4, 2 * (k // 4) + p // 4)
-                if 0 <= exact < 4096 and q < 4095:
-                    assert q == exact
+                assert q == max(0, min(4095, exact))
+
+
+# ==============================================================================
+# Exponent at full width
+# ==============================================================================
+
+# Pixel, terms and weight of the first record of a tile, with T = 4095 and the pixel visible
+WIDE_TERM_RECORDS = [
+    # long splat across the tile's diagonal
+    (Splat(0x0f02, 0x000100, 255, 0x3c01, 0xbbff, 0x3c01, -384, -384), (0, 0),
+     (76907, 76907, 153588), 226, 1679),
+    # thin splat
+    (Splat(0x0f02, 0x000100, 168, 0x690c, 0xe775, 0x658b, 179, 185), (8, 11),
+     (2388908, 709, 82087), 2307530, 0),
+    # broad splat, centre far off
+    (Splat(0x0f02, 0x000100, 255, 0x0470, 0x880b, 0x0be6, 4371, 3929), (0, 0),
+     None, 386, 895),
+]
+
+
+def exact_weight(splat, x, y):
+    q = max(0, min(4095, exact_exponent(splat, x, y)))
+    alpha = (round(255 * math.exp(-(q >> 3) / 32)) if q >> 3 < 200 else 0) * splat.opacity >> 8
+    return (4095 * alpha) >> 8
+
+
+def tile_weights(result):
+    """Weight of every lit pixel of a one-tile run, by (x, y)."""
+    lit = {}
+    for beat in result.beats:
+        if beat.residual:
+            continue
+        for p, weight in enumerate(unpack12(beat.weight)):
+            if weight:
+                lit[(4 * (beat.subtile % 4) + p % 4, 2 * (beat.subtile // 4) + p // 4)] = weight
+    return lit
+
+
+@pytest.mark.parametrize("splat, pixel, terms, q, weight", WIDE_TERM_RECORDS)
+def test_wide_terms_by_whole_products(splat, pixel, terms, q, weight):
+    x, y = pixel
+    exact = exact_terms(splat, x, y)
+    if terms is not None:
+        assert exact[2:5] == terms
+    assert exact[5] == q
+    assert exact_weight(splat, x, y) == weight
+    lit = tile_weights(run(west([splat]), north(depth_tile())))
+    assert lit.get(pixel, 0) == weight
+
+
+def test_long_splat_lights_the_diagonal():
+    splat = WIDE_TERM_RECORDS[0][0]
+    lit = tile_weights(run(west([splat]), north(depth_tile())))
+    assert set(lit) == {(x, y) for x in range(16) for y in range(16) if abs(x - y) <= 2}
+    assert len(lit) == 74 and min(lit.values()) == 47 and max(lit.values()) == 1679
+    assert lit == {(x, y): exact_weight(splat, x, y) for x, y in lit}
+
+
+def edge_splat(rng):
+    """A broad splat centred where the edge column and row of its box only just belong."""
+    while True:
+        splat = random_conic_splat(rng, 20.0, 600.0)
+        extent = radii(splat)
+        if extent is not None:
+            break
+    rx, ry = extent
+    return replace(splat, center_x=rng.choice([8 - rx, 248 + rx]),
+                   center_y=rng.choice([8 - ry, 248 + ry]))
+
+
+def test_box_bounds_distances_and_terms():
+    rng = random.Random(9)
+    splats = [random_conic_splat(rng, 0.3, 6.0) for _ in range(300)]
+    splats += [random_conic_splat(rng, 0.5, 600.0, reach=(-8400, 8700)) for _ in range(300)]
+    splats += [edge_splat(rng) for _ in range(100)]
+    widest = [0, 0]
+    for splat in splats:
+        box = footprint(splat)
+        if box is None:
+            continue
+        rx, ry = radii(splat)
+        for k in box_subtiles(box):
+            for p in range(8):
+                dx, dy, a_term, c_term, b_term, _ = exact_terms(splat, 4 * (k % 4) + p % 4,
+                                                                2 * (k // 4) + p // 4)
+                assert abs(dx) <= rx + 48 < 1 << 14 and abs(dy) <= ry + 16 < 1 << 14
+                assert a_term < 1 << 43 and c_term < 1 << 43 and b_term < 1 << 44
+                widest[0] = max(widest[0], abs(dx))
+                widest[1] = max(widest[1], abs(dy))
+    assert widest == [8191 + 48, 8191 + 16]
 
 
 # ==============================================================================
@@ -548,23 +656,24 @@ def test_depth_compare_decides_at_every_bit():
             assert (parity, k, "equal") in decided
 
 
-def saturating_cross_exponents(splat, subtile):
-    """exponents() with the overflow bound of B taken at bit (shift & ~2) + 11 of the product."""
-    ma, ea = decode_fp16(splat.conic_a)
-    mb, eb = decode_fp16(splat.conic_b)
-    mc, ec = decode_fp16(splat.conic_c)
-    bound = ((30 - eb) & ~2) + 11
-    result = []
-    for p in range(8):
-        dx = max(-2047, min(2047, 16 * (4 * (subtile % 4) + p % 4) + 8 - splat.center_x))
-        dy = max(-2047, min(2047, 16 * (2 * (subtile // 4) + p // 4) + 8 - splat.center_y))
-        product = mb * abs(dx) * abs(dy)
-        b_term = 65535 if product >> bound else min(65535, scaled(product, eb - 25))
-        negative = (splat.conic_b >> 15) ^ (dx < 0) ^ (dy < 0)
-        q = (min(65535, scaled(ma * dx * dx, ea - 26)) + min(65535, scaled(mc * dy * dy, ec - 26))
-             + (-b_term if negative else b_term))
-        result.append(max(0, min(4095, q)))
-    return result
+def dropped_shift_exponents(bit):
+    """exponents() with one bit of the cross-term shift 30 - Eb stuck at zero."""
+    def mutant(splat, subtile):
+        ma, ea = decode_fp16(splat.conic_a)
+        mb, eb = decode_fp16(splat.conic_b)
+        mc, ec = decode_fp16(splat.conic_c)
+        shift = (30 - eb) & ~(1 << bit)
+        result = []
+        for p in range(8):
+            dx = 16 * (4 * (subtile % 4) + p % 4) + 8 - splat.center_x
+            dy = 16 * (2 * (subtile // 4) + p // 4) + 8 - splat.center_y
+            b_term = scaled(mb * abs(dx) * abs(dy), 5 - shift)
+            negative = (splat.conic_b >> 15) ^ (dx < 0) ^ (dy < 0)
+            q = (scaled(ma * dx * dx, ea - 26) + scaled(mc * dy * dy, ec - 26)
+                 + (-b_term if negative else b_term))
+            result.append(max(0, min(4095, q)))
+        return result
+    return mutant
 
 
 def pair_beats(result, ident):
@@ -586,13 +695,45 @@ def test_random_case_uses_every_cross_shift(monkeypatch):
         without_b = sort_tile(flat, words, last.threshold, last.scale)
         assert pair_beats(without_b, splat.ident) != pair_beats(last, splat.ident), splat
 
-    # early saturation of B shows at every shift with bit 1 set that the product can reach
-    monkeypatch.setattr(vsu_model, "exponents", saturating_cross_exponents)
-    mutated = run(west_items, north_items)
-    for splat in records:
-        shift = 30 - decode_fp16(splat.conic_b)[1]
-        if shift & 2 and shift + 9 <= 32:
-            assert pair_beats(mutated, splat.ident) != pair_beats(kept, splat.ident), shift
+    # a stuck bit of the shift shows on every record whose shift has that bit set
+    for bit in range(5):
+        monkeypatch.setattr(vsu_model, "exponents", dropped_shift_exponents(bit))
+        mutated = run(west_items, north_items)
+        for splat in records:
+            shift = 30 - decode_fp16(splat.conic_b)[1]
+            if shift >> bit & 1:
+                assert pair_beats(mutated, splat.ident) != pair_beats(kept, splat.ident), (bit, shift)
+
+
+def tile_results(name):
+    folder = ROOT / "tests" / "cases" / name
+    return run(read_west(folder / "sp.txt"), read_north(folder / "dp.txt")).tiles
+
+
+def pixel_weight(tile, pixel):
+    x, y = pixel
+    k, p = 4 * (y // 2) + x // 4, 4 * (y % 2) + x % 4
+    beats = [beat for beat in tile.beats if not beat.residual and beat.subtile == k]
+    return unpack12(beats[0].weight)[p] if beats else 0
+
+
+def test_exponent_cases_against_clamped_terms(monkeypatch):
+    import make_cases
+    import vsu_model
+    full = {name: tile_results(name) for name in ["exponent_range", "thin_far"]}
+    monkeypatch.setattr(vsu_model, "exponents", make_cases.clamped_exponents)
+    clamped = {name: tile_results(name) for name in full}
+
+    # the listed pixel of each record
+    pixels = [pixel for _, pixel, *_ in WIDE_TERM_RECORDS]
+    weights = {name: [pixel_weight(tile, pixel) for tile, pixel in zip(tiles["exponent_range"], pixels)]
+               for name, tiles in [("full", full), ("clamped", clamped)]}
+    assert weights == {"full": [1679, 0, 895], "clamped": [0, 159, 2463]}
+
+    # every tile's beats change
+    for name in full:
+        for wide, narrow in zip(full[name], clamped[name]):
+            assert wide.beats != narrow.beats, name
 
 
 def test_workload_figures():
