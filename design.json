@@ -71,9 +71,7 @@
       "+test=reset_cfg",
       "+test=reset_midcycle",
       "+test=depth_compare",
-      "+test=spacing",
-      "+test=exponent_range",
-      "+test=thin_far"
+      "+test=spacing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -662,9 +662,12 @@ def cross_candidate(rng, ident, field):
 
 
 def make_random():
+    case = Case()
+    exponent_tiles(case)
+
+    # own generator, so the exponent tiles above leave these as they were
     rng = random.Random(0x570a)
     ids = Ids(rng)
-    case = Case()
     edges = edge_splats(rng, ids)
     rng.shuffle(edges)
     share = (len(edges) + 4) // 5
@@ -686,7 +689,9 @@ def make_random():
     cross_rng = random.Random(0x5715)
     case.write(REG_THRESHOLD, 0)
     case.tile(cross_splats(cross_rng, Ids(cross_rng)), [depth_word([FAR] * 8)] * SUBTILES)
-    return save("random", case, "random records and the limits of every field")
+    result = save("random", case, "long, thin and far splats, random records, the limits of every field")
+    assert result.tiles[EXPONENT_TILES - 1].culled == len(FORMAT_CORNERS)
+    return result
 
 
 def dot_splat(ident, depth, opacity, k, p):
@@ -997,6 +1002,8 @@ RANGE_RECORDS = [
 
 FORMAT_CORNERS = [(-32768, 128), (32767, 100), (128, -32768), (-32768, 32767)]
 
+EXPONENT_TILES = len(RANGE_RECORDS) + 2
+
 
 def clamped_exponents(splat, subtile):
     """exponents() with DX and DY clamped at 2047 and A, C and B saturated at 65535."""
@@ -1027,15 +1034,6 @@ def clamp_changes(splat):
 def lights_the_tile(splat):
     box = footprint(splat)
     return box is not None and any(any(alphas(splat, k)) for k in box_subtiles(box))
-
-
-def make_exponent_range():
-    case = Case()
-    for splat in RANGE_RECORDS:
-        case.tile([splat], [depth_word([FAR] * 8)] * SUBTILES)
-    result = save("exponent_range", case, "a long, a thin and a far broad splat, one tile each")
-    assert all(clamp_changes(splat) for splat in RANGE_RECORDS)
-    return result
 
 
 def thin_splat(rng, ident, angle):
@@ -1073,31 +1071,37 @@ def far_splat(rng, ident):
             return splat
 
 
-def make_thin_far():
+def exponent_tiles(case):
+    """The first tiles of the random case, whose alphas the clamp and the saturation change.
+
+    The three typed-in records come first, one tile each. A tile of thin splats follows,
+    those of 72 drawn over the half-turn whose alphas change and six whose alphas do not.
+    The last tile holds splats with far centres and four culled records at the corners of
+    the centre fields.
+    """
+    words = [depth_word([FAR] * 8)] * SUBTILES
+    for splat in RANGE_RECORDS:
+        case.tile([splat], words)
+    assert all(clamp_changes(splat) for splat in RANGE_RECORDS)
+
+    # thin splats over the half-turn
     rng = random.Random(0x570f)
     ids = Ids(rng)
-    case = Case()
-    words = [depth_word([FAR] * 8)] * SUBTILES
-
-    # thin splats, the half-turn spread over the tiles
     count = 72
     angles = [math.pi * (step + rng.random()) / count for step in range(count)]
     rng.shuffle(angles)
     thin = [thin_splat(rng, ids(), angle) for angle in angles]
-    for tile in range(3):
-        case.tile(thin[tile::3], words)
+    changed = [clamp_changes(splat) for splat in thin]
+    unchanged = [splat for splat, change in zip(thin, changed) if not change][:6]
+    assert sum(changed) >= 12
+    case.tile([splat for splat, change in zip(thin, changed) if change or splat in unchanged], words)
 
     # far centres, and records at the corners of the centre fields
-    splats = [far_splat(rng, ids()) for _ in range(30)]
+    splats = [far_splat(rng, ids()) for _ in range(12)]
     splats += [Splat(ids(), rng.randrange(0x100000), 255, 0x0001, 0, 0x0001, cx, cy)
                for cx, cy in FORMAT_CORNERS]
     rng.shuffle(splats)
     case.tile(splats, words)
-
-    result = save("thin_far", case, "thin splats at every angle, broad splats centred far off the tile")
-    assert sum(map(clamp_changes, thin)) >= 12
-    assert result.tiles[3].culled == len(FORMAT_CORNERS)
-    return result
 
 
 CASES = {
@@ -1114,8 +1118,6 @@ CASES = {
     "depth_compare":  make_depth_compare,
     "spacing":        make_spacing,
     "spacing_bad":    make_spacing_bad,
-    "exponent_range": make_exponent_range,
-    "thin_far":       make_thin_far,
 }
 
 

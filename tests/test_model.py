@@ -22,7 +22,7 @@ from vsu_model import (GAUSS, RECORDS_PER_TILE, Registers, Splat, Status, alphas
 
 CASE_NAMES = ["workload", "backpressure", "overflow_empty", "saturate", "reset_core",
               "reset_cfg", "reset_midcycle", "config_depth", "light_tiles", "random",
-              "depth_compare", "spacing", "spacing_bad", "exponent_range", "thin_far"]
+              "depth_compare", "spacing", "spacing_bad"]
 
 FAR = 0xffffff
 ONE = 0x3c00
@@ -717,23 +717,25 @@ def pixel_weight(tile, pixel):
     return unpack12(beats[0].weight)[p] if beats else 0
 
 
-def test_exponent_cases_against_clamped_terms(monkeypatch):
+def test_exponent_tiles_against_clamped_terms(monkeypatch):
     import make_cases
     import vsu_model
-    full = {name: tile_results(name) for name in ["exponent_range", "thin_far"]}
+    count = make_cases.EXPONENT_TILES
+    first = [records for _, records in case_tiles("random")[:len(WIDE_TERM_RECORDS)]]
+    assert first == [[splat] for splat, *_ in WIDE_TERM_RECORDS]
+    full = tile_results("random")[:count]
     monkeypatch.setattr(vsu_model, "exponents", make_cases.clamped_exponents)
-    clamped = {name: tile_results(name) for name in full}
+    clamped = tile_results("random")[:count]
 
     # the listed pixel of each record
     pixels = [pixel for _, pixel, *_ in WIDE_TERM_RECORDS]
-    weights = {name: [pixel_weight(tile, pixel) for tile, pixel in zip(tiles["exponent_range"], pixels)]
+    weights = {name: [pixel_weight(tile, pixel) for tile, pixel in zip(tiles, pixels)]
                for name, tiles in [("full", full), ("clamped", clamped)]}
     assert weights == {"full": [1679, 0, 895], "clamped": [0, 159, 2463]}
 
     # every tile's beats change
-    for name in full:
-        for wide, narrow in zip(full[name], clamped[name]):
-            assert wide.beats != narrow.beats, name
+    for index, (wide, narrow) in enumerate(zip(full, clamped)):
+        assert wide.beats != narrow.beats, index
 
 
 def test_workload_figures():
