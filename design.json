@@ -17,6 +17,7 @@
     "rtl/vsu.sv",
     "rtl/vsu_exp_table.sv",
     "rtl/vsu_regfile_32x46.sv",
+    "rtl/vsu_multiply.sv",
     "rtl/vsu_axis.sv",
     "rtl/vsu_lane.sv",
     "rtl/vsu_trans_store.sv",

@@ -299,14 +299,14 @@ Stage   Work
 ======  ===============================================================
 I       Lowest subtile of (footprint and not occluded and not
         saturated), output credit check, depth SRAM read
-R1      FP16 decode, DX and DY for four columns and two rows with their
-        clamps, pixel depths registered
+R1      FP16 decode, DX and DY for four columns and two rows, pixel
+        depths registered
 A1      Squares of DX and DY, cross factor mb x abs(DY) per row, splat
         and pixel depths registered in each lane
 A2      Column and row products in halves, depth test in each lane
-A3      A and C joined, scaled and saturated, broadcast register, cross
-        product in halves in each lane
-P1      Cross term joined, scaled and saturated, A + C per pixel
+A3      A and C joined and scaled, broadcast register, cross product in
+        halves in each lane
+P1      Cross term joined and scaled, A + C per pixel
 P2      q, clamp to Q, exponential table
 E1      alpha = (G x opacity) >> 8, transmittance store read
 E2      T and done from the store or the writes in flight
@@ -604,9 +604,17 @@ uncertainty, and hold at SS and FF with 10 ps.
 
 The RTL was frozen at commit 856541e, the RTL of runs p6 and c2 in runs/.
 From the freeze on, an RTL change needs a reason from a report, a review or
-a failing test. Two changes followed. Commit 260c7dc sets LANES to 4, the
+a failing test. Three changes followed. Commit 260c7dc sets LANES to 4, the
 size nearest the cell estimate after the trial synthesis (run s3). Commit
 f839ff6 opens the pair pipeline's control gate from flops, after the
-gate's enable missed setup by 49 ps in run c5. The reason is written in the commit message of the change
-and in the run record that follows it. Timing that the flow can still reach
+gate's enable missed setup by 49 ps in run c5. The third change keeps the
+terms of the pair exponent at full width and takes the clamp off the pixel
+distances (section 3.6), after the first tiles of the bench case random
+failed on the frozen RTL. There a long splat across the tile lost every
+weight, a thin one gave weight to pixels far from its axis, and a far centre
+moved every weight of the tile. Its products are built from carry-save rows
+and prefix adders (rtl/vsu_multiply.sv), since with the generic mapping
+the wider products missed the period by up to 79 ps at synthesis (run s4). The
+reason is written in the commit message of each change and in the run record
+that follows it. Timing that the flow can still reach
 by sizing, buffering, clock-tree work or placement is not a reason.

@@ -21,14 +21,14 @@ module vsu_axis (
 
   // lane operands
   output logic [23:0]      r1_depth,
-  output logic [1:0][21:0] a2_cross_factor,
-  output logic [3:0][10:0] a2_dx_magnitude,
+  output logic [1:0][24:0] a2_cross_factor,
+  output logic [3:0][13:0] a2_dx_magnitude,
   output logic [7:0]       a2_cross_negative,
   output logic [4:0]       a2_cross_shift,
 
   // broadcast register
-  output logic [3:0][15:0] p1_column_term,
-  output logic [1:0][15:0] p1_row_term,
+  output logic [3:0][42:0] p1_column_term,
+  output logic [1:0][42:0] p1_row_term,
   output logic [7:0]       p1_opacity
 );
 
@@ -54,49 +54,41 @@ module vsu_axis (
       return field;
   endfunction
 
-  // Distance from a pixel centre to the splat centre, clamped to +-2047 and
-  // returned as {negative, magnitude}
-  function automatic logic [11:0] clamped_distance(input logic [7:0]  pixel_center,
-                                                   input logic [15:0] splat_center);
+  // Distance from a pixel centre to the splat centre as {negative, magnitude}.
+  // Every pixel of the footprint box lies within RX + 48 <= 8239 of the centre,
+  // so 14 bits of magnitude hold each distance that is evaluated.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [14:0] distance(input logic [7:0] pixel_center, input logic [15:0] splat_center);
     logic [16:0] difference;
     logic [16:0] magnitude;
     difference = {9'd0, pixel_center} - {splat_center[15], splat_center};
     magnitude  = difference[16] ? (17'd0 - difference) : difference;
-    if (magnitude > 17'd2047)
-      return {difference[16], 11'd2047};
-    else
-      return {difference[16], magnitude[10:0]};
+    return {difference[16], magnitude[13:0]};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // high * 2^11 + low for the two halves of an 11x22 product, which fits
-  // 33 bits. A prefix carry keeps the scaling after it within the stage.
-  function automatic logic [32:0] join_halves(input logic [21:0] high, input logic [21:0] low);
-    logic [21:0] addend;
-    logic [20:0] generates;
-    logic [20:0] propagates;
-    addend     = {11'd0, low[21:11]};
-    generates  = high[20:0] & addend[20:0];
-    propagates = high[20:0] ^ addend[20:0];
-    for (int distance = 1; distance < 21; distance = distance * 2) begin
-      for (int position = 20; position >= distance; position--) begin
+  // high * 2^14 + low for the two halves of an 11x28 product, which fits
+  // 39 bits. A prefix carry keeps the scaling after it within the stage.
+  function automatic logic [38:0] join_halves(input logic [24:0] high, input logic [24:0] low);
+    logic [24:0] addend;
+    logic [24:0] generates;
+    logic [24:0] propagates;
+    addend     = {14'd0, low[24:14]};
+    generates  = high & addend;
+    propagates = high ^ addend;
+    for (int span = 1; span < 25; span = span * 2) begin
+      for (int position = 24; position >= span; position--) begin
         generates[position]  = generates[position]
-                             | (propagates[position] & generates[position - distance]);
-        propagates[position] = propagates[position] & propagates[position - distance];
+                             | (propagates[position] & generates[position - span]);
+        propagates[position] = propagates[position] & propagates[position - span];
       end
     end
-    return {high ^ addend ^ {generates, 1'b0}, low[10:0]};
+    return {high ^ addend ^ {generates[23:0], 1'b0}, low[13:0]};
   endfunction
 
-  // floor(value * 2^(5 - shift)) saturated at 65535. The overflow test masks
-  // the value with a bound decoded from the shift, so it runs beside the
-  // shifter rather than after it.
-  function automatic logic [15:0] scale_term(input logic [32:0] value, input logic [4:0] shift);
-    logic [15:0] shifted;
-    logic [32:0] overflow_bits;
-    shifted = 16'({value, 5'd0} >> shift);
-    for (int position = 0; position < 33; position++)
-      overflow_bits[position] = value[position] & (position >= 32'(shift) + 11);
-    return (|overflow_bits) ? 16'hFFFF : shifted;
+  // floor(value * 2^(5 - shift)) at full width, shift 1 to 30
+  function automatic logic [42:0] scale_term(input logic [38:0] value, input logic [4:0] shift);
+    return 43'({value, 5'd0} >> shift);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -134,20 +126,20 @@ module vsu_axis (
     r1_subtile  <= iss_subtile;
   end
 
-  logic [3:0][10:0] r1_dx_magnitude;
+  logic [3:0][13:0] r1_dx_magnitude;
   logic [3:0]       r1_dx_negative;
-  logic [1:0][10:0] r1_dy_magnitude;
+  logic [1:0][13:0] r1_dy_magnitude;
   logic [1:0]       r1_dy_negative;
 
   // Pixel centres in 1/16 pixel are {sx, column, 4'b1000} and {sy, row, 4'b1000}
   for (genvar column = 0; column < 4; column++) begin : g_r1_column
     assign {r1_dx_negative[column], r1_dx_magnitude[column]} =
-        clamped_distance({r1_subtile[1:0], 2'(column), 4'b1000}, r1_center_x);
+        distance({r1_subtile[1:0], 2'(column), 4'b1000}, r1_center_x);
   end
 
   for (genvar row = 0; row < 2; row++) begin : g_r1_row
     assign {r1_dy_negative[row], r1_dy_magnitude[row]} =
-        clamped_distance({r1_subtile[4:2], 1'(row), 4'b1000}, r1_center_y);
+        distance({r1_subtile[4:2], 1'(row), 4'b1000}, r1_center_y);
   end
 
   // --------------------------------------------------------------------------
@@ -157,7 +149,7 @@ module vsu_axis (
   logic [10:0]      a1_mantissa_a, a1_mantissa_c;
   logic [4:0]       a1_shift_a, a1_shift_c, a1_shift_b;
   logic             a1_sign_b;
-  logic [3:0][10:0] a1_dx_magnitude;
+  logic [3:0][13:0] a1_dx_magnitude;
   logic [3:0]       a1_dx_negative;
   logic [1:0]       a1_dy_negative;
   logic [7:0]       a1_opacity;
@@ -177,8 +169,8 @@ module vsu_axis (
     a1_opacity      <= r1_opacity;
   end
 
-  logic [1:0][10:0] a1_dy_operand;
-  logic [1:0][10:0] a1_dy_magnitude;
+  logic [1:0][13:0] a1_dy_operand;
+  logic [1:0][13:0] a1_dy_magnitude;
   logic [1:0][10:0] a1_mantissa_b;
 
   // Copies for fan-out only. The squares and the cross-term factors read
@@ -190,18 +182,21 @@ module vsu_axis (
     a1_mantissa_b   <= {2{half_mantissa(r1_conic_b[14:0])}};
   end
 
-  logic [3:0][21:0] a1_dx_square;
-  logic [1:0][21:0] a1_dy_square;
-  logic [1:0][21:0] a1_cross_factor;
+  logic [3:0][27:0] a1_dx_square;
+  logic [1:0][27:0] a1_dy_square;
+  logic [1:0][24:0] a1_cross_factor;
   logic [7:0]       a1_cross_negative;
 
   for (genvar column = 0; column < 4; column++) begin : g_a1_column
-    assign a1_dx_square[column] = 22'(a1_dx_magnitude[column]) * 22'(a1_dx_magnitude[column]);
+    vsu_multiply #(.A_WIDTH(14), .B_WIDTH(14), .SQUARE(1'b1)) u_square (
+      .a(a1_dx_magnitude[column]), .b(a1_dx_magnitude[column]), .product(a1_dx_square[column]));
   end
 
   for (genvar row = 0; row < 2; row++) begin : g_a1_row
-    assign a1_dy_square[row]    = 22'(a1_dy_operand[row]) * 22'(a1_dy_operand[row]);
-    assign a1_cross_factor[row] = 22'(a1_mantissa_b[row]) * 22'(a1_dy_magnitude[row]);
+    vsu_multiply #(.A_WIDTH(14), .B_WIDTH(14), .SQUARE(1'b1)) u_square (
+      .a(a1_dy_operand[row]), .b(a1_dy_operand[row]), .product(a1_dy_square[row]));
+    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(14)) u_cross_factor (
+      .a(a1_mantissa_b[row]), .b(a1_dy_magnitude[row]), .product(a1_cross_factor[row]));
   end
 
   for (genvar pixel = 0; pixel < 8; pixel++) begin : g_a1_pixel
@@ -213,8 +208,8 @@ module vsu_axis (
   // --------------------------------------------------------------------------
 
   logic [4:0]       a2_shift_a, a2_shift_c;
-  logic [3:0][21:0] a2_dx_square;
-  logic [1:0][21:0] a2_dy_square;
+  logic [3:0][27:0] a2_dx_square;
+  logic [1:0][27:0] a2_dy_square;
   logic [7:0]       a2_opacity;
 
   always_ff @(posedge clk_a2) begin
@@ -240,25 +235,29 @@ module vsu_axis (
     a2_row_mantissa    <= {4{a1_mantissa_c}};
   end
 
-  logic [3:0][21:0] a2_column_low, a2_column_high;
-  logic [1:0][21:0] a2_row_low, a2_row_high;
+  logic [3:0][24:0] a2_column_low, a2_column_high;
+  logic [1:0][24:0] a2_row_low, a2_row_high;
 
   for (genvar column = 0; column < 4; column++) begin : g_a2_column
-    assign a2_column_low[column]  = 22'(a2_column_mantissa[column][0]) * 22'(a2_dx_square[column][10:0]);
-    assign a2_column_high[column] = 22'(a2_column_mantissa[column][1]) * 22'(a2_dx_square[column][21:11]);
+    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(14)) u_low (
+      .a(a2_column_mantissa[column][0]), .b(a2_dx_square[column][13:0]), .product(a2_column_low[column]));
+    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(14)) u_high (
+      .a(a2_column_mantissa[column][1]), .b(a2_dx_square[column][27:14]), .product(a2_column_high[column]));
   end
 
   for (genvar row = 0; row < 2; row++) begin : g_a2_row
-    assign a2_row_low[row]  = 22'(a2_row_mantissa[row][0]) * 22'(a2_dy_square[row][10:0]);
-    assign a2_row_high[row] = 22'(a2_row_mantissa[row][1]) * 22'(a2_dy_square[row][21:11]);
+    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(14)) u_low (
+      .a(a2_row_mantissa[row][0]), .b(a2_dy_square[row][13:0]), .product(a2_row_low[row]));
+    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(14)) u_high (
+      .a(a2_row_mantissa[row][1]), .b(a2_dy_square[row][27:14]), .product(a2_row_high[row]));
   end
 
   // --------------------------------------------------------------------------
-  // A3  scale and saturate the column and row terms
+  // A3  scale the column and row terms
   // --------------------------------------------------------------------------
 
-  logic [3:0][21:0] a3_column_low, a3_column_high;
-  logic [1:0][21:0] a3_row_low, a3_row_high;
+  logic [3:0][24:0] a3_column_low, a3_column_high;
+  logic [1:0][24:0] a3_row_low, a3_row_high;
   logic [7:0]       a3_opacity;
 
   always_ff @(posedge clk_a3) begin
@@ -280,8 +279,8 @@ module vsu_axis (
     a3_row_shift    <= {2{a2_shift_c}};
   end
 
-  logic [3:0][15:0] a3_column_term;
-  logic [1:0][15:0] a3_row_term;
+  logic [3:0][42:0] a3_column_term;
+  logic [1:0][42:0] a3_row_term;
 
   for (genvar column = 0; column < 4; column++) begin : g_a3_column
     assign a3_column_term[column] = scale_term(join_halves(a3_column_high[column], a3_column_low[column]),
