@@ -6,8 +6,8 @@
 # register latency of its clock. The scan chains' ends count: in run r8 the one port register
 # past that limit was pair_pipe/u_axis/a1_dy_operand[15], the first flop of the chain that
 # scan_in[12] feeds, which this set missed while it left out every scan port. Clock ports are
-# left out, and so are scan_en and scan_mode, which reach every flop and which each mode holds
-# by case analysis.
+# left out, and so are scan_en and scan_mode, which reach every flop. Mode func holds both by
+# case analysis, and mode shift times scan_en at its period of 10 ns.
 
 proc port_path_registers {} {
   set inputs {}
