@@ -66,6 +66,10 @@ rb2    r10b netlist      detailed route, B   n/a       n/a         n/a       0  
 r12    f839ff6           whole sign-off      +12.8     0           +3.6      0         0        87,298       12,263
 r12b   r11t netlist      whole sign-off, B   +11.4     0           +3.3      0         0        86,694       12,108
 r13    r11t netlist      whole sign-off, B   +12.8     0           +0.9      0         0        87,390       12,159
+s4     before 429c458    synthesis           n/a       n/a         n/a       n/a       n/a      90,977       11,707
+p8     before 429c458    placement           -157.8    -6,559      not run   not run   n/a      96,012       13,253
+c9     before 429c458    clock tree          +2.4      0           +7.9      not run   n/a      103,221      14,119
+s5     429c458           synthesis           n/a       n/a         n/a       n/a       n/a      93,141       12,020
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -166,6 +170,12 @@ Run r13 is revision B alone from the frozen netlist at 0866a7f, with the
 leaf buffers moved to their registers after the tree and the settling round
 in two rounds, in an empty work folder; its figures are sign-off's and its
 cell count that of checks/vt_share.tcl (runs/r13_revb_closure.rst).
+Runs s4, p8 and c9 are the synthesis, placement and clock tree of the
+full-width exponent with generic products, from a working tree before
+429c458, and run s5 the synthesis of 429c458 with its carry-save products.
+Their cell counts and areas are read from the stage's database with the
+taps left out, and p8's figures are the placement repair's own
+(runs/s4_exponent_width.rst).
 
 2. Records
 ==========
@@ -196,6 +206,8 @@ cell count that of checks/vt_share.tcl (runs/r13_revb_closure.rst).
 * r13_revb_closure.rst: revision B's clock slew miss traced to leaf
   buffers far from their registers, the slow wires of its crowded global
   route, the settling round in two rounds, and its whole sign-off run.
+* s4_exponent_width.rst: the exponent's terms at full width, the products
+  of the generic mapping against carry-save products, and the outline.
 * r12_make_signoff.rst: ``make signoff`` of both revisions from a clean
   checkout in one call, its stage times, and revision B's slow wires after
   the ECO route.
