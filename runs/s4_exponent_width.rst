@@ -96,12 +96,14 @@ s5       93,141    12,020
 4. Outline
 ==========
 
-The outline is sized at 50% starting utilization from the netlist. With the
-full-width terms the cells after the scan swap grow by 1,279 um2, and the
-floorplan of p8 came out at 239.328 x 149.040 um (35,669 um2), against the
-228.528 x 144.720 um (33,073 um2) of the frozen netlist and the locked
-limit of 33,250 um2. Keeping the earlier outline would have started
-placement at 55.8% and revision B at 61.2%.
+The outline is sized at 50% starting utilization from the netlist. The
+cells after the scan swap grew from 10,876 um2 (frozen RTL) to 12,163 um2
+(p8) and 12,423 um2 (run r14, on s5's netlist). The floorplan of p8 came out
+at 239.328 x 149.040 um and that of r14 at 239.328 x 151.200 um (36,186 um2),
+against 228.528 x 144.720 um (33,073 um2) for the frozen netlist and the
+locked limit of 33,250 um2. Keeping the earlier outline would have started
+r14's placement at 57.1% and revision B's at 62.7%. The outline follows the
+50% rule, and the die-area limit stands as pending in signoff/pending.
 
 5. Not checked
 ==============
