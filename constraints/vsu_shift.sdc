@@ -88,10 +88,13 @@ set_input_delay {*}$core_outside -min 0    $shift_enable
 set_input_delay {*}$cfg_outside  -max 3000 -add_delay $shift_enable
 set_input_delay {*}$cfg_outside  -min 0    -add_delay $shift_enable
 
-# The tester sets scan_en up against the shift edges of both clocks, so an edge of one
-# clock does not time it into the other clock's flops.
-set_false_path -from [get_clocks core_clk] -through $shift_enable -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk]  -through $shift_enable -to [get_clocks core_clk]
+# The tester sets scan_en up against the shift edges of both clocks. Launched against one
+# clock, it is bounded to one shift period at the other clock's flops. The crossings below
+# take away its hold relation there.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $shift_enable \
+  -to [get_clocks cfg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -through $shift_enable \
+  -to [get_clocks core_clk]
 
 # ==============================================================================
 # Resets
