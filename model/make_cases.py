@@ -689,7 +689,9 @@ def make_random():
     cross_rng = random.Random(0x5715)
     case.write(REG_THRESHOLD, 0)
     case.tile(cross_splats(cross_rng, Ids(cross_rng)), [depth_word([FAR] * 8)] * SUBTILES)
-    result = save("random", case, "long, thin and far splats, random records, the limits of every field")
+    note = ("long, thin and far splats, carries across joined halves, random records, "
+            "the limits of every field")
+    result = save("random", case, note)
     assert result.tiles[EXPONENT_TILES - 1].culled == len(FORMAT_CORNERS)
     return result
 
@@ -1002,7 +1004,11 @@ RANGE_RECORDS = [
 
 FORMAT_CORNERS = [(-32768, 128), (32767, 100), (128, -32768), (-32768, 32767)]
 
-EXPONENT_TILES = len(RANGE_RECORDS) + 2
+HALF_BITS    = 14
+ADDEND_BITS  = 11
+CARRY_RIPPLE = 10
+
+EXPONENT_TILES = len(RANGE_RECORDS) + 3
 
 
 def clamped_exponents(splat, subtile):
@@ -1071,13 +1077,72 @@ def far_splat(rng, ident):
             return splat
 
 
+def join_ripple(mantissa, distance):
+    """How many bits of the high half, from bit ADDEND_BITS up, take a carry in the join.
+
+    A column or row product is formed in halves of the square, mantissa * (square >> 14)
+    and mantissa * (square mod 2^14), and joined as high * 2^14 + low. Only the top
+    ADDEND_BITS bits of the low half reach the high half, so a carry above them runs on
+    through the ones of the high half alone.
+    """
+    square = distance * distance
+    high = mantissa * (square >> HALF_BITS)
+    addend = (mantissa * (square & ((1 << HALF_BITS) - 1))) >> HALF_BITS
+    carries = ((high + addend) ^ high ^ addend) >> ADDEND_BITS
+    return (~carries & (carries + 1)).bit_length() - 1
+
+
+def carry_splat(rng, ident, axis, index):
+    """A broad splat centred 256 to 512 pixels off the tile along `axis`.
+
+    Its term of column or row `index` of a subtile takes a carry across CARRY_RIPPLE bits
+    of the join at a lit pixel. The conic on the far axis is subnormal, so a term joined
+    near 2^34 scales to an exponent of about 512 and still lights the pixel.
+    """
+    step = 4 if axis == "column" else 2
+    while True:
+        mantissa = rng.randint(256, 1023)
+        far = 128 + rng.choice([-1, 1]) * rng.randint(4096, 8191)
+        near = rng.randint(0, 255)
+        other = fp16(rng.uniform(0.004, 0.05))
+        depth, opacity = rng.randrange(0x100000), rng.randint(128, 255)
+        if axis == "column":
+            splat = Splat(ident, depth, opacity, mantissa, 0, other, far, near)
+        else:
+            splat = Splat(ident, depth, opacity, other, 0, mantissa, near, far)
+        distances = [16 * position + 8 - far for position in range(index, 16, step)]
+        if max(join_ripple(mantissa, abs(distance)) for distance in distances) < CARRY_RIPPLE:
+            continue
+
+        # a lit pixel on a rippling column or row
+        box = footprint(splat)
+        if box is None:
+            continue
+        for k in box_subtiles(box):
+            for p, alpha in enumerate(alphas(splat, k)):
+                x, y = pixel_xy(k, p)
+                position = x if axis == "column" else y
+                distance = 16 * position + 8 - far
+                if alpha and position % step == index and \
+                        join_ripple(mantissa, abs(distance)) >= CARRY_RIPPLE:
+                    return splat
+
+
+def carry_splats():
+    """One carry splat for each of the four column terms and two row terms of a subtile."""
+    rng = random.Random(0x5716)
+    ids = Ids(rng)
+    terms = [("column", index) for index in range(4)] + [("row", index) for index in range(2)]
+    return [carry_splat(rng, ids(), axis, index) for axis, index in terms]
+
+
 def exponent_tiles(case):
     """The first tiles of the random case, whose alphas the clamp and the saturation change.
 
     The three typed-in records come first, one tile each. A tile of thin splats follows,
     those of 72 drawn over the half-turn whose alphas change and six whose alphas do not.
-    The last tile holds splats with far centres and four culled records at the corners of
-    the centre fields.
+    A tile of carry splats comes next. The last tile holds splats with far centres and
+    four culled records at the corners of the centre fields.
     """
     words = [depth_word([FAR] * 8)] * SUBTILES
     for splat in RANGE_RECORDS:
@@ -1095,6 +1160,11 @@ def exponent_tiles(case):
     unchanged = [splat for splat, change in zip(thin, changed) if not change][:6]
     assert sum(changed) >= 12
     case.tile([splat for splat, change in zip(thin, changed) if change or splat in unchanged], words)
+
+    # carries across the join of the halves, from their own generator
+    carry = carry_splats()
+    assert all(clamp_changes(splat) for splat in carry)
+    case.tile(carry, words)
 
     # far centres, and records at the corners of the centre fields
     splats = [far_splat(rng, ids()) for _ in range(12)]

@@ -738,6 +738,57 @@ def test_exponent_tiles_against_clamped_terms(monkeypatch):
         assert wide.beats != narrow.beats, index
 
 
+def test_join_ripple_against_a_ripple_adder():
+    import make_cases
+    rng = random.Random(11)
+    runs = set()
+    for _ in range(4000):
+        mantissa, distance = rng.randrange(2048), rng.randrange(1 << 14)
+        square = distance * distance
+        high, low = mantissa * (square >> 14), mantissa * (square % (1 << 14))
+        assert (high << 14) + low == mantissa * square
+
+        # carries into bit 11 and up, one bit at a time
+        addend, carry, length = low >> 14, 0, 0
+        for bit in range(26):
+            if bit >= 11:
+                if not carry:
+                    break
+                length += 1
+            a, b = high >> bit & 1, addend >> bit & 1
+            carry = (a & b) | (carry & (a ^ b))
+        assert make_cases.join_ripple(mantissa, distance) == length
+        runs.add(length)
+    assert make_cases.join_ripple(1, 16383) == 0
+    assert max(runs) >= 6
+
+
+def test_carry_tile_lights_a_rippling_pixel_of_every_term():
+    import make_cases
+    number = make_cases.EXPONENT_TILES - 2
+    _, records = case_tiles("random")[number]
+    assert records == make_cases.carry_splats()
+    tile = tile_results("random")[number]
+
+    # each of the four column terms and two row terms of a subtile
+    reached = set()
+    for splat in records:
+        ma, _ = decode_fp16(splat.conic_a)
+        mc, _ = decode_fp16(splat.conic_c)
+        for beat in pair_beats(tile, splat.ident):
+            for p, weight in enumerate(unpack12(beat.weight)):
+                if not weight:
+                    continue
+                x, y = 4 * (beat.subtile % 4) + p % 4, 2 * (beat.subtile // 4) + p // 4
+                dx, dy = 16 * x + 8 - splat.center_x, 16 * y + 8 - splat.center_y
+                if make_cases.join_ripple(ma, abs(dx)) >= make_cases.CARRY_RIPPLE:
+                    reached.add(("column", x % 4))
+                if make_cases.join_ripple(mc, abs(dy)) >= make_cases.CARRY_RIPPLE:
+                    reached.add(("row", y % 2))
+    terms = [("column", index) for index in range(4)] + [("row", index) for index in range(2)]
+    assert reached == set(terms)
+
+
 def test_workload_figures():
     folder = ROOT / "tests" / "cases" / "workload"
     result = run(read_west(folder / "sp.txt"), read_north(folder / "dp.txt"))
