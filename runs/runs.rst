@@ -70,6 +70,7 @@ s4     before 429c458    synthesis           n/a       n/a         n/a       n/a
 p8     before 429c458    placement           -157.8    -6,559      not run   not run   n/a      96,012       13,253
 c9     before 429c458    clock tree          +2.4      0           +7.9      not run   n/a      103,221      14,119
 s5     429c458           synthesis           n/a       n/a         n/a       n/a       n/a      93,141       12,020
+b3     429c458           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -206,6 +207,8 @@ taps left out, and p8's figures are the placement repair's own
 * r13_revb_closure.rst: revision B's clock slew miss traced to leaf
   buffers far from their registers, the slow wires of its crowded global
   route, the settling round in two rounds, and its whole sign-off run.
+* b3_bench_exponent.rst: the exponent tiles of the random case, their
+  failures on the frozen RTL, and the mutant of the product join.
 * s4_exponent_width.rst: the exponent's terms at full width, the products
   of the generic mapping against carry-save products, and the outline.
 * r12_make_signoff.rst: ``make signoff`` of both revisions from a clean
