@@ -105,10 +105,6 @@ set_input_delay  {*}$cfg_outside -min 0    $cfg_inputs
 set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
 
-# ---- south, scan enable at the cfg_clk scan flops
-set_input_delay  {*}$cfg_outside -max 476 -add_delay [get_ports scan_en]
-set_input_delay  {*}$cfg_outside -min 0   -add_delay [get_ports scan_en]
-
 # ---- south, scan chain 15
 set_input_delay  {*}$cfg_outside -max 2500 [get_ports {scan_in[15]}]
 set_input_delay  {*}$cfg_outside -min 0    [get_ports {scan_in[15]}]
