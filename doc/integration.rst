@@ -10,6 +10,13 @@ render slices. Its top module is ``vsu``. Revision A and revision B have the
 same ports and the same function. Revision B is 8.64 um shorter at the south
 edge, with every north, west and east pin at revision A's coordinates.
 
+The layout figures of this document come from runs r12 and r13, which laid
+out the RTL before the full-width pair exponent (implementation plan, section
+3.6). With that change revision A's outline grows to 239.328 x 151.200 um
+(run r14) and revision B's to 239.328 x 142.560 um. The other figures and
+the hand-off files are to be made again from the signed-off layouts of the
+present RTL.
+
 2. Clocks and resets
 ====================
 

@@ -446,7 +446,7 @@ area plus twice the cell area. The 13 macros take 10,441 um2.
 Quantity                            Value
 ==================================  ==============================================
 Macro area                          10,441 um2
-Cell area after the scan swap       10,878 um2 (run p7, section 8.4)
+Cell area after the scan swap       12,423 um2 (run r14, section 8.4)
 Core area at 50%                    macro area + 2 x cell area
 Aspect ratio (width to height)      1.6
 Revision B strip                    multiple of 2.16 um, at least 5% of the height
@@ -486,17 +486,17 @@ the ``bl_`` flops on the east edge.
 -----------------
 
 The outline script derives the die from the synthesized netlist at the
-floorplan, after the scan swap. The figures below are those of run p7 at
-LANES = 4 (runs/p7_lanes_four.rst).
+floorplan, after the scan swap. The figures below are those of run r14, the
+layout of the full-width exponent of section 3.6 (runs/r14_reva.rst).
 
 ==================================  ==============================================
-Quantity                            Run p7
+Quantity                            Run r14
 ==================================  ==============================================
-Cell area after the scan swap       10,878 um2
-Core area                           32,209 um2 (macros 10,441 um2)
-Utilization at the floorplan        50.03%
-Die                                 228.528 x 144.720 um, aspect 1.579
-Revision B strip                    8.64 um (5% of the height is 7.24 um)
+Cell area after the scan swap       12,423 um2
+Core area                           35,283 um2 (macros 10,441 um2)
+Utilization at the floorplan        50.01%
+Die                                 239.328 x 151.200 um, aspect 1.583
+Revision B strip                    8.64 um (5% of the height is 7.56 um)
 ==================================  ==============================================
 
 8.5 Revision B
@@ -513,11 +513,12 @@ the scan chains keep the order in which revision A stitched them.
 The tree builder places the leaf buffers of the gated subtrees at the taps
 of its H-tree rather than at their registers. In revision B's shorter
 outline the farthest stood 83 um from the centre of its registers, and their
-clock slew missed the 60 ps limit at TT (run r12). After the tree, a leaf
+clock slew missed the 60 ps limit at TT (run r12, on the netlist before
+section 3.6 took its present form). After the tree, a leaf
 buffer more than ``LEAF_BUFFER_DISTANCE`` (40 um) from that centre is moved
 there with the tree's dummy loads on its net (flow/revb/cts_post.tcl).
-Revision A's farthest leaf stands 53 um off and meets the limit, so its flow
-is unchanged.
+Revision A's farthest leaf stood 53 um off in the same run and met the
+limit, so its flow is unchanged.
 
 The die and core are revision A's, read from its database, with the south
 edge moved up by the strip. Both revisions keep revision A's die origin, so
@@ -526,11 +527,11 @@ rows and tracks coincide. The outlines compare as follows.
 ==============================  ==============================  ==============================
 Quantity                        Revision A                      Revision B
 ==============================  ==============================  ==============================
-Die                             0, 0 to 228.528, 144.720 um     0, 8.640 to 228.528, 144.720 um
-Core                            1.296, 1.080 to 227.232,        1.296, 9.720 to 227.232,
-                                143.640 um                      143.640 um
-Core area                       32,209 um2                      30,257 um2
-Utilization at the floorplan    50.02% (run r8)                 55.05% (run rb1)
+Die                             0, 0 to 239.328, 151.200 um     0, 8.640 to 239.328, 151.200 um
+Core                            1.296, 1.080 to 238.032,        1.296, 9.720 to 238.032,
+                                150.120 um                      150.120 um
+Core area                       35,283 um2                      33,238 um2
+Utilization at the floorplan    50.01% (run r14)                not yet laid out
 ==============================  ==============================  ==============================
 
 Revision B's pins are placed from revision A's pin file. North, west and
@@ -558,7 +559,9 @@ whose whole sign-off run gave SIGNOFF PASS (runs/r11_make_signoff.rst). Run
 r12, ``make signoff`` from a clean checkout at 2c96623, rebuilt revision A's
 final database with the same SHA-256 and gave SIGNOFF PASS, and its final
 netlist equals the body of this file line for line (runs/r12_make_signoff.rst).
-Its SHA-256 is given below.
+Its SHA-256 is given below. This netlist is of the RTL before the present
+form of section 3.6, and revision A's signed-off run of the present RTL
+replaces it.
 
 .. code-block:: text
 

@@ -71,6 +71,7 @@ p8     before 429c458    placement           -157.8    -6,559      not run   not
 c9     before 429c458    clock tree          +2.4      0           +7.9      not run   n/a      103,221      14,119
 s5     429c458           synthesis           n/a       n/a         n/a       n/a       n/a      93,141       12,020
 b3     429c458           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
+r14    ad05dac           ECO stage (crash)   +24.6     n/a         +8.0      0         0        94,628       n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -177,6 +178,11 @@ full-width exponent with generic products, from a working tree before
 Their cell counts and areas are read from the stage's database with the
 taps left out, and p8's figures are the placement repair's own
 (runs/s4_exponent_width.rst).
+Run r14 is ``make signoff-reva`` in a clean clone at ad05dac, the first
+layout of the full-width exponent. Its WNS, hold and cell count are the
+clock tree stage's (logic cells, taps and fill left out), and its overflow
+and DRC columns the global and detailed routers'. Its ECO stage stopped with
+a crash of the timer (runs/r14_reva.rst).
 
 2. Records
 ==========
@@ -209,6 +215,8 @@ taps left out, and p8's figures are the placement repair's own
   route, the settling round in two rounds, and its whole sign-off run.
 * b3_bench_exponent.rst: the exponent tiles of the random case, their
   failures on the frozen RTL, and the mutant of the product join.
+* r14_reva.rst: revision A's layout of the full-width exponent, and the
+  timer's crash on a second reference-pin input delay of ``scan_en``.
 * s4_exponent_width.rst: the exponent's terms at full width, the products
   of the generic mapping against carry-save products, and the outline.
 * r12_make_signoff.rst: ``make signoff`` of both revisions from a clean

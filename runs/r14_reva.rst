@@ -1,0 +1,86 @@
+=========================================================
+Runs r14 and r15: revision A with the full-width exponent
+=========================================================
+
+1. Runs
+=======
+
+Run r14 is ``make signoff-reva`` in a clean clone at commit ad05dac, with an
+empty work folder, on the 15-core machine. It is the first layout of the
+full-width exponent of doc/plan.rst section 3.6 and of the carry-save
+products of rtl/vsu_multiply.sv. It stopped in the ECO stage with a crash of
+the timer (section 3). Run r15 is the same target in the same clone at
+commit 67ab0ce, whose functional SDC times ``scan_en`` against ``core_clk``
+only, again from synthesis.
+
+2. Run r14 to detailed routing
+==============================
+
+The synthesized netlist of r14 is that of run s5 (93,141 cells with the 13
+macros). The outline script gave a die of 239.328 x 151.200 um, 50.01% at
+the floorplan, from 12,423 um2 of cells after the scan swap.
+
+==================  ==============================================================
+Stage               Figures
+==================  ==============================================================
+placement           worst setup +0.3 ps after the placement repair, at a lane's
+                    A + C sum (``p2_axis_sum``)
+clock tree          worst setup +24.6 ps, hold +8.0 ps, 2.26% SLVT of 94,628 logic
+                    cells
+global route        no overflow after 15 extra iterations, 805,881 um, 8.5 min
+detailed route      0 violations, 628,078 um, 57 min, 33.6 GB
+==================  ==============================================================
+
+The setup figure after the tree equals that of the frozen RTL (run c8,
++24.6 ps).
+
+3. The ECO stage's crash
+========================
+
+The ECO stage loads the routed database with the SDC that the global route
+stage wrote, and reads the project's SDC again once the tree is built. Its
+first timing update ended the session:
+
+.. code-block:: text
+
+   source /var/cache/vsu/r14/flow/scripts/wire_rc.tcl
+   Signal 11 received
+   3# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*)
+   4# sta::ArrivalVisitor::seedArrivals(sta::Vertex*)
+
+Commit ad05dac had given ``scan_en`` a second input delay in the
+functional SDC, against ``cfg_clk`` and added to the one against
+``core_clk``, so that the flow would repair hold to the ``cfg_clk`` scan
+flops. After the tree both delays carry a reference pin, and the written
+SDC holds all four as ``-add_delay``. On r14's filled database, in a
+session of its own with the slow views, the cases below were run.
+
+===================================================  ==================
+Constraints read, in order                           Result
+===================================================  ==================
+5_1_grt.sdc alone                                    timed
+project SDC twice, after the tree                    timed
+project shift SDC once, after the tree               timed
+5_1_grt.sdc, then the project SDC                    signal 11
+5_1_grt.sdc, then the SDC before ad05dac             signal 11
+5_1_grt.sdc, every input delay unset, project SDC    signal 11
+===================================================  ==================
+
+The crash needs the written pair of reference-pin delays on one port and a
+later read of the project's SDC, which the ECO stage and the finish step's
+Vt swaps both make. Commit 67ab0ce removes the ``cfg_clk`` delay from the
+functional SDC, so the flow no longer repairs hold from ``scan_en`` to the
+``cfg_clk`` scan flops. Sign-off's shift mode, which reads its SDC once,
+still times ``scan_en`` against both clocks.
+
+4. Run r15
+==========
+
+Run r15 started at 18:56 UTC from synthesis.
+
+5. Not checked
+==============
+
+The crash was not traced inside the timer. Whether sign-off's shift mode
+meets hold from ``scan_en`` to the ``cfg_clk`` scan flops is read from r15's
+sign-off run.

@@ -9,63 +9,71 @@ It evaluates one pair (eight pixels) in two slots on four lanes, so at most
 one pair every other cycle, at 1.05 GHz in ASAP7, with 13 SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
 port and register description.
 
-![Revision A with LANES = 4, routed and repaired, run r12, cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
+![Revision A with LANES = 4 before the full-width exponent, routed and repaired, run r12, cells coloured by unit, fill left out](runs/img/vsu_6_final.png)
 
 ## Targets and results
 
-Revision A's figures come from run r12, `make signoff` of both revisions
-from a clean checkout at commit 2c96623 in one call
-(runs/r12_make_signoff.rst). Revision B's come from run r13, revision B's
-flow and whole sign-off run from an empty work folder at commit 0866a7f
-(runs/r13_revb_closure.rst).
+Revision A's figures come from run r14, `make signoff-reva` in a clean
+clone at commit ad05dac, which reached detailed routing, and the coverage
+and mutant figures from the CI run of commit 02a6d2a (runs/r14_reva.rst).
+Revision B has not yet been laid out from the netlist of the full-width
+exponent.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +12.8 ps at SS, hold +3.6 ps at FF, both modes met | setup +12.8 ps at SS, hold +0.9 ps at FF, both modes met |
-| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | same netlist, proved equivalent |
-| Size | about 50,000 cells (estimate), at most 100,000 | 80,497 at synthesis, 87,298 at the end (taps and fill left out) | 87,390 at the end |
-| Utilization | 50% at the start of placement (B: about 55%) | 50.02% at the floorplan, 56.33% final | 55.05% at the floorplan, 61.36% final |
-| Outline | about 1.6:1; die area at most 33,250 um2 | 228.528 x 144.720 um, 33,073 um2 | 228.528 x 136.080 um, south edge 8.64 um up |
-| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed | pin check passed on all 556 (against revision A's placed pins in r13) |
-| SLVT share | at most 25% of cells | 2.23% | 2.33% |
-| IR drop | at most 2% per rail | 1.30% | 1.33% |
-| Routing | M1 to M7, no overflow | no overflow, 0 router violations | no overflow, 0 router violations |
-| Port registers | within 47.6 ps of the mean clock latency | 42.3 ps | 32.8 ps |
-| Power | workload | 104.9 mW (estimate: fakeram views) | 104.5 mW (estimate) |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.9%; 29 of 30 and 15 of 20 | same RTL |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +24.6 ps, hold +8.0 ps after the clock tree (r14, placement parasitics); not yet timed routed | not yet laid out |
+| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | not yet laid out |
+| Size | about 50,000 cells (estimate), at most 100,000 | 93,141 at synthesis, 94,628 logic cells after the tree (r14, taps and fill left out) | not yet laid out |
+| Utilization | 50% at the start of placement (B: about 55%) | 50.01% at the floorplan, not yet measured final | not yet laid out |
+| Outline | about 1.6:1; die area at most 33,250 um2 | 239.328 x 151.200 um, 36,186 um2, over the locked limit (pending) | 239.328 x 142.560 um planned, south edge 8.64 um up |
+| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed | not yet laid out |
+| SLVT share | at most 25% of cells | 2.26% after the tree (r14) | not yet laid out |
+| IR drop | at most 2% per rail | not yet measured | not yet laid out |
+| Routing | M1 to M7, no overflow | no overflow, 0 router violations (r14) | not yet laid out |
+| Port registers | within 47.6 ps of the mean clock latency | not yet measured | not yet laid out |
+| Power | workload | not yet measured | not yet laid out |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.7%; 29 of 30 and 15 of 20 (commit 02a6d2a) | same RTL |
+| Sign-off | SIGNOFF PASS | not yet run on this RTL | not run |
 
 ## Status
 
-Both revisions are signed off, each by its own run. Revision A: run r12,
-`make signoff` from a clean checkout at 2c96623 with an empty work folder,
-gave SIGNOFF PASS for `vsu` (28 checks), and every own script passed.
-Revision A's final database is byte for byte that of run r11t, whose
-netlist is the frozen netlist in netlist/. Revision B: run r13, at
-0866a7f, rebuilt revision B from the frozen netlist and gave SIGNOFF PASS
-for `vsu_revb` (29 checks), and its own scripts passed. runs/signoff.csv
-holds the figures of `vsu` from r12 and of `vsu_revb` from r13.
-Revision B meets hold at FF by 0.9 ps only, below the 4 to 6 ps that a
-top's flat timing can lose (runs/r13_revb_closure.rst, section 5).
+The RTL was frozen at commit f839ff6 and changed at commit 429c458 (doc/plan.rst
+section 11). The frozen RTL clamped pixel distances and saturated the terms of
+the pair exponent, so a long splat across a tile lost its weights, a thin one
+lit pixels far from its axis, and a far centre moved every weight of the tile.
+The first tiles of the bench case `random` fail on that RTL and pass on the
+present one (runs/b3_bench_exponent.rst). The wider products are built from
+carry-save rows (rtl/vsu_multiply.sv), which leave every pipeline stage at
+least as much synthesis slack as the frozen RTL's worst stage had
+(runs/s4_exponent_width.rst).
+Shift mode now times `scan_en` against both clocks at 10 ns.
 
-Revision B's tree stage now moves a leaf buffer that stands more than
-40 um from its registers to them, which cleared r12's clock slew miss at TT,
-and the settling round places its repeaters halfway from the driver and
-runs a second round while its own route leaves slew misses. In r13 the
-pin check held revision B's final database to revision A's placed database
-(stage gplace, after which revision A's pins do not move), since revision A
-was not routed in that run. The hand-off views of revision A come from r12
-and those of revision B from r13, and the view check passes on both.
+@A_STATUS@
 
-Release 1.0 is not made. `make signoff` of both revisions took 5 h 54 min
-in r12, against the 5 h that a release run is allowed, and revision B's
-stages from the clock tree to GDS took 4 h in r13, with two settling rounds. The
-detailed route, ECO and settling stages and the sign-off runs take one lock
-in turn. `signoff run --release` has not been run on either level.
+The outline follows the 50% starting-utilization rule, and the mended netlist
+needs 36,186 um2, above the locked die-area limit of 33,250 um2, which was
+derived from the earlier netlist. That item stands in signoff/pending.
 
-The RTL is frozen at commit f839ff6 (doc/plan.rst section 11). A later RTL
-change needs a reason from a report, a review or a failing test, given in
-its commit and in runs/.
+The hand-off views (handoff/reva from run r12, handoff/revb from run r13),
+the frozen netlist in netlist/ and the sign-off figures in runs/signoff.csv
+are those of the RTL before 429c458. They are to be made again from the
+mended RTL's signed-off layout, and revision B laid out again from its
+netlist. None of the ECO scripts was
+written for one layout, so all of them stay in the flow.
+
+Known weaknesses:
+
+- A splat whose half-width exceeds the radius limit of 512 pixels gets no
+  footprint in a tile more than 512 pixels from its centre, although the
+  tile lies inside its ellipse (doc/plan.rst section 3.3). This was found by
+  reasoning and shown with the model, and is not mended.
+- The flow's timer crashes when a port carries input delays against two
+  clocks with reference pins and the SDC is read again after the tree
+  (runs/r14_reva.rst, section 3). The flow therefore times `scan_en` against
+  `core_clk` only, and does not repair hold from it to the `cfg_clk` scan
+  flops.
+
+Release 1.0 is not made.
 
 ## Tools
 
