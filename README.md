@@ -48,7 +48,13 @@ least as much synthesis slack as the frozen RTL's worst stage had
 (runs/s4_exponent_width.rst).
 Shift mode now times `scan_en` against both clocks at 10 ns.
 
-@A_STATUS@
+Revision A of the present RTL has been laid out to detailed routing in run
+r14, with setup +24.6 ps after the tree, the margin that the frozen RTL had
+there, and 0 router violations. Its ECO stage then stopped on a crash of the
+timer, caused by a second reference-pin input delay on `scan_en` in the
+functional SDC (runs/r14_reva.rst, section 3). Commit 67ab0ce removes it,
+and run r15 lays revision A out again from synthesis. Neither revision of
+the present RTL is signed off.
 
 The outline follows the 50% starting-utilization rule, and the mended netlist
 needs 36,186 um2, above the locked die-area limit of 33,250 um2, which was
