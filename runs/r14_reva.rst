@@ -76,11 +76,34 @@ still times ``scan_en`` against both clocks.
 4. Run r15
 ==========
 
-Run r15 started at 18:56 UTC from synthesis.
+Run r15 started at 18:56 UTC from synthesis. Its stages to detailed routing
+gave r14's figures (placement +0.3 ps, tree +24.6 ps and +8.0 ps, 0 router
+violations after 55 min). The ECO stage then read the routed database
+without a crash:
+
+.. code-block:: text
+
+   eco routed: worst setup -261.8 ps, setup TNS -10747.9 ps, worst hold -135.3 ps
+   eco routed: 688 slew and capacitance misses
+   eco routed: 25 signal ports without a buffer
+
+The frozen RTL's revision A read +7.4 ps and -39.8 ps at the same point
+(run r12). The worst path was read again in a session of its own, with the
+slow views and the stage's extraction. It runs from
+``walker/pick_onehot[8]`` to ``walker/head_buffer[2][13]``, and its launch
+clock arrives 239 ps after its capture clock (605.3 ps against 366.4 ps).
+Of that, 227 ps lie in the stage that drives the leaf buffer
+``clkbuf_leaf_379_core_clk_regs``, whose input net carries 61.3 fF. The data
+path also has a 272.6 ps stage behind a buffer that drives 48 fF at a slew
+of 207 ps. Both point to long routed wires, as in revision B's earlier runs,
+and were not traced to the routes. The endpoint groups below 0 ps were the
+walker's head buffer (78 endpoints, -261.8 ps), the bucket store's head
+words (-150.5 ps) and smaller groups in the walker, the depth intake and the
+lanes. The ECO stage's repairs were running when this record was written.
 
 5. Not checked
 ==============
 
-The crash was not traced inside the timer. Whether sign-off's shift mode
-meets hold from ``scan_en`` to the ``cfg_clk`` scan flops is read from r15's
-sign-off run.
+The crash was not traced inside the timer. No sign-off run of the present
+RTL has been made, so neither the routed timing nor the shift mode's check
+of ``scan_en`` has been judged by sign-off.

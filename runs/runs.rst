@@ -72,6 +72,7 @@ c9     before 429c458    clock tree          +2.4      0           +7.9      not
 s5     429c458           synthesis           n/a       n/a         n/a       n/a       n/a      93,141       12,020
 b3     429c458           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
 r14    ad05dac           ECO stage (crash)   +24.6     n/a         +8.0      0         0        94,628       n/a
+r15    67ab0ce           ECO stage           -261.8    -10,748     -135.3    0         0        n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -182,7 +183,9 @@ Run r14 is ``make signoff-reva`` in a clean clone at ad05dac, the first
 layout of the full-width exponent. Its WNS, hold and cell count are the
 clock tree stage's (logic cells, taps and fill left out), and its overflow
 and DRC columns the global and detailed routers'. Its ECO stage stopped with
-a crash of the timer (runs/r14_reva.rst).
+a crash of the timer (runs/r14_reva.rst). Run r15 is the same target at
+67ab0ce; its figures are the ECO stage's extraction of the routed database
+at both corners, before repair.
 
 2. Records
 ==========

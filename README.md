@@ -53,8 +53,12 @@ r14, with setup +24.6 ps after the tree, the margin that the frozen RTL had
 there, and 0 router violations. Its ECO stage then stopped on a crash of the
 timer, caused by a second reference-pin input delay on `scan_en` in the
 functional SDC (runs/r14_reva.rst, section 3). Commit 67ab0ce removes it,
-and run r15 lays revision A out again from synthesis. Neither revision of
-the present RTL is signed off.
+and run r15 laid revision A out again from synthesis to the same routed
+database. Its ECO stage read setup -261.8 ps and hold -135.3 ps on the
+routed database, against +7.4 ps and -39.8 ps for the frozen RTL. The worst
+path has 239 ps of clock skew, most of it in one long wire to a leaf buffer
+of the tree (runs/r14_reva.rst, section 4). Neither revision of the present
+RTL is signed off.
 
 The outline follows the 50% starting-utilization rule, and the mended netlist
 needs 36,186 um2, above the locked die-area limit of 33,250 um2, which was
