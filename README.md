@@ -21,7 +21,7 @@ exponent.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +24.6 ps, hold +8.0 ps after the clock tree (r14, placement parasitics); not yet timed routed | not yet laid out |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +24.6 ps, hold +8.0 ps after the clock tree (r14, placement parasitics); -261.8 ps and -135.3 ps routed, before the ECO repairs (r15) | not yet laid out |
 | Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | not yet laid out |
 | Size | about 50,000 cells (estimate), at most 100,000 | 93,141 at synthesis, 94,628 logic cells after the tree (r14, taps and fill left out) | not yet laid out |
 | Utilization | 50% at the start of placement (B: about 55%) | 50.01% at the floorplan, not yet measured final | not yet laid out |
@@ -53,8 +53,8 @@ r14, with setup +24.6 ps after the tree, the margin that the frozen RTL had
 there, and 0 router violations. Its ECO stage then stopped on a crash of the
 timer, caused by a second reference-pin input delay on `scan_en` in the
 functional SDC (runs/r14_reva.rst, section 3). Commit 67ab0ce removes it,
-and run r15 laid revision A out again from synthesis to the same routed
-database. Its ECO stage read setup -261.8 ps and hold -135.3 ps on the
+and run r15 laid revision A out again from synthesis, with r14's figures up
+to detailed routing. Its ECO stage read setup -261.8 ps and hold -135.3 ps on the
 routed database, against +7.4 ps and -39.8 ps for the frozen RTL. The worst
 path has 239 ps of clock skew, most of it in one long wire to a leaf buffer
 of the tree (runs/r14_reva.rst, section 4). Neither revision of the present
@@ -68,8 +68,8 @@ The hand-off views (handoff/reva from run r12, handoff/revb from run r13),
 the frozen netlist in netlist/ and the sign-off figures in runs/signoff.csv
 are those of the RTL before 429c458. They are to be made again from the
 mended RTL's signed-off layout, and revision B laid out again from its
-netlist. None of the ECO scripts was
-written for one layout, so all of them stay in the flow.
+netlist. None of the ECO scripts was written for one layout, so all of them
+stay in the flow.
 
 Known weaknesses:
 
