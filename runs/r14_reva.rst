@@ -95,11 +95,31 @@ clock arrives 239 ps after its capture clock (605.3 ps against 366.4 ps).
 Of that, 227 ps lie in the stage that drives the leaf buffer
 ``clkbuf_leaf_379_core_clk_regs``, whose input net carries 61.3 fF. The data
 path also has a 272.6 ps stage behind a buffer that drives 48 fF at a slew
-of 207 ps. Both point to long routed wires, as in revision B's earlier runs,
+of 207 ps. The lines below are from that report (slow views, the stage's
+extraction of the routed database).
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        8   61.3   21.5   29.5  377.0 ^ clkbuf_6_60__f_core_clk_regs/Y (BUFx12_ASAP7_75t_SL)
+       12    9.5   46.1  227.0  604.0 ^ clkbuf_leaf_379_core_clk_regs/Y (BUFx12_ASAP7_75t_SL)
+                   46.1    1.3  605.3 ^ walker/pick_onehot[8]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+       15   48.0  207.0   52.5  764.6 ^ walker/place11015/Y (BUFx3_ASAP7_75t_L)
+        1    1.8   43.1  272.6 1037.1 ^ walker/_20288_/Y (AO221x1_ASAP7_75t_L)
+                         366.4 1318.4   clock network delay (propagated)
+                               -261.8   slack (VIOLATED)
+
+Both point to long routed wires, as in revision B's earlier runs,
 and were not traced to the routes. The endpoint groups below 0 ps were the
 walker's head buffer (78 endpoints, -261.8 ps), the bucket store's head
 words (-150.5 ps) and smaller groups in the walker, the depth intake and the
 lanes. The ECO stage's repairs were running when this record was written.
+
+runs/img/vsu_r15_5_3_fillcell.png shows the routed and filled database of
+r15 with cells coloured by unit: the walker in dark blue, the bucket store
+in blue, the intake in olive, the depth intake in orange, the axis in brown,
+the lanes in purple and the output queue in pink. It was drawn by ``make
+layout-image IMAGE_STAGE=5_3_fillcell`` and renamed.
 
 5. Not checked
 ==============

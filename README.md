@@ -62,10 +62,13 @@ RTL is signed off.
 
 The outline follows the 50% starting-utilization rule, and the mended netlist
 needs 36,186 um2, above the locked die-area limit of 33,250 um2, which was
-derived from the earlier netlist. That item stands in signoff/pending.
+derived from the earlier netlist. That item stands in signoff/pending on
+run r14's floorplan figure, since no sign-off run of the present RTL has
+been made.
 
 The hand-off views (handoff/reva from run r12, handoff/revb from run r13),
 the frozen netlist in netlist/ and the sign-off figures in runs/signoff.csv
+(revision A from run r12 at 2c96623, revision B from run r13 at 0866a7f)
 are those of the RTL before 429c458. They are to be made again from the
 mended RTL's signed-off layout, and revision B laid out again from its
 netlist. None of the ECO scripts was written for one layout, so all of them
