@@ -692,7 +692,7 @@ def make_random():
     note = ("long, thin and far splats, carries across joined halves, random records, "
             "the limits of every field")
     result = save("random", case, note)
-    assert result.tiles[EXPONENT_TILES - 1].culled == len(FORMAT_CORNERS)
+    assert result.tiles[EXPONENT_TILES - 1].culled == 0
     return result
 
 

@@ -104,8 +104,8 @@ def lg(value):
 def radius(level):
     if level < 0:
         return 0
-    if level >= 13 * 256:
-        return 8191
+    if level >= 16 * 256:
+        return 65535
     return ((256 + level % 256) << (level // 256)) >> 8
 
 

@@ -21,14 +21,14 @@ module vsu_axis (
 
   // lane operands
   output logic [23:0]      r1_depth,
-  output logic [1:0][24:0] a2_cross_factor,
-  output logic [3:0][13:0] a2_dx_magnitude,
+  output logic [1:0][26:0] a2_cross_factor,
+  output logic [3:0][15:0] a2_dx_magnitude,
   output logic [7:0]       a2_cross_negative,
   output logic [4:0]       a2_cross_shift,
 
   // broadcast register
-  output logic [3:0][42:0] p1_column_term,
-  output logic [1:0][42:0] p1_row_term,
+  output logic [3:0][45:0] p1_column_term,
+  output logic [1:0][45:0] p1_row_term,
   output logic [7:0]       p1_opacity
 );
 
@@ -55,40 +55,41 @@ module vsu_axis (
   endfunction
 
   // Distance from a pixel centre to the splat centre as {negative, magnitude}.
-  // Every pixel of the footprint box lies within RX + 48 <= 8239 of the centre,
-  // so 14 bits of magnitude hold each distance that is evaluated.
+  // The pixel centre lies in 8 to 248 and the splat centre in -32768 to 32767,
+  // so every magnitude is at most 33016 and fits 16 bits.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [14:0] distance(input logic [7:0] pixel_center, input logic [15:0] splat_center);
+  function automatic logic [16:0] distance(input logic [7:0] pixel_center, input logic [15:0] splat_center);
     logic [16:0] difference;
     logic [16:0] magnitude;
     difference = {9'd0, pixel_center} - {splat_center[15], splat_center};
     magnitude  = difference[16] ? (17'd0 - difference) : difference;
-    return {difference[16], magnitude[13:0]};
+    return {difference[16], magnitude[15:0]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // high * 2^14 + low for the two halves of an 11x28 product, which fits
-  // 39 bits. A prefix carry keeps the scaling after it within the stage.
-  function automatic logic [38:0] join_halves(input logic [24:0] high, input logic [24:0] low);
-    logic [24:0] addend;
-    logic [24:0] generates;
-    logic [24:0] propagates;
-    addend     = {14'd0, low[24:14]};
+  // high * 2^16 + low for the two halves of an 11x31 product, which is below
+  // 2^42. A prefix carry keeps the scaling after it within the stage.
+  function automatic logic [41:0] join_halves(input logic [25:0] high, input logic [26:0] low);
+    logic [25:0] addend;
+    logic [25:0] generates;
+    logic [25:0] propagates;
+    addend     = {15'd0, low[26:16]};
     generates  = high & addend;
     propagates = high ^ addend;
-    for (int span = 1; span < 25; span = span * 2) begin
-      for (int position = 24; position >= span; position--) begin
+    for (int span = 1; span < 26; span = span * 2) begin
+      for (int position = 25; position >= span; position--) begin
         generates[position]  = generates[position]
                              | (propagates[position] & generates[position - span]);
         propagates[position] = propagates[position] & propagates[position - span];
       end
     end
-    return {high ^ addend ^ {generates[23:0], 1'b0}, low[13:0]};
+    return {high ^ addend ^ {generates[24:0], 1'b0}, low[15:0]};
   endfunction
 
-  // floor(value * 2^(5 - shift)) at full width, shift 1 to 30
-  function automatic logic [42:0] scale_term(input logic [38:0] value, input logic [4:0] shift);
-    return 43'({value, 5'd0} >> shift);
+  // floor(value * 2^(5 - shift)) at full width, shift 1 to 30. The value is
+  // below 2^42, so the term is below 2^46.
+  function automatic logic [45:0] scale_term(input logic [41:0] value, input logic [4:0] shift);
+    return 46'({value, 5'd0} >> shift);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -126,9 +127,9 @@ module vsu_axis (
     r1_subtile  <= iss_subtile;
   end
 
-  logic [3:0][13:0] r1_dx_magnitude;
+  logic [3:0][15:0] r1_dx_magnitude;
   logic [3:0]       r1_dx_negative;
-  logic [1:0][13:0] r1_dy_magnitude;
+  logic [1:0][15:0] r1_dy_magnitude;
   logic [1:0]       r1_dy_negative;
 
   // Pixel centres in 1/16 pixel are {sx, column, 4'b1000} and {sy, row, 4'b1000}
@@ -149,7 +150,7 @@ module vsu_axis (
   logic [10:0]      a1_mantissa_a, a1_mantissa_c;
   logic [4:0]       a1_shift_a, a1_shift_c, a1_shift_b;
   logic             a1_sign_b;
-  logic [3:0][13:0] a1_dx_magnitude;
+  logic [3:0][15:0] a1_dx_magnitude;
   logic [3:0]       a1_dx_negative;
   logic [1:0]       a1_dy_negative;
   logic [7:0]       a1_opacity;
@@ -169,8 +170,8 @@ module vsu_axis (
     a1_opacity      <= r1_opacity;
   end
 
-  logic [1:0][13:0] a1_dy_operand;
-  logic [1:0][13:0] a1_dy_magnitude;
+  logic [1:0][15:0] a1_dy_operand;
+  logic [1:0][15:0] a1_dy_magnitude;
   logic [1:0][10:0] a1_mantissa_b;
 
   // Copies for fan-out only. The squares and the cross-term factors read
@@ -182,20 +183,24 @@ module vsu_axis (
     a1_mantissa_b   <= {2{half_mantissa(r1_conic_b[14:0])}};
   end
 
-  logic [3:0][27:0] a1_dx_square;
-  logic [1:0][27:0] a1_dy_square;
-  logic [1:0][24:0] a1_cross_factor;
+  // A square is below 33017^2 < 2^31, so its top bit is always 0 and is not
+  // registered
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][31:0] a1_dx_square;
+  logic [1:0][31:0] a1_dy_square;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][26:0] a1_cross_factor;
   logic [7:0]       a1_cross_negative;
 
   for (genvar column = 0; column < 4; column++) begin : g_a1_column
-    vsu_multiply #(.A_WIDTH(14), .B_WIDTH(14), .SQUARE(1'b1)) u_square (
+    vsu_multiply #(.A_WIDTH(16), .B_WIDTH(16), .SQUARE(1'b1)) u_square (
       .a(a1_dx_magnitude[column]), .b(a1_dx_magnitude[column]), .product(a1_dx_square[column]));
   end
 
   for (genvar row = 0; row < 2; row++) begin : g_a1_row
-    vsu_multiply #(.A_WIDTH(14), .B_WIDTH(14), .SQUARE(1'b1)) u_square (
+    vsu_multiply #(.A_WIDTH(16), .B_WIDTH(16), .SQUARE(1'b1)) u_square (
       .a(a1_dy_operand[row]), .b(a1_dy_operand[row]), .product(a1_dy_square[row]));
-    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(14)) u_cross_factor (
+    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(16)) u_cross_factor (
       .a(a1_mantissa_b[row]), .b(a1_dy_magnitude[row]), .product(a1_cross_factor[row]));
   end
 
@@ -208,15 +213,17 @@ module vsu_axis (
   // --------------------------------------------------------------------------
 
   logic [4:0]       a2_shift_a, a2_shift_c;
-  logic [3:0][27:0] a2_dx_square;
-  logic [1:0][27:0] a2_dy_square;
+  logic [3:0][30:0] a2_dx_square;
+  logic [1:0][30:0] a2_dy_square;
   logic [7:0]       a2_opacity;
 
   always_ff @(posedge clk_a2) begin
+    for (int column = 0; column < 4; column++)
+      a2_dx_square[column] <= a1_dx_square[column][30:0];
+    for (int row = 0; row < 2; row++)
+      a2_dy_square[row] <= a1_dy_square[row][30:0];
     a2_shift_a        <= a1_shift_a;
     a2_shift_c        <= a1_shift_c;
-    a2_dx_square      <= a1_dx_square;
-    a2_dy_square      <= a1_dy_square;
     a2_opacity        <= a1_opacity;
     a2_cross_factor   <= a1_cross_factor;
     a2_dx_magnitude   <= a1_dx_magnitude;
@@ -235,29 +242,34 @@ module vsu_axis (
     a2_row_mantissa    <= {4{a1_mantissa_c}};
   end
 
-  logic [3:0][24:0] a2_column_low, a2_column_high;
-  logic [1:0][24:0] a2_row_low, a2_row_high;
+  // The high half of a square has 15 bits
+  logic [3:0][26:0] a2_column_low;
+  logic [3:0][25:0] a2_column_high;
+  logic [1:0][26:0] a2_row_low;
+  logic [1:0][25:0] a2_row_high;
 
   for (genvar column = 0; column < 4; column++) begin : g_a2_column
-    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(14)) u_low (
-      .a(a2_column_mantissa[column][0]), .b(a2_dx_square[column][13:0]), .product(a2_column_low[column]));
-    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(14)) u_high (
-      .a(a2_column_mantissa[column][1]), .b(a2_dx_square[column][27:14]), .product(a2_column_high[column]));
+    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(16)) u_low (
+      .a(a2_column_mantissa[column][0]), .b(a2_dx_square[column][15:0]), .product(a2_column_low[column]));
+    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(15)) u_high (
+      .a(a2_column_mantissa[column][1]), .b(a2_dx_square[column][30:16]), .product(a2_column_high[column]));
   end
 
   for (genvar row = 0; row < 2; row++) begin : g_a2_row
-    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(14)) u_low (
-      .a(a2_row_mantissa[row][0]), .b(a2_dy_square[row][13:0]), .product(a2_row_low[row]));
-    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(14)) u_high (
-      .a(a2_row_mantissa[row][1]), .b(a2_dy_square[row][27:14]), .product(a2_row_high[row]));
+    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(16)) u_low (
+      .a(a2_row_mantissa[row][0]), .b(a2_dy_square[row][15:0]), .product(a2_row_low[row]));
+    vsu_multiply #(.A_WIDTH(11), .B_WIDTH(15)) u_high (
+      .a(a2_row_mantissa[row][1]), .b(a2_dy_square[row][30:16]), .product(a2_row_high[row]));
   end
 
   // --------------------------------------------------------------------------
   // A3  scale the column and row terms
   // --------------------------------------------------------------------------
 
-  logic [3:0][24:0] a3_column_low, a3_column_high;
-  logic [1:0][24:0] a3_row_low, a3_row_high;
+  logic [3:0][26:0] a3_column_low;
+  logic [3:0][25:0] a3_column_high;
+  logic [1:0][26:0] a3_row_low;
+  logic [1:0][25:0] a3_row_high;
   logic [7:0]       a3_opacity;
 
   always_ff @(posedge clk_a3) begin
@@ -279,8 +291,8 @@ module vsu_axis (
     a3_row_shift    <= {2{a2_shift_c}};
   end
 
-  logic [3:0][42:0] a3_column_term;
-  logic [1:0][42:0] a3_row_term;
+  logic [3:0][45:0] a3_column_term;
+  logic [1:0][45:0] a3_row_term;
 
   for (genvar column = 0; column < 4; column++) begin : g_a3_column
     assign a3_column_term[column] = scale_term(join_halves(a3_column_high[column], a3_column_low[column]),

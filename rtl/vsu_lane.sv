@@ -24,14 +24,14 @@ module vsu_lane (
   input  logic [23:0] r1_pix_depth,
 
   // A2, from the axis
-  input  logic [24:0] a2_cross_factor,
-  input  logic [13:0] a2_dx_magnitude,
+  input  logic [26:0] a2_cross_factor,
+  input  logic [15:0] a2_dx_magnitude,
   input  logic        a2_cross_negative,
   input  logic [4:0]  a2_cross_shift,
 
   // P1, from the axis
-  input  logic [42:0] p1_column_term,
-  input  logic [42:0] p1_row_term,
+  input  logic [45:0] p1_column_term,
+  input  logic [45:0] p1_row_term,
 
   input  logic [7:0]  p2_opacity,
 
@@ -83,44 +83,46 @@ module vsu_lane (
   endfunction
 
   // a + b + carry, Kogge-Stone
-  function automatic logic [45:0] carry_sum(input logic [45:0] a, input logic [45:0] b, input logic carry);
-    logic [45:0] generates;
-    logic [45:0] propagates;
+  function automatic logic [47:0] carry_sum(input logic [47:0] a, input logic [47:0] b, input logic carry);
+    logic [47:0] generates;
+    logic [47:0] propagates;
     generates    = a & b;
     propagates   = a ^ b;
     generates[0] = generates[0] | (propagates[0] & carry);
-    for (int distance = 1; distance < 46; distance = distance * 2) begin
-      for (int position = 45; position >= distance; position--) begin
+    for (int distance = 1; distance < 48; distance = distance * 2) begin
+      for (int position = 47; position >= distance; position--) begin
         generates[position]  = generates[position]
                              | (propagates[position] & generates[position - distance]);
         propagates[position] = propagates[position] & propagates[position - distance];
       end
     end
-    return a ^ b ^ {generates[44:0], carry};
+    return a ^ b ^ {generates[46:0], carry};
   endfunction
 
-  // high * 2^13 + low for the two parts of a 25x14 product, which fits
-  // 39 bits. A prefix carry keeps the scaling after it within the stage.
-  function automatic logic [38:0] join_halves(input logic [25:0] high, input logic [26:0] low);
-    logic [25:0] addend;
-    logic [25:0] generates;
-    logic [25:0] propagates;
-    addend     = {12'd0, low[26:13]};
+  // high * 2^8 + low for the two parts of a 27x16 product, mb |DY| |DX|,
+  // which is below 2^42. A prefix carry keeps the scaling after it within
+  // the stage.
+  function automatic logic [41:0] join_halves(input logic [33:0] high, input logic [34:0] low);
+    logic [33:0] addend;
+    logic [33:0] generates;
+    logic [33:0] propagates;
+    addend     = {7'd0, low[34:8]};
     generates  = high & addend;
     propagates = high ^ addend;
-    for (int distance = 1; distance < 26; distance = distance * 2) begin
-      for (int position = 25; position >= distance; position--) begin
+    for (int distance = 1; distance < 34; distance = distance * 2) begin
+      for (int position = 33; position >= distance; position--) begin
         generates[position]  = generates[position]
                              | (propagates[position] & generates[position - distance]);
         propagates[position] = propagates[position] & propagates[position - distance];
       end
     end
-    return {high ^ addend ^ {generates[24:0], 1'b0}, low[12:0]};
+    return {high ^ addend ^ {generates[32:0], 1'b0}, low[7:0]};
   endfunction
 
-  // floor(value * 2^(5 - shift)) at full width, shift 0 to 29
-  function automatic logic [43:0] scale_term(input logic [38:0] value, input logic [4:0] shift);
-    return 44'({value, 5'd0} >> shift);
+  // floor(value * 2^(5 - shift)) at full width, shift 0 to 29. The value is
+  // below 2^42, so the term is below 2^47.
+  function automatic logic [46:0] scale_term(input logic [41:0] value, input logic [4:0] shift);
+    return 47'({value, 5'd0} >> shift);
   endfunction
 
   // Each Booth row is biased by 2^14 to drop its sign extension. The sum of
@@ -179,7 +181,7 @@ module vsu_lane (
 
   // The factor arrives from a register in the axis and is registered again
   // here, so the long route to the lane has a stage of its own
-  logic [24:0] a3_cross_factor;
+  logic [26:0] a3_cross_factor;
   logic [4:0]  a3_cross_shift;
   logic        a3_cross_negative;
   logic        a3_in_front;
@@ -191,46 +193,49 @@ module vsu_lane (
     a3_in_front       <= a2_in_front;
   end
 
-  logic [1:0][13:0] a3_dx_magnitude;
+  logic [15:0] a3_dx_magnitude;
 
-  // Copies for fan-out only, one |DX| register per half product. Keep stops
-  // synthesis from merging them.
-  (* keep *)
   always_ff @(posedge clk_a3) begin
-    a3_dx_magnitude <= {2{a2_dx_magnitude}};
+    a3_dx_magnitude <= a2_dx_magnitude;
   end
 
-  logic [25:0] a3_cross_high;
-  logic [26:0] a3_cross_low;
+  // The factor times each byte of |DX|, eight rows each. The whole product
+  // is below 2^42, so the high part is below 2^34 and its top bit is not
+  // registered.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0] a3_cross_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [34:0] a3_cross_low;
 
-  vsu_multiply #(.A_WIDTH(12), .B_WIDTH(14)) u_cross_high (
-    .a(a3_cross_factor[24:13]), .b(a3_dx_magnitude[1]), .product(a3_cross_high));
-  vsu_multiply #(.A_WIDTH(13), .B_WIDTH(14)) u_cross_low (
-    .a(a3_cross_factor[12:0]), .b(a3_dx_magnitude[0]), .product(a3_cross_low));
+  vsu_multiply #(.A_WIDTH(8), .B_WIDTH(27)) u_cross_high (
+    .a(a3_dx_magnitude[15:8]), .b(a3_cross_factor), .product(a3_cross_high));
+  vsu_multiply #(.A_WIDTH(8), .B_WIDTH(27)) u_cross_low (
+    .a(a3_dx_magnitude[7:0]), .b(a3_cross_factor), .product(a3_cross_low));
 
   // --------------------------------------------------------------------------
   // P1  cross term scaled, column and row sum
   // --------------------------------------------------------------------------
 
-  logic [25:0] p1_cross_high;
-  logic [26:0] p1_cross_low;
+  logic [33:0] p1_cross_high;
+  logic [34:0] p1_cross_low;
   logic [4:0]  p1_cross_shift;
   logic        p1_cross_negative;
   logic        p1_in_front;
 
   always_ff @(posedge clk_p1) begin
-    p1_cross_high     <= a3_cross_high;
+    p1_cross_high     <= a3_cross_high[33:0];
     p1_cross_low      <= a3_cross_low;
     p1_cross_shift    <= a3_cross_shift;
     p1_cross_negative <= a3_cross_negative;
     p1_in_front       <= a3_in_front;
   end
 
-  logic [43:0] p1_cross_term;
-  logic [43:0] p1_axis_sum;
+  logic [46:0] p1_cross_term;
+  logic [46:0] p1_axis_sum;
 
+  // A + C is below 2^47
   assign p1_cross_term = scale_term(join_halves(p1_cross_high, p1_cross_low), p1_cross_shift);
-  assign p1_axis_sum   = 44'(carry_sum(46'(p1_column_term), 46'(p1_row_term), 1'b0));
+  assign p1_axis_sum   = 47'(carry_sum(48'(p1_column_term), 48'(p1_row_term), 1'b0));
 
   // --------------------------------------------------------------------------
   // P2  exponent, exponential table
@@ -238,22 +243,23 @@ module vsu_lane (
 
   // A negative cross term is registered inverted and its +1 goes in as the
   // carry of the final sum
-  logic [43:0] p2_axis_sum;
-  logic [45:0] p2_cross_addend;
+  logic [46:0] p2_axis_sum;
+  logic [47:0] p2_cross_addend;
   logic        p2_cross_negative;
   logic        p2_in_front;
 
   always_ff @(posedge clk_p2) begin
     p2_axis_sum       <= p1_axis_sum;
-    p2_cross_addend   <= 46'(p1_cross_term) ^ {46{p1_cross_negative}};
+    p2_cross_addend   <= 48'(p1_cross_term) ^ {48{p1_cross_negative}};
     p2_cross_negative <= p1_cross_negative;
     p2_in_front       <= p1_in_front;
   end
 
-  // Only q >> 3 is kept
-  logic [42:0] p2_exponent_step;
+  // Only q >> 3 is kept. q lies between -2^47 and 2^47, so bit 44 of q >> 3
+  // is its sign.
+  logic [44:0] p2_exponent_step;
 
-  assign p2_exponent_step = 43'(carry_sum(46'(p2_axis_sum), p2_cross_addend, p2_cross_negative) >> 3);
+  assign p2_exponent_step = 45'(carry_sum(48'(p2_axis_sum), p2_cross_addend, p2_cross_negative) >> 3);
 
   // Q = clamp(q, 0, 4095) in steps of 8. The table is read with the low bits
   // while the sign and overflow are still settling, and its end values
@@ -266,8 +272,8 @@ module vsu_lane (
     .value (p2_table_entry)
   );
 
-  assign p2_table_value = p2_exponent_step[42]      ? 8'd255
-                        : (|p2_exponent_step[41:9]) ? 8'd0
+  assign p2_table_value = p2_exponent_step[44]      ? 8'd255
+                        : (|p2_exponent_step[43:9]) ? 8'd0
                         :                             p2_table_entry;
 
   // --------------------------------------------------------------------------

@@ -163,12 +163,12 @@ module vsu_pair_pipe (
   // --------------------------------------------------------------------------
 
   logic [23:0]      r1_depth;
-  logic [1:0][24:0] a2_cross_factor;
-  logic [3:0][13:0] a2_dx_magnitude;
+  logic [1:0][26:0] a2_cross_factor;
+  logic [3:0][15:0] a2_dx_magnitude;
   logic [7:0]       a2_cross_negative;
   logic [4:0]       a2_cross_shift;
-  logic [3:0][42:0] p1_column_term;
-  logic [1:0][42:0] p1_row_term;
+  logic [3:0][45:0] p1_column_term;
+  logic [1:0][45:0] p1_row_term;
   logic [7:0]       p1_opacity;
 
   vsu_axis u_axis (
@@ -243,9 +243,9 @@ module vsu_pair_pipe (
   // halves.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [23:0] r1_lane_depth;
-    logic [24:0] a2_lane_cross_factor;
+    logic [26:0] a2_lane_cross_factor;
     logic        a2_lane_cross_negative;
-    logic [42:0] p1_lane_row_term;
+    logic [45:0] p1_lane_row_term;
     logic [12:0] e2_lane_stored;
 
     if (HALVES == 1) begin : g_whole

@@ -340,15 +340,15 @@ module vsu_splat_in
   // --------------------------------------------------------------------------
   // F7: log radii and radii
   // --------------------------------------------------------------------------
-  function automatic logic [12:0] radius(input logic [15:0] log_sum, input logic [12:0] log_dm);
+  function automatic logic [15:0] radius(input logic [15:0] log_sum, input logic [12:0] log_dm);
     logic [15:0] log_radius;
     log_radius = 16'($signed(log_sum - {3'd0, log_dm}) >>> 1);
-    if (log_radius[15])              return 13'd0;
-    else if (log_radius >= 16'd3328) return 13'd8191;
-    else                             return 13'((21'({1'b1, log_radius[7:0]}) << log_radius[11:8]) >> 8);
+    if (log_radius[15])              return 16'd0;
+    else if (log_radius >= 16'd4096) return 16'd65535;
+    else                             return 16'((24'({1'b1, log_radius[7:0]}) << log_radius[11:8]) >> 8);
   endfunction
 
-  logic [12:0] f7_radius_x, f7_radius_y;
+  logic [15:0] f7_radius_x, f7_radius_y;
   logic        f7_shape;
   logic [31:0] f7_nearer;
 
@@ -371,10 +371,10 @@ module vsu_splat_in
   assign center_y = 18'($signed(stage_record[7][REC_CENTER_Y +: 16]));
 
   always_ff @(posedge core_clk) begin
-    f8_x_low  <= center_x - $signed({5'd0, f7_radius_x});
-    f8_x_high <= center_x + $signed({5'd0, f7_radius_x});
-    f8_y_low  <= center_y - $signed({5'd0, f7_radius_y});
-    f8_y_high <= center_y + $signed({5'd0, f7_radius_y});
+    f8_x_low  <= center_x - $signed({2'd0, f7_radius_x});
+    f8_x_high <= center_x + $signed({2'd0, f7_radius_x});
+    f8_y_low  <= center_y - $signed({2'd0, f7_radius_y});
+    f8_y_high <= center_y + $signed({2'd0, f7_radius_y});
     f8_shape  <= f7_shape;
     f8_nearer <= f7_nearer;
   end
