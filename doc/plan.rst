@@ -581,8 +581,10 @@ replaces it.
 ========
 
 The grid uses the platform's M1 and M2 rails, M5 and M6 straps, and a macro
-grid from the macros' M4 pins to M5. M7 straps carry the block's supply pins,
-because M8 and M9 belong to the top's grid. The register files are 6 um wide,
+grid from the macros' M4 pins to M5. M7 straps at a 5.4 um pitch carry the
+block's supply pins, because M8 and M9 belong to the top's grid. At twice that
+pitch the register files, which lie between two straps, had the worst drop
+(run r18). The register files are 6 um wide,
 so they get M5 straps of their own at a 1.08 um pitch, joined to the core's
 M6 straps. The macro grids' halo is 1 um, inside the 2 um row keep-out, so
 the first rail beside a macro keeps its vias to M5. The static drop is at most 2% of

@@ -10,13 +10,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---- standard cell grid
-# M7 straps carry the block pins. M8 and M9 belong to the top.
+# M7 straps carry the block pins. M8 and M9 belong to the top. At a 10.8 um pitch the register
+# files lay between M7 straps and their pins read 2.01% of static drop at sign-off, against
+# under 1% for the cells beside them (run r18). At 5.4 um the flow's own analysis of r18's
+# placement put them below the cells' worst (13.3 mV to under 9.3 mV).
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 5.4  -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
