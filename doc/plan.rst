@@ -365,13 +365,22 @@ period (47.6 ps for ``core_clk``) of the mean register latency, from which
 the port budgets count. After the tree is built, a leaf buffer whose port
 registers lie more than ``PORT_CLOCK_TOLERANCE`` (37 ps, by placement
 estimates) from the mean is fed from the net of its own clock and clock gate
-that brings them nearest the mean (flow/scripts/cts_post.tcl).
+that brings them nearest the mean (flow/scripts/port_leaves.tcl). The ECO
+stage does the same on the routed extraction for leaves more than
+``ECO_PORT_CLOCK_TOLERANCE`` (35 ps) off, because the routed tap wires across
+the depth SRAMs put the north depth registers 52.1 ps after the mean where
+the estimates had 24.8 ps at most (run r18).
 
-Where a point of the tree builder's H-tree falls on an SRAM, the tap lands
-at the macro's edge and its net crosses the macro to leaf buffers on the far
-side. After the tree, a tap that feeds three or more tree buffers and no
-register, and lies more than ``TAP_BUFFER_DISTANCE`` (40 um) from their
-centre, is moved to that centre (flow/scripts/tap_moves.tcl). Global routing
+Clock pins are held to 60 ps of slew at TT, and a leaf net's slew is mostly
+its wire's. After the tree, a tree buffer whose registers span more than
+``LEAF_SPLIT_SPAN`` (60 um, half-perimeter) is split in two
+(flow/scripts/leaf_splits.tcl), and a leaf buffer more than
+``LEAF_BUFFER_DISTANCE`` (40 um) from the centre of its registers is moved
+there. Where a point of the tree builder's H-tree falls on an SRAM, the tap
+lands at the macro's edge and its net crosses the macro to leaf buffers on
+the far side. A tap that feeds three or more tree buffers and no register,
+and lies more than ``TAP_BUFFER_DISTANCE`` (40 um) from their centre, is
+moved to that centre (flow/scripts/tree_moves.tcl). Global routing
 derates M2 and M3 by 0.25 and M4 to M7 by 0.10 (``GRT_LAYER_ADJUSTMENTS``):
 with 0.45 and 0.35 on M2 and M3, long nets and the tree's nets across the
 SRAMs were routed round long detours, and the routed clock reached some
@@ -520,15 +529,10 @@ are removed at the floorplan, and placement, the tree and the repairs insert
 revision B's own. Setup repair runs without gate cloning and pin swaps, and
 the scan chains keep the order in which revision A stitched them.
 
-The tree builder places the leaf buffers of the gated subtrees at the taps
-of its H-tree rather than at their registers. In revision B's shorter
-outline the farthest stood 83 um from the centre of its registers, and their
-clock slew missed the 60 ps limit at TT (run r12, on the netlist before
-section 3.6 took its present form). After the tree, a leaf
-buffer more than ``LEAF_BUFFER_DISTANCE`` (40 um) from that centre is moved
-there with the tree's dummy loads on its net (flow/revb/cts_post.tcl).
-Revision A's farthest leaf stood 53 um off in the same run and met the
-limit, so its flow is unchanged.
+The tree is built and its leaf buffers, taps and port leaves are moved as in
+revision A (section 6.1). In revision B's shorter outline the farthest leaf
+buffer had stood 83 um from the centre of its registers before the move was
+made, and their clock slew missed the 60 ps limit at TT (run r12).
 
 The die and core are revision A's, read from its database, with the south
 edge moved up by the strip. Both revisions keep revision A's die origin, so

@@ -122,9 +122,14 @@ export CTS_SDC_FILE           = $(PROJECT_ROOT)/constraints/vsu_func.sdc
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# A tap of the tree that feeds leaf buffers further than this (um) from their centre is moved
-# there after the tree (tap_moves.tcl, run r16).
-export TAP_BUFFER_DISTANCE = 40
+# After the tree, a tree buffer that drives only registers over a box wider than
+# LEAF_SPLIT_SPAN (um, half-perimeter) is split in two (leaf_splits.tcl). A leaf buffer further
+# than LEAF_BUFFER_DISTANCE (um, along x and y) from the centre of its registers, and a tap
+# further than TAP_BUFFER_DISTANCE from the centre of the leaf buffers it feeds, are moved
+# there (tree_moves.tcl, runs r12, r16 and r18).
+export LEAF_SPLIT_SPAN      = 60
+export LEAF_BUFFER_DISTANCE = 40
+export TAP_BUFFER_DISTANCE  = 40
 
 # SRAM clock pins are fed this many ps ahead of the mean flop latency of their clock, so that
 # the macros' 50 ps hold is met with little repair (run c2).
@@ -178,6 +183,11 @@ export ECO_SLEW_MARGIN  = 10
 export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_L
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+
+# The ECO stage feeds a leaf buffer from another net of its tree where its port registers lie
+# further than this from the mean latency on the routed extraction (port_leaves.tcl). Sign-off
+# allows 47.6 ps, and the new wire's delay is an estimate.
+export ECO_PORT_CLOCK_TOLERANCE = 35
 
 
 # ==============================================================================

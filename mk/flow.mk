@@ -52,12 +52,13 @@ PLACE_INPUTS     = $(call SETTINGS_UNTIL,Clock tree); cat flow/scripts/edge_rele
                      flow/scripts/scan_enable.tcl flow/scripts/place_repair.tcl \
                      flow/scripts/supply_connect.tcl
 CTS_INPUTS       = $(call SETTINGS_UNTIL,Routing and finishing); cat constraints/vsu_func.sdc \
-                     flow/scripts/cts_pre.tcl flow/scripts/tap_moves.tcl flow/scripts/cts_post.tcl flow/scripts/port_registers.tcl \
+                     flow/scripts/cts_pre.tcl flow/scripts/tree_moves.tcl flow/scripts/leaf_splits.tcl flow/scripts/cts_post.tcl flow/scripts/port_registers.tcl flow/scripts/port_leaves.tcl \
                      flow/scripts/scan_enable.tcl flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
 ROUTE_INPUTS     = $(call SETTINGS_UNTIL,ECO); cat flow/scripts/grt_layers.tcl flow/scripts/grt_timing.tcl
 ECO_FILES        = constraints/vsu_func.sdc flow/scripts/eco.tcl flow/scripts/eco_procs.tcl \
                      flow/scripts/eco_extract.tcl flow/scripts/spef_corners.tcl \
-                     flow/scripts/scan_enable.tcl flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl
+                     flow/scripts/scan_enable.tcl flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl \
+                     flow/scripts/port_registers.tcl flow/scripts/port_leaves.tcl
 ECO_INPUTS       = $(call SETTINGS_UNTIL,Settling); cat $(ECO_FILES)
 # The settling round's own files and settings rerun it alone, never the ECO stage before it.
 SETTLE_INPUTS    = $(call SETTINGS_UNTIL,Finishing); cat $(ECO_FILES) flow/scripts/eco_settle.tcl

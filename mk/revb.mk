@@ -71,7 +71,7 @@ REVB_PLACE_INPUTS     = $(call REVB_SETTINGS_UNTIL,Clock tree); cat flow/scripts
                           flow/scripts/scan_enable.tcl flow/scripts/place_repair.tcl \
                           flow/scripts/supply_connect.tcl flow/revb/repair_moves.tcl flow/revb/place_repair.tcl
 REVB_CTS_INPUTS       = $(call REVB_SETTINGS_UNTIL,Routing and finishing); cat constraints/vsu_func.sdc \
-                          flow/scripts/cts_pre.tcl flow/scripts/tap_moves.tcl flow/scripts/cts_post.tcl flow/scripts/port_registers.tcl \
+                          flow/scripts/cts_pre.tcl flow/scripts/tree_moves.tcl flow/scripts/leaf_splits.tcl flow/scripts/cts_post.tcl flow/scripts/port_registers.tcl flow/scripts/port_leaves.tcl \
                           flow/scripts/scan_enable.tcl \
                           flow/scripts/vt_plan.tcl flow/scripts/hold_causes.tcl \
                           flow/revb/repair_moves.tcl flow/revb/cts_post.tcl

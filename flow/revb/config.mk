@@ -71,7 +71,3 @@ undefine SCAN_ORDER_BIN
 
 export POST_CTS_TCL = $(REVB_SCRIPTS)/cts_post.tcl
 
-# A leaf buffer of the tree further than this (um, along x and y) from the centre of its
-# registers is moved there after the tree (cts_post.tcl). Revision A's farthest stood 53 um
-# away and met the clock slew limit; revision B's stood up to 83 um away in run r12.
-export LEAF_BUFFER_DISTANCE = 40

@@ -4,7 +4,14 @@
 
 set block [ord::get_db_block]
 
-source $::env(FLOW_SCRIPTS)/tap_moves.tcl
+source $::env(FLOW_SCRIPTS)/leaf_splits.tcl
+source $::env(FLOW_SCRIPTS)/tree_moves.tcl
+source $::env(FLOW_SCRIPTS)/port_leaves.tcl
+
+# ---- leaf buffers and taps at their loads
+split_wide_leaves $::env(LEAF_SPLIT_SPAN)
+move_tree_buffers leaf $::env(LEAF_BUFFER_DISTANCE)
+move_tree_buffers tap $::env(TAP_BUFFER_DISTANCE)
 
 # ---- tree buffers in SLVT
 # The tree is built from LVT buffers and then swapped in place to SLVT, which shares their
@@ -37,14 +44,6 @@ estimate_parasitics -placement
 # that write it (run c1). Each pin is fed instead from the buffered net of its own clock whose
 # latency, with the pin's own buffer and wire, comes nearest SRAM_CLOCK_LEAD ahead of the mean
 # flop latency, so the macro's 50 ps hold is met with little repair.
-proc slow_arrival {pin} {
-  set value [get_property [get_pins $pin] arrival_max_rise]
-  if {![string is double -strict $value]} {
-    return ""
-  }
-  return $value
-}
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -141,145 +140,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # ---- port registers near the mean latency
-# The registers at the ports must be clocked within 5% of the period of the mean register
-# latency. In run r4 the tree fed the east output queue and reset synchronizer from a leaf
-# whose parent stood 146 um away (+99.8 ps at SS), and the north depth registers 57 to 60 ps
-# late. A leaf buffer whose port registers lie over PORT_CLOCK_TOLERANCE from the mean is fed
-# instead from the buffered net of its own clock and gate whose arrival, with the new wire,
-# brings them nearest the mean.
-proc clock_driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# The net at the top of a clock net's domain: the clock port's net or a clock gate's output
-proc clock_domain_root {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set driver [clock_driver_iterm $net]
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set inst [$driver getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      return $net
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $net
-}
-
-source $::env(FLOW_SCRIPTS)/port_registers.tcl
-set port_registers [port_path_registers]
-
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set tolerance [expr {$::env(PORT_CLOCK_TOLERANCE) * 1e-12}]
-set moved 0
-dict for {clock pins} $latencies {
-  set all {}
-  dict for {pin corners} $pins {
-    if {[dict exists $corners slow]} {
-      lappend all [dict get $corners slow]
-    }
-  }
-  if {[llength $all] == 0} {
-    continue
-  }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-
-  # Port registers off the mean, by the leaf buffer that drives their clock pin
-  set leaves [dict create]
-  dict for {pin corners} $pins {
-    if {![dict exists $corners slow] || ![dict exists $port_registers [get_full_name [$pin instance]]]} {
-      continue
-    }
-    set off [expr {[dict get $corners slow] - $mean}]
-    if {abs($off) <= $tolerance} {
-      continue
-    }
-    set driver [clock_driver_iterm [[sta::sta_to_db_pin $pin] getNet]]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    dict lappend leaves [[$driver getInst] getName] [expr {$off * 1e12}]
-  }
-
-  # Each tap takes one leaf at most, so that the new loads do not slow a net's other sinks by
-  # much, and a leaf that moves is no tap for another.
-  set used_taps [dict create]
-  dict for {leaf_name offs} $leaves {
-    set leaf [$block findInst $leaf_name]
-    set input [$leaf findITerm A]
-    set off [expr {[tcl::mathop::+ {*}$offs] / [llength $offs]}]
-    set input_arrival [slow_arrival "$leaf_name/A"]
-    if {$input_arrival eq ""} {
-      continue
-    }
-    # Arrival at the leaf's input that would put its port registers on the mean
-    set wanted [expr {$input_arrival - $off}]
-    lassign [$input getAvgXY] found x y
-
-    # Buffered nets of the same clock and gate, outside the leaf
-    set taps {}
-    set queue [list [clock_domain_root [$input getNet]]]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      set driver [clock_driver_iterm $net]
-      # The SRAMs' own buffers are no taps
-      if {$driver ne "NULL" && ![dict exists $leaves [[$driver getInst] getName]]
-          && ![dict exists $used_taps [$net getName]]
-          && ![string match clkbuf_sram_* [[$driver getInst] getName]]
-          && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        set arrival [slow_arrival "[[$driver getInst] getName]/Y"]
-        if {$arrival ne ""} {
-          lassign [[$driver getInst] getLocation] tap_x tap_y
-          lappend taps [list $net $arrival $tap_x $tap_y]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && $inst ne $leaf && [regexp {^BUF} [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm Y] getNet]
-          if {$next ne "NULL"} {
-            lappend queue $next
-          }
-        }
-      }
-    }
-    set best ""
-    set best_cost inf
-    foreach tap $taps {
-      lassign $tap net arrival tap_x tap_y
-      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
-      set arrival  [expr {$arrival + $wire_ps_per_um * $distance}]
-      set cost     [expr {abs($arrival - $wanted) + 0.2 * $distance}]
-      if {$cost < $best_cost} {
-        set best [list $net $arrival $distance]
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} {
-      continue
-    }
-    lassign $best net arrival distance
-    # The port registers' new offset from the mean
-    set expected [expr {$arrival - $wanted}]
-    if {abs($expected) >= abs($off) - 10.0 || $net eq [$input getNet]} {
-      puts [format "Clock tree: %s keeps its parent (port registers %+.1f ps)" $leaf_name $off]
-      continue
-    }
-    $input disconnect
-    $input connect $net
-    dict set used_taps [$net getName] 1
-    incr moved
-    puts [format "Clock tree: %s (%d port registers at %+.1f ps) fed from %s, about %+.1f ps, %.1f um away" \
-      $leaf_name [llength $offs] $off [$net getName] $expected $distance]
-  }
-}
-if {$moved} {
+# In run r4 the tree fed the east output queue and reset synchronizer from a leaf whose parent
+# stood 146 um away (+99.8 ps at SS), and the north depth registers 57 to 60 ps late.
+if {[balance_port_leaves $::env(PORT_CLOCK_TOLERANCE) $wire_ps_per_um "Clock tree"]} {
   estimate_parasitics -placement
 }
 

@@ -17,7 +17,13 @@ puts "eco routed: $electrical_misses slew and capacitance misses"
 set port_misses [llength [unbuffered_ports $block]]
 puts "eco routed: $port_misses signal ports without a buffer"
 
-if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical_misses == 0 && $port_misses == 0} {
+source $::env(FLOW_SCRIPTS)/port_leaves.tcl
+set wire_ps_per_um 0.3
+set leaves_over [balance_port_leaves $::env(ECO_PORT_CLOCK_TOLERANCE) $wire_ps_per_um "eco routed" 0]
+puts "eco routed: $leaves_over leaf buffers with port registers over $::env(ECO_PORT_CLOCK_TOLERANCE) ps from the mean"
+
+if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical_misses == 0 && $port_misses == 0
+    && $leaves_over == 0} {
   puts "eco: setup, hold, slew and capacitance are met; the routed database is copied unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   file copy -force $::env(RESULTS_DIR)/5_4_eco_routed.spef $::env(RESULTS_DIR)/5_4_eco_repaired.spef
@@ -51,6 +57,14 @@ foreach bterm [unbuffered_ports $block] {
 # unrouted.
 estimate_parasitics -placement
 read_spef_corners $::env(RESULTS_DIR)/5_4_eco_routed.spef
+
+# ---- port registers near the mean latency
+# The tree stage balanced them on placement estimates. Routed, the long tap wires across the
+# depth SRAMs put the north depth registers 52.1 ps after the mean at SS in run r18, where the
+# estimates had 24.8 ps at most. Their leaves are balanced again on the routed extraction, and
+# the changed clock nets get guides with the repairs'.
+set moved [balance_port_leaves $::env(ECO_PORT_CLOCK_TOLERANCE) $wire_ps_per_um "eco"]
+puts "eco: $moved leaf buffers of port registers fed from another net"
 
 # Slew and capacitance first: the routed wires broke the 320 ps slew limit at clock gate
 # enables and scan enables (run r3 before this stage).
