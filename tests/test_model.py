@@ -121,8 +121,10 @@ def test_radius():
     assert radius(0) == 1
     assert radius(1505) == 60
     assert radius(1795) == 129
-    assert radius(13 * 256 - 1) == 8176
-    assert radius(13 * 256) == 8191
+    assert radius(13 * 256) == 8192
+    assert radius(16 * 256 - 1) == 65408
+    assert radius(16 * 256) == 65535
+    assert radius(20 * 256) == 65535
 
 
 def test_scaled_shifts_are_floors():
@@ -396,6 +398,8 @@ def test_box_bounds_distances_and_terms():
     splats = [random_conic_splat(rng, 0.3, 6.0) for _ in range(300)]
     splats += [random_conic_splat(rng, 0.5, 600.0, reach=(-8400, 8700)) for _ in range(300)]
     splats += [edge_splat(rng) for _ in range(100)]
+    splats += [Splat(1, 0, 255, 0x0001, 0, 0x0001, cx, cy) for cx in (-32768, 32767)
+               for cy in (-32768, 32767)]
     widest = [0, 0]
     for splat in splats:
         box = footprint(splat)
@@ -404,13 +408,25 @@ def test_box_bounds_distances_and_terms():
         rx, ry = radii(splat)
         for k in box_subtiles(box):
             for p in range(8):
-                dx, dy, a_term, c_term, b_term, _ = exact_terms(splat, 4 * (k % 4) + p % 4,
+                dx, dy, a_term, c_term, b_term, q = exact_terms(splat, 4 * (k % 4) + p % 4,
                                                                 2 * (k // 4) + p // 4)
-                assert abs(dx) <= rx + 48 < 1 << 14 and abs(dy) <= ry + 16 < 1 << 14
-                assert a_term < 1 << 43 and c_term < 1 << 43 and b_term < 1 << 44
+                assert abs(dx) <= rx + 48 and abs(dy) <= ry + 16
+                assert a_term < 1 << 46 and c_term < 1 << 46 and b_term < 1 << 47
+                assert -(1 << 47) <= q < 1 << 47
                 widest[0] = max(widest[0], abs(dx))
                 widest[1] = max(widest[1], abs(dy))
-    assert widest == [8191 + 48, 8191 + 16]
+    assert widest == [33016, 33016]
+
+
+@pytest.mark.parametrize("half", [0x7bff, 0x7c00])
+def test_largest_terms_of_the_format(half):
+    # DX = DY = 33016 at pixel (15, 15) from the corner of the centre field
+    splat = Splat(1, 0, 255, half, half, half, -32768, -32768)
+    dx, dy, a_term, c_term, b_term, _ = exact_terms(splat, 15, 15)
+    assert dx == dy == 33016 < 1 << 16
+    assert dx * dx < 1 << 31
+    assert a_term == c_term == 2047 * 33016 * 33016 << 4
+    assert 1 << 45 < a_term < 1 << 46 and 1 << 46 < b_term < 1 << 47
 
 
 # ==============================================================================
