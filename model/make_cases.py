@@ -1004,11 +1004,12 @@ RANGE_RECORDS = [
 
 FORMAT_CORNERS = [(-32768, 128), (32767, 100), (128, -32768), (-32768, 32767)]
 
-HALF_BITS    = 14
+HALF_BITS    = 16
 ADDEND_BITS  = 11
 CARRY_RIPPLE = 10
 
-EXPONENT_TILES = len(RANGE_RECORDS) + 3
+CARRY_TILE     = len(RANGE_RECORDS) + 1
+EXPONENT_TILES = CARRY_TILE + 2
 
 
 def clamped_exponents(splat, subtile):
@@ -1080,8 +1081,8 @@ def far_splat(rng, ident):
 def join_ripple(mantissa, distance):
     """How many bits of the high half, from bit ADDEND_BITS up, take a carry in the join.
 
-    A column or row product is formed in halves of the square, mantissa * (square >> 14)
-    and mantissa * (square mod 2^14), and joined as high * 2^14 + low. Only the top
+    A column or row product is formed in halves of the square, mantissa * (square >> 16)
+    and mantissa * (square mod 2^16), and joined as high * 2^16 + low. Only the top
     ADDEND_BITS bits of the low half reach the high half, so a carry above them runs on
     through the ones of the high half alone.
     """
@@ -1093,26 +1094,39 @@ def join_ripple(mantissa, distance):
 
 
 def carry_splat(rng, ident, axis, index):
-    """A broad splat centred 256 to 512 pixels off the tile along `axis`.
+    """A long splat centred 256 to 2040 pixels off the tile on one axis, its long axis across it.
 
     Its term of column or row `index` of a subtile takes a carry across CARRY_RIPPLE bits
-    of the join at a lit pixel. The conic on the far axis is subnormal, so a term joined
-    near 2^34 scales to an exponent of about 512 and still lights the pixel.
+    of the join at a lit pixel. Such a term is 2^11 or more even at the smallest conic
+    exponent, far past the cut-off, so the cross term is made to cancel most of it at that
+    pixel. The three conic values have exponent field 1, so each is its own mantissa.
     """
     step = 4 if axis == "column" else 2
     while True:
-        mantissa = rng.randint(256, 1023)
-        far = 128 + rng.choice([-1, 1]) * rng.randint(4096, 8191)
-        near = rng.randint(0, 255)
-        other = fp16(rng.uniform(0.004, 0.05))
+        mantissa, other = rng.randint(256, 2047), rng.randint(256, 2047)
+        far = 128 + rng.choice([-1, 1]) * rng.randint(4096, 32639)
+        positions = [position for position in range(index, 16, step)
+                     if join_ripple(mantissa, abs(16 * position + 8 - far)) >= CARRY_RIPPLE]
+        if not positions:
+            continue
+
+        # cross mantissa that leaves the exponent `lit` at the pixel on the long axis
+        position = rng.choice(positions)
+        along = 16 * position + 8 - far
+        term = (mantissa * along * along) >> 25
+        lit = rng.randint(40, 1200)
+        cross = math.isqrt(mantissa * other * (term - lit) // term)
+        across = round(along * cross / other) * rng.choice([-1, 1])
+        near = 16 * rng.randrange(16) + 8 - across
+        if not -32768 <= near <= 32767:
+            continue
+        sign = 1 ^ (along < 0) ^ (across < 0)
+        conic_b = sign << 15 | cross
         depth, opacity = rng.randrange(0x100000), rng.randint(128, 255)
         if axis == "column":
-            splat = Splat(ident, depth, opacity, mantissa, 0, other, far, near)
+            splat = Splat(ident, depth, opacity, mantissa, conic_b, other, far, near)
         else:
-            splat = Splat(ident, depth, opacity, other, 0, mantissa, near, far)
-        distances = [16 * position + 8 - far for position in range(index, 16, step)]
-        if max(join_ripple(mantissa, abs(distance)) for distance in distances) < CARRY_RIPPLE:
-            continue
+            splat = Splat(ident, depth, opacity, other, conic_b, mantissa, near, far)
 
         # a lit pixel on a rippling column or row
         box = footprint(splat)

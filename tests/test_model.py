@@ -758,15 +758,15 @@ def test_join_ripple_against_a_ripple_adder():
     import make_cases
     rng = random.Random(11)
     runs = set()
-    for _ in range(4000):
-        mantissa, distance = rng.randrange(2048), rng.randrange(1 << 14)
+    for _ in range(12000):
+        mantissa, distance = rng.randrange(2048), rng.randrange(33017)
         square = distance * distance
-        high, low = mantissa * (square >> 14), mantissa * (square % (1 << 14))
-        assert (high << 14) + low == mantissa * square
+        high, low = mantissa * (square >> 16), mantissa * (square % (1 << 16))
+        assert (high << 16) + low == mantissa * square
 
         # carries into bit 11 and up, one bit at a time
-        addend, carry, length = low >> 14, 0, 0
-        for bit in range(26):
+        addend, carry, length = low >> 16, 0, 0
+        for bit in range(27):
             if bit >= 11:
                 if not carry:
                     break
@@ -775,13 +775,13 @@ def test_join_ripple_against_a_ripple_adder():
             carry = (a & b) | (carry & (a ^ b))
         assert make_cases.join_ripple(mantissa, distance) == length
         runs.add(length)
-    assert make_cases.join_ripple(1, 16383) == 0
-    assert max(runs) >= 6
+    assert make_cases.join_ripple(1, 33016) == 0
+    assert max(runs) >= make_cases.CARRY_RIPPLE
 
 
 def test_carry_tile_lights_a_rippling_pixel_of_every_term():
     import make_cases
-    number = make_cases.EXPONENT_TILES - 2
+    number = make_cases.CARRY_TILE
     _, records = case_tiles("random")[number]
     assert records == make_cases.carry_splats()
     tile = tile_results("random")[number]
