@@ -689,10 +689,14 @@ def make_random():
     cross_rng = random.Random(0x5715)
     case.write(REG_THRESHOLD, 0)
     case.tile(cross_splats(cross_rng, Ids(cross_rng)), [depth_word([FAR] * 8)] * SUBTILES)
-    note = ("long, thin and far splats, carries across joined halves, random records, "
+    note = ("long, thin, far and wide splats, carries across joined halves, random records, "
             "the limits of every field")
     result = save("random", case, note)
-    assert result.tiles[EXPONENT_TILES - 1].culled == 0
+
+    # no exponent record culled, every field-end record lit
+    assert all(tile.culled == 0 for tile in result.tiles[:EXPONENT_TILES])
+    ends = result.tiles[FIELD_END_TILE]
+    assert len({beat.ident for beat in ends.beats if not beat.residual}) == len(ends.kept)
     return result
 
 
@@ -1002,14 +1006,26 @@ RANGE_RECORDS = [
     Splat(0x0f02, 0x000100, 255, 0x0470, 0x880b, 0x0be6, 4371, 3929),
 ]
 
+# Splats wider than 512 pixels that light a tile over 512 pixels from their centre
+RADIUS_RECORDS = [
+    # sigma about 512 pixels, centre 1,000 pixels left of the tile
+    Splat(0x0f03, 0x000100, 255, 0x0040, 0x0000, 0x0040, -16000, 128),
+    # sigma about 600 pixels, centre 600 pixels up and left of the tile
+    Splat(0x0f04, 0x000100, 255, 0x002f, 0x0000, 0x002f, -9600, -9600),
+]
+
 FORMAT_CORNERS = [(-32768, 128), (32767, 100), (128, -32768), (-32768, 32767)]
+FIELD_ENDS     = (-32768, 32767)
 
 HALF_BITS    = 16
 ADDEND_BITS  = 11
 CARRY_RIPPLE = 10
 
-CARRY_TILE     = len(RANGE_RECORDS) + 1
-EXPONENT_TILES = CARRY_TILE + 2
+RADIUS_TILE    = len(RANGE_RECORDS)
+CARRY_TILE     = RADIUS_TILE + len(RADIUS_RECORDS) + 1
+CORNER_TILE    = CARRY_TILE + 1
+FIELD_END_TILE = CORNER_TILE + 1
+EXPONENT_TILES = FIELD_END_TILE + 1
 
 
 def clamped_exponents(splat, subtile):
@@ -1062,8 +1078,8 @@ def thin_splat(rng, ident, angle):
 def far_splat(rng, ident):
     """A broad or long splat that lights the tile from a centre 128 to 2048 pixels away.
 
-    Only a centre within about 520 pixels of the tile gives a footprint, so most draws are
-    rejected. Every record kept has an alpha that clamped_exponents() changes.
+    Most draws do not reach the tile and are rejected. Every record kept has an alpha that
+    clamped_exponents() changes.
     """
     while True:
         distance = math.exp(rng.uniform(math.log(128.0), math.log(2048.0)))
@@ -1076,6 +1092,38 @@ def far_splat(rng, ident):
                          rng.uniform(0.0, math.pi))
         if lights_the_tile(splat) and clamp_changes(splat):
             return splat
+
+
+def field_end_splats(rng, ids):
+    """Wide splats centred at the ends of the centre field, two for each centre.
+
+    The centres are the four corners of the field and a point on each of its four edges.
+    Of each two, one is upright and one is long and rotated, so it has a cross term.
+    """
+    centres = [(cx, cy) for cx in FIELD_ENDS for cy in FIELD_ENDS]
+    centres += [(end, rng.randint(*FIELD_ENDS)) for end in FIELD_ENDS]
+    centres += [(rng.randint(*FIELD_ENDS), end) for end in FIELD_ENDS]
+    splats = []
+    for cx, cy in centres:
+        offset_x, offset_y = (128 - cx) / 16, (128 - cy) / 16
+        distance = math.hypot(offset_x, offset_y)
+        heading = math.atan2(offset_y, offset_x)
+        for rotated in (False, True):
+            while True:
+                if rotated:
+                    angle = heading + rng.uniform(-0.3, 0.3)
+                    sigma_u = distance * rng.uniform(0.35, 1.0)
+                    sigma_v = distance * rng.uniform(0.02, 0.2)
+                else:
+                    angle = 0.0
+                    sigma_u = distance * rng.uniform(0.3, 0.8)
+                    sigma_v = distance * rng.uniform(0.3, 0.8)
+                splat = gaussian(ids(), rng.randrange(0x100000), rng.randint(64, 255),
+                                 cx / 16, cy / 16, sigma_u, sigma_v, angle)
+                if lights_the_tile(splat) and (splat.conic_b & 0x7fff or not rotated):
+                    splats.append(splat)
+                    break
+    return splats
 
 
 def join_ripple(mantissa, distance):
@@ -1151,17 +1199,21 @@ def carry_splats():
 
 
 def exponent_tiles(case):
-    """The first tiles of the random case, whose alphas the clamp and the saturation change.
+    """The first tiles of the random case, on the exponent's width and the footprint's reach.
 
-    The three typed-in records come first, one tile each. A tile of thin splats follows,
-    those of 72 drawn over the half-turn whose alphas change and six whose alphas do not.
-    A tile of carry splats comes next. The last tile holds splats with far centres and
-    four culled records at the corners of the centre fields.
+    The three typed-in exponent records come first, one tile each, then the two typed-in
+    records wider than 512 pixels. A tile of thin splats follows, those of 72 drawn over
+    the half-turn whose alphas change and six whose alphas do not. A tile of carry splats
+    comes next, then a tile of splats with far centres and four records at the corners of
+    the centre fields. The last tile holds wide splats centred at the ends of the field.
     """
     words = [depth_word([FAR] * 8)] * SUBTILES
     for splat in RANGE_RECORDS:
         case.tile([splat], words)
     assert all(clamp_changes(splat) for splat in RANGE_RECORDS)
+    for splat in RADIUS_RECORDS:
+        case.tile([splat], words)
+    assert all(lights_the_tile(splat) for splat in RADIUS_RECORDS)
 
     # thin splats over the half-turn
     rng = random.Random(0x570f)
@@ -1182,9 +1234,17 @@ def exponent_tiles(case):
 
     # far centres, and records at the corners of the centre fields
     splats = [far_splat(rng, ids()) for _ in range(12)]
-    splats += [Splat(ids(), rng.randrange(0x100000), 255, 0x0001, 0, 0x0001, cx, cy)
-               for cx, cy in FORMAT_CORNERS]
+    corners = [Splat(ids(), rng.randrange(0x100000), 255, 0x0001, 0, 0x0001, cx, cy)
+             for cx, cy in FORMAT_CORNERS]
+    assert all(footprint(splat) == (0, 3, 0, 7) for splat in corners)
+    splats += corners
     rng.shuffle(splats)
+    case.tile(splats, words)
+
+    # wide splats at the ends of the field, from their own generator
+    end_rng = random.Random(0x5717)
+    splats = field_end_splats(end_rng, Ids(end_rng))
+    end_rng.shuffle(splats)
     case.tile(splats, words)
 
 

@@ -343,10 +343,13 @@ WIDE_TERM_RECORDS = [
 ]
 
 
-def exact_weight(splat, x, y):
+def exact_alpha(splat, x, y):
     q = max(0, min(4095, exact_exponent(splat, x, y)))
-    alpha = (round(255 * math.exp(-(q >> 3) / 32)) if q >> 3 < 200 else 0) * splat.opacity >> 8
-    return (4095 * alpha) >> 8
+    return (round(255 * math.exp(-(q >> 3) / 32)) if q >> 3 < 200 else 0) * splat.opacity >> 8
+
+
+def exact_weight(splat, x, y):
+    return (4095 * exact_alpha(splat, x, y)) >> 8
 
 
 def tile_weights(result):
@@ -427,6 +430,107 @@ def test_largest_terms_of_the_format(half):
     assert dx * dx < 1 << 31
     assert a_term == c_term == 2047 * 33016 * 33016 << 4
     assert 1 << 45 < a_term < 1 << 46 and 1 << 46 < b_term < 1 << 47
+
+
+# ==============================================================================
+# Splats wider than 512 pixels
+# ==============================================================================
+
+# Terms of pixel (0, 0), its alpha, and the range of weights over the tile, with T = 4095
+WIDE_RECORDS = [
+    # sigma about 512 pixels, centre 1,000 pixels left of the tile
+    (Splat(0x0f03, 0x000100, 255, 0x0040, 0x0000, 0x0040, -16000, 128),
+     (16008, -120, 488, 0, 0, 488), 37, (575, 591)),
+    # sigma about 600 pixels, centre 600 pixels up and left of the tile
+    (Splat(0x0f04, 0x000100, 255, 0x002f, 0x0000, 0x002f, -9600, -9600),
+     (9608, 9608, 129, 129, 0, 258), 93, (1439, 1487)),
+]
+
+
+def earlier_radius(level):
+    """radius() of the RTL before f0d8c62, which stopped at 8191 (512 pixels)."""
+    if level < 0:
+        return 0
+    if level >= 13 * 256:
+        return 8191
+    return ((256 + level % 256) << (level // 256)) >> 8
+
+
+def lit_outside(splat):
+    """Pixels of the tile with alpha above zero that the footprint box leaves out."""
+    box = footprint(splat)
+    inside = set(box_subtiles(box)) if box else set()
+    return [(x, y) for y in range(16) for x in range(16)
+            if (y // 2) * 4 + x // 4 not in inside and exact_alpha(splat, x, y)]
+
+
+def wide_far_splats():
+    """Splats 100 to 3000 pixels across, centred over 512 pixels off the tile on an axis."""
+    rng = random.Random(17)
+    splats = []
+    while len(splats) < 300:
+        splat = random_conic_splat(rng, 100.0, 3000.0, reach=(-32768, 32768))
+        if max(abs(splat.center_x - 128), abs(splat.center_y - 128)) > 8192 + 120:
+            splats.append(splat)
+    return splats
+
+
+@pytest.mark.parametrize("splat, terms, alpha, weights", WIDE_RECORDS)
+def test_wide_splat_lights_a_far_tile(splat, terms, alpha, weights):
+    assert exact_terms(splat, 0, 0) == terms
+    assert exact_alpha(splat, 0, 0) == alpha
+    assert (4095 * alpha) >> 8 == weights[1]
+
+    # every pixel of the tile against whole products
+    result = run(west([splat]), north(depth_tile()))
+    expected = {(x, y): exact_weight(splat, x, y) for x in range(16) for y in range(16)}
+    assert tile_weights(result) == expected
+    assert (min(expected.values()), max(expected.values())) == weights
+    assert result.status.culled == 0
+
+    # residual transmittance
+    residual = {}
+    for beat in result.beats:
+        if beat.residual:
+            for p, value in enumerate(unpack12(beat.weight)):
+                residual[(4 * (beat.subtile % 4) + p % 4, 2 * (beat.subtile // 4) + p // 4)] = value
+    assert residual == {pixel: 4095 - weight for pixel, weight in expected.items()}
+
+
+def test_random_case_opens_with_the_wide_records():
+    import make_cases
+    tiles, results = case_tiles("random"), tile_results("random")
+    for number, (splat, *_) in enumerate(WIDE_RECORDS, make_cases.RADIUS_TILE):
+        assert tiles[number] == (depth_tile(), [splat])
+        assert results[number].beats == run(west([splat]), north(depth_tile())).beats
+
+
+def test_earlier_radius_limit_culls_the_wide_records(monkeypatch):
+    import vsu_model
+    monkeypatch.setattr(vsu_model, "radius", earlier_radius)
+    for splat, *_ in WIDE_RECORDS:
+        result = run(west([splat]), north(depth_tile()))
+        assert result.status.culled == 1 and tile_weights(result) == {}
+        assert result.beats == run(west([]), north(depth_tile())).beats
+
+
+def test_footprint_holds_wide_splats_at_far_centres():
+    import make_cases
+    splats = wide_far_splats() + case_tiles("random")[make_cases.FIELD_END_TILE][1]
+    lighting = [splat for splat in splats if any(exact_alpha(splat, x, y)
+                                                 for x in range(16) for y in range(16))]
+    assert len(lighting) >= 100
+    assert [splat for splat in splats if lit_outside(splat)] == []
+
+
+def test_earlier_radius_limit_loses_lit_pixels(monkeypatch):
+    import make_cases
+    import vsu_model
+    splats = wide_far_splats() + case_tiles("random")[make_cases.FIELD_END_TILE][1]
+    monkeypatch.setattr(vsu_model, "radius", earlier_radius)
+    missed = [splat for splat in splats if lit_outside(splat)]
+    assert len(missed) >= 100
+    assert set(case_tiles("random")[make_cases.FIELD_END_TILE][1]) <= set(missed)
 
 
 # ==============================================================================
