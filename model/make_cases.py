@@ -1021,11 +1021,15 @@ HALF_BITS    = 16
 ADDEND_BITS  = 11
 CARRY_RIPPLE = 10
 
+BORROW_BITS = range(12, 21)
+LANE_COUNT  = 4
+
 RADIUS_TILE    = len(RANGE_RECORDS)
 CARRY_TILE     = RADIUS_TILE + len(RADIUS_RECORDS) + 1
 CORNER_TILE    = CARRY_TILE + 1
 FIELD_END_TILE = CORNER_TILE + 1
-EXPONENT_TILES = FIELD_END_TILE + 1
+BORROW_TILE    = FIELD_END_TILE + 1
+EXPONENT_TILES = BORROW_TILE + 1
 
 
 def clamped_exponents(splat, subtile):
@@ -1198,6 +1202,47 @@ def carry_splats():
     return [carry_splat(rng, ids(), axis, index) for axis, index in terms]
 
 
+def borrow_splat(rng, ident, bit, lane):
+    """A faint long splat whose q is exactly -1 at one pixel of `lane`, with B = 2^bit.
+
+    There A + C = 2^bit - 1, so the final sum borrows through every bit below `bit` and
+    stops there. A carry that a faulty prefix adder passes across that bit turns Q from 0
+    to 4095. The three conic values share one exponent, and A + C - B before truncation
+    is below 2, so the conic is nearly degenerate and its box is the whole tile. At
+    opacity 2 the pixel's alpha is 1/256, so a tile of these records leaves T high.
+    """
+    exponent = max(1, bit - 14)
+    target = 1 << (bit + 25 - exponent)
+    code = lambda mantissa: exponent << 10 | (mantissa - 1024)
+    while True:
+        # mantissas with ma mc - mb^2 small enough for the sum to come within 2 of B
+        mb = rng.randint(1024, 2047)
+        pairs = [(ma, -(-(mb * mb + 1) // ma)) for ma in range(max(1024, mb - 200), min(2047, mb + 200) + 1)]
+        pairs = [(ma, mc) for ma, mc in pairs if mc <= 2047 and (ma * mc - mb * mb) << (bit - 2) < mb * mb]
+        if not pairs:
+            continue
+        ma, mc = rng.choice(pairs)
+
+        # distances on the long axis that give B = 2^bit and A + C = 2^bit - 1
+        middle = round(math.sqrt(target * ma) / mb)
+        for dy in range(max(1, middle - 300), min(32000, middle + 300)):
+            dx = -(-target // (mb * dy))
+            if dx > 32000 or (mb * dx * dy) >> (25 - exponent) != 1 << bit:
+                continue
+            axis_sum = ((ma * dx * dx) >> (26 - exponent)) + ((mc * dy * dy) >> (26 - exponent))
+            if axis_sum != (1 << bit) - 1:
+                continue
+            x, y = lane + LANE_COUNT * rng.randrange(4), rng.randrange(16)
+            sign_x, sign_y = rng.choice([-1, 1]), rng.choice([-1, 1])
+            negative = 1 ^ (sign_x < 0) ^ (sign_y < 0)
+            splat = Splat(ident, 0x000100, 2, code(ma), negative << 15 | code(mb), code(mc),
+                          16 * x + 8 - sign_x * dx, 16 * y + 8 - sign_y * dy)
+            if not all(-32768 <= centre <= 32767 for centre in (splat.center_x, splat.center_y)):
+                continue
+            if footprint(splat) == (0, 3, 0, 7):
+                return splat
+
+
 def exponent_tiles(case):
     """The first tiles of the random case, on the exponent's width and the footprint's reach.
 
@@ -1205,7 +1250,8 @@ def exponent_tiles(case):
     records wider than 512 pixels. A tile of thin splats follows, those of 72 drawn over
     the half-turn whose alphas change and six whose alphas do not. A tile of carry splats
     comes next, then a tile of splats with far centres and four records at the corners of
-    the centre fields. The last tile holds wide splats centred at the ends of the field.
+    the centre fields, and a tile of wide splats centred at the ends of the field. The last
+    tile holds borrow splats, one for each bit of BORROW_BITS in each lane.
     """
     words = [depth_word([FAR] * 8)] * SUBTILES
     for splat in RANGE_RECORDS:
@@ -1245,6 +1291,14 @@ def exponent_tiles(case):
     end_rng = random.Random(0x5717)
     splats = field_end_splats(end_rng, Ids(end_rng))
     end_rng.shuffle(splats)
+    case.tile(splats, words)
+
+    # borrows through the final sum, from their own generator
+    borrow_rng = random.Random(0x5718)
+    borrow_ids = Ids(borrow_rng)
+    splats = [borrow_splat(borrow_rng, borrow_ids(), bit, lane)
+              for bit in BORROW_BITS for lane in range(LANE_COUNT)]
+    borrow_rng.shuffle(splats)
     case.tile(splats, words)
 
 

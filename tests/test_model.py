@@ -909,6 +909,23 @@ def test_carry_tile_lights_a_rippling_pixel_of_every_term():
     assert reached == set(terms)
 
 
+def test_borrow_tile_stops_a_borrow_at_every_bit_in_every_lane():
+    import make_cases
+    _, records = case_tiles("random")[make_cases.BORROW_TILE]
+    tile = tile_results("random")[make_cases.BORROW_TILE]
+    stopped = set()
+    for splat in records:
+        lit = tile_weights(replace(tile, beats=pair_beats(tile, splat.ident)))
+        for y in range(16):
+            for x in range(16):
+                _, _, a_term, c_term, b_term, q = exact_terms(splat, x, y)
+                if q == -1 and b_term & (b_term - 1) == 0 and lit.get((x, y)):
+                    assert a_term + c_term == b_term - 1
+                    stopped.add((b_term.bit_length() - 1, x % 4))
+    assert stopped == {(bit, lane) for bit in make_cases.BORROW_BITS
+                       for lane in range(make_cases.LANE_COUNT)}
+
+
 def test_workload_figures():
     folder = ROOT / "tests" / "cases" / "workload"
     result = run(read_west(folder / "sp.txt"), read_north(folder / "dp.txt"))
