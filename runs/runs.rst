@@ -77,6 +77,7 @@ r16    8600b99           global route        -110.6    -3,208      -67.8     0  
 g2     r14, r16 trees    global route        -22.1     -159        -15.3     0         n/a      n/a          n/a
 r17    6fb0064           global route        -82.3     -846        -24.7     0         n/a      n/a          n/a
 r18    6495d77           sign-off (FAIL)     +12.3     0           +2.7      0         0        99,904       n/a
+b4     f0d8c62           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -195,6 +196,9 @@ parasitics, g2's from its chosen trial (runs/g2_grt_detours.rst), as are
 r17's (the layer hook missing). Run r18 went from r16's tree to sign-off
 (runs/r18_reva.rst): its figures are the whole sign-off run's, which failed
 crossings in shift mode (global route: -22.6 ps, hold -9.9 ps).
+Run b4 is the bench of the cases of 1de3a15 on the RTL of f0d8c62 and on
+that of 4641d6f, and the coverage and mutant checks on f0d8c62
+(runs/b4_bench_radius.rst).
 
 2. Records
 ==========
@@ -227,6 +231,9 @@ crossings in shift mode (global route: -22.6 ps, hold -9.9 ps).
   route, the settling round in two rounds, and its whole sign-off run.
 * b3_bench_exponent.rst: the exponent tiles of the random case, their
   failures on the frozen RTL, and the mutant of the product join.
+* b4_bench_radius.rst: the random case's tiles of splats wider than 512
+  pixels, their failures on the RTL before f0d8c62, and the borrow tile
+  for the mutant of the final sum.
 * r14_reva.rst: revision A's layout of the full-width exponent, and the
   timer's crash on a second reference-pin input delay of ``scan_en``.
 * r18_reva.rst: revision A of the full-width exponent from r16's tree to
