@@ -117,9 +117,7 @@ and x << n is x * 2^n.
 The footprint is the subtile bounding box of the ellipse on which alpha
 reaches 1/255. It is computed at intake in integer arithmetic with a
 log-domain radius and a margin, so it contains that ellipse for every valid
-record whose half-widths are below the radius limit of 8191/16 pixel
-(512 pixels). A wider splat whose centre lies more than 512 pixels from a
-tile gets no footprint in that tile.
+record.
 
 The cut-off exponent comes from a table of opacity. A record with opacity 0
 or 1 has no footprint.
@@ -155,11 +153,13 @@ pixel follows from LX (and RY from LY alike).
 .. code-block:: text
 
    LX < 0            RX = 0
-   LX >= 13 * 256    RX = 8191
+   LX >= 16 * 256    RX = 65535
    otherwise         RX = ((256 + (LX mod 256)) << (LX div 256)) >> 8
 
 The margin of 48/256 in log2 covers the error of lg and of the inverse, so
-RX is at least the true half-width of the ellipse, up to that limit. Subtile column sx
+RX is at least the true half-width of the ellipse. RX = 65535 (4,096 pixels)
+spans the whole centre field, so the saturated radius reaches every tile from
+every centre. Subtile column sx
 (0 to 3) and subtile row sy (0 to 7) belong to the footprint when these hold,
 with cx and cy the record's centre.
 
@@ -215,20 +215,21 @@ splat centre are taken in 1/16 pixel.
    DX = 16 x + 8 - cx
    DY = 16 y + 8 - cy
 
-A pixel of the footprint box lies in a column and a row that pass the tests of
-section 3.3, so ``|DX| <= RX + 48`` and ``|DY| <= RY + 16``, and both
-magnitudes fit in 14 bits. The column terms depend on DX alone and the row terms on DY alone,
-so they are formed once per pair for the four columns and two rows of the
-subtile. Each term is truncated and kept at full width. Only the sum q is
-clamped, so the exponent of every pixel of the box is exact up to the
-truncation of its three terms. The exponent q of the pixel is in units of
-1/256.
+The pixel centres lie between 8 and 248 and the splat centre between -32768
+and 32767, so ``|DX|`` and ``|DY|`` are at most 33,016 and fit in 16 bits.
+The column terms depend on DX alone and the row terms on DY alone, so they
+are formed once per pair for the four columns and two rows of the subtile.
+Each term is truncated and kept at full width. Only the sum q is clamped, so
+the exponent of every pixel of the box is exact up to the truncation of its
+three terms. The exponent q of the pixel is in units of 1/256. At every pixel
+of a footprint box q lies between -2^47 and 2^47, so it is formed as a
+48-bit two's-complement sum.
 
 .. code-block:: text
 
-   A(DX) = floor(ma * DX^2 * 2^(Ea - 26))             below 2^43
-   C(DY) = floor(mc * DY^2 * 2^(Ec - 26))             below 2^43
-   B     = floor(mb * |DX| * |DY| * 2^(Eb - 25))      below 2^44
+   A(DX) = floor(ma * DX^2 * 2^(Ea - 26))             below 2^46
+   C(DY) = floor(mc * DY^2 * 2^(Ec - 26))             below 2^46
+   B     = floor(mb * |DX| * |DY| * 2^(Eb - 25))      below 2^47
    sB    = sb xor (DX < 0) xor (DY < 0)
    q     = A + C + (sB ? -B : B)
    Q     = clamp(q, 0, 4095)
@@ -623,7 +624,7 @@ uncertainty, and hold at SS and FF with 10 ps.
 
 The RTL was frozen at commit 856541e, the RTL of runs p6 and c2 in runs/.
 From the freeze on, an RTL change needs a reason from a report, a review or
-a failing test. Three changes followed. Commit 260c7dc sets LANES to 4, the
+a failing test. Four changes followed. Commit 260c7dc sets LANES to 4, the
 size nearest the cell estimate after the trial synthesis (run s3). Commit
 f839ff6 opens the pair pipeline's control gate from flops, after the
 gate's enable missed setup by 49 ps in run c5. The third change keeps the
@@ -633,7 +634,12 @@ failed on the frozen RTL. There a long splat across the tile lost every
 weight, a thin one gave weight to pixels far from its axis, and a far centre
 moved every weight of the tile. Its products are built from carry-save rows
 and prefix adders (rtl/vsu_multiply.sv), since with the generic mapping
-the wider products missed the period by up to 79 ps at synthesis (run s4). The
-reason is written in the commit message of each change and in the run record
-that follows it. Timing that the flow can still reach
-by sizing, buffering, clock-tree work or placement is not a reason.
+the wider products missed the period by up to 79 ps at synthesis (run s4).
+Commit f0d8c62 raises the radius limit to 65535 and keeps 16 bits of the
+pixel distances (sections 3.3 and 3.6), because a splat wider than 512
+pixels got no footprint in tiles more than 512 pixels from its centre. On
+the earlier RTL two records of the bench case random, each a tile of its
+own, were culled and sent no pair beat (run b4). The reason is written in
+the commit message of each change and in the run record that follows it.
+Timing that the flow can still reach by sizing, buffering, clock-tree work
+or placement is not a reason.

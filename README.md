@@ -14,8 +14,8 @@ port and register description.
 ## Targets and results
 
 Revision A's figures come from run r18, `make signoff-reva` begun at
-commit 4be993d and finished at 6495d77 (runs/r18_reva.rst), and the coverage and mutant figures from the
-CI run of commit 02a6d2a. Revision B has not yet been laid out from the
+commit 4be993d and finished at 6495d77 (runs/r18_reva.rst), and the coverage and mutant figures from
+run b4 at commit 1de3a15 (runs/b4_bench_radius.rst). Revision B has not yet been laid out from the
 netlist of the full-width exponent.
 
 | Target | Specification | Revision A | Revision B |
@@ -31,22 +31,28 @@ netlist of the full-width exponent.
 | Port registers | within 47.6 ps of the mean clock latency | up to 52.1 ps at SS, 26 of 500 over (r18, FAIL) | not yet laid out |
 | Routing | M1 to M7, no overflow | no overflow, 0 router violations after each of the three detailed routes (r18) | not yet laid out |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL (r18): clocks (port-register skew 52.1 ps against 47.6 at SS, clock slew 73.8 ps against 60 at TT), ir (2.0106% against 2%) and crossings (shift mode, since mended in signoff/vsu.toml); die area pending | not run |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.7%; 29 of 30 and 15 of 20 (commit 02a6d2a) | same RTL |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.7%; 28 of 30 and 15 of 20 (run b4) | same RTL |
 
 ## Status
 
-The RTL was frozen at commit f839ff6 and changed at commit 429c458 (doc/plan.rst
-section 11). The frozen RTL clamped pixel distances and saturated the terms of
-the pair exponent, so a long splat across a tile lost its weights, a thin one
-lit pixels far from its axis, and a far centre moved every weight of the tile.
+The RTL was frozen at commit f839ff6 and changed at commits 429c458 and
+f0d8c62 (doc/plan.rst section 11). The frozen RTL clamped pixel distances
+and saturated the terms of the pair exponent, so a long splat across a tile
+lost its weights, a thin one lit pixels far from its axis, and a far centre
+moved every weight of the tile.
 The first tiles of the bench case `random` fail on that RTL and pass on the
 present one (runs/b3_bench_exponent.rst). The wider products are built from
 carry-save rows (rtl/vsu_multiply.sv), which leave every pipeline stage at
 least as much synthesis slack as the frozen RTL's worst stage had
-(runs/s4_exponent_width.rst).
+(runs/s4_exponent_width.rst). Commit f0d8c62 raised the footprint radius
+limit from 512 to 4,096 pixels, because a wider splat got no footprint in
+tiles more than 512 pixels from its centre. Tiles 3 and 4 of `random` fail
+on the RTL before it and pass on the present one (runs/b4_bench_radius.rst).
+Runs r14 to r18 laid out the RTL before f0d8c62, and no run has yet laid out
+the present RTL.
 Shift mode now times `scan_en` against both clocks at 10 ns.
 
-The first layouts of the present RTL (runs r14 and r15) read setup
+The first layouts of the full-width exponent (runs r14 and r15) read setup
 -261.8 ps at the routed extraction. The global router had sent long nets,
 and the clock tree's nets across the SRAMs, round long detours: the routed
 clock reached some leaf buffers 106 ps later than the tree's estimate.
@@ -90,10 +96,6 @@ all of them stay in the flow.
 
 Known weaknesses:
 
-- A splat whose half-width exceeds the radius limit of 512 pixels gets no
-  footprint in a tile more than 512 pixels from its centre, although the
-  tile lies inside its ellipse (doc/plan.rst section 3.3). This was found by
-  reasoning and shown with the model, and is not mended.
 - The flow's timer crashes when a port carries input delays against two
   clocks with reference pins and the SDC is read again after the tree
   (runs/r14_reva.rst, section 3). The flow therefore times `scan_en` against
