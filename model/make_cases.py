@@ -1217,8 +1217,10 @@ def borrow_splat(rng, ident, bit, lane):
     while True:
         # mantissas with ma mc - mb^2 small enough for the sum to come within 2 of B
         mb = rng.randint(1024, 2047)
-        pairs = [(ma, -(-(mb * mb + 1) // ma)) for ma in range(max(1024, mb - 200), min(2047, mb + 200) + 1)]
-        pairs = [(ma, mc) for ma, mc in pairs if mc <= 2047 and (ma * mc - mb * mb) << (bit - 2) < mb * mb]
+        nearby = range(max(1024, mb - 200), min(2047, mb + 200) + 1)
+        pairs = [(ma, -(-(mb * mb + 1) // ma)) for ma in nearby]
+        pairs = [(ma, mc) for ma, mc in pairs
+                 if mc <= 2047 and (ma * mc - mb * mb) << (bit - 2) < mb * mb]
         if not pairs:
             continue
         ma, mc = rng.choice(pairs)
