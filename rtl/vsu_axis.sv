@@ -219,9 +219,9 @@ module vsu_axis (
 
   always_ff @(posedge clk_a2) begin
     for (int column = 0; column < 4; column++)
-      a2_dx_square[column] <= a1_dx_square[column][30:0];
+      a2_dx_square[column] <= 31'(a1_dx_square[column]);
     for (int row = 0; row < 2; row++)
-      a2_dy_square[row] <= a1_dy_square[row][30:0];
+      a2_dy_square[row] <= 31'(a1_dy_square[row]);
     a2_shift_a        <= a1_shift_a;
     a2_shift_c        <= a1_shift_c;
     a2_opacity        <= a1_opacity;
