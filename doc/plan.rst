@@ -569,18 +569,14 @@ strip        no west or east pin of revision A below the strip's top
 ===========  ================================================================
 
 The frozen netlist is netlist/vsu_reva.v.gz, written by ``make
-frozen-netlist`` at commit 20a3f56 from the final database of run r11t,
-whose whole sign-off run gave SIGNOFF PASS (runs/r11_make_signoff.rst). Run
-r12, ``make signoff`` from a clean checkout at 2c96623, rebuilt revision A's
-final database with the same SHA-256 and gave SIGNOFF PASS, and its final
-netlist equals the body of this file line for line (runs/r12_make_signoff.rst).
-Its SHA-256 is given below. This netlist is of the RTL before the present
-form of section 3.6, and revision A's signed-off run of the present RTL
-replaces it.
+frozen-netlist`` at commit 47676d7 from the final database of run r19,
+whose whole sign-off run gave SIGNOFF OPEN with the die area as its only
+open item (runs/r19_reva.rst). It is the netlist of the present RTL. Its
+SHA-256 is given below.
 
 .. code-block:: text
 
-   6b3ec583ea20dea74a2a48c8715bd6ca1624c25a30e5cd90df2c9deb5238d8c4  netlist/vsu_reva.v.gz
+   8ef883ae801ea94a4ead90a5b620ac153a6cbb5df07cf35540dcf13ac2555755  netlist/vsu_reva.v.gz
 
 9. Power
 ========

@@ -1,18 +1,18 @@
 name,figure,value
 vsu,bench_pair_rate_pct,97
-vsu,cell_area_um2,13902.2
-vsu,core_area_um2,35283.1
-vsu,die_area_um2,36186.4
-vsu,excepted_endpoints,39555
+vsu,cell_area_um2,14369.2
+vsu,core_area_um2,36251.7
+vsu,die_area_um2,37167.1
+vsu,excepted_endpoints,39975
 vsu,exceptions,21
-vsu,hold_slack_ns,0.002742
+vsu,hold_slack_ns,0.005136
 vsu,max_delays_ns,15.952
 vsu,period_ns,0.952
-vsu,power_mw,107.092
-vsu,setup_slack_ns,0.012257
-vsu,synth_cells,93128
-vsu,timed_endpoints,66351
-vsu,wire_length_um,586447
+vsu,power_mw,107.035
+vsu,setup_slack_ns,0.010154
+vsu,synth_cells,97025
+vsu,timed_endpoints,67051
+vsu,wire_length_um,584056
 vsu_revb,bench_pair_rate_pct,97
 vsu_revb,cell_area_um2,12159.4
 vsu_revb,core_area_um2,30257.3
