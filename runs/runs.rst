@@ -78,6 +78,7 @@ g2     r14, r16 trees    global route        -22.1     -159        -15.3     0  
 r17    6fb0064           global route        -82.3     -846        -24.7     0         n/a      n/a          n/a
 r18    6495d77           sign-off (FAIL)     +12.3     0           +2.7      0         0        99,904       n/a
 b4     f0d8c62           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
+r19    400b047           sign-off (OPEN)     +10.2     0           +5.1      0         0        103,514      14,369
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -199,6 +200,11 @@ crossings in shift mode (global route: -22.6 ps, hold -9.9 ps).
 Run b4 is the bench of the cases of 1de3a15 on the RTL of f0d8c62 and on
 that of 4641d6f, and the coverage and mutant checks on f0d8c62
 (runs/b4_bench_radius.rst).
+Run r19 is ``make signoff-reva`` from an empty work folder, the first layout
+of the RTL of f0d8c62 (runs/r19_reva.rst). Its figures are the whole
+sign-off run's, which gave SIGNOFF OPEN with the die area open; its cell
+count is checks/vt_share.tcl's on the final database (taps and fill left
+out).
 
 2. Records
 ==========
@@ -238,6 +244,9 @@ that of 4641d6f, and the coverage and mutant checks on f0d8c62
   timer's crash on a second reference-pin input delay of ``scan_en``.
 * r18_reva.rst: revision A of the full-width exponent from r16's tree to
   sign-off, the settling round cut to one, and the crossings of shift mode.
+* r19_reva.rst: revision A of the mended radius from an empty work folder
+  to SIGNOFF OPEN, with the flow's changes for r18's drop, clock slew and
+  port-register misses.
 * g2_grt_detours.rst: the routed tree's late leaves traced to detoured
   routes, the tap moves of r16, and the global-routing trials behind the
   present layer shares.

@@ -9,29 +9,30 @@ It evaluates one pair (eight pixels) in two slots on four lanes, so at most
 one pair every other cycle, at 1.05 GHz in ASAP7, with 13 SRAM macros. doc/plan.rst is the specification and doc/interface.rst the
 port and register description.
 
-![Revision A of the full-width exponent, routed and repaired, run r18, cells coloured by unit, fill left out](runs/img/vsu_r18_6_final.png)
+![Revision A, routed and repaired, run r19, cells coloured by unit, fill left out](runs/img/vsu_r19_6_final.png)
 
 ## Targets and results
 
-Revision A's figures come from run r18, `make signoff-reva` begun at
-commit 4be993d and finished at 6495d77 (runs/r18_reva.rst), and the coverage and mutant figures from
-run b4 at commit 1de3a15 (runs/b4_bench_radius.rst). Revision B has not yet been laid out from the
-netlist of the full-width exponent.
+Revision A's figures come from run r19, `make signoff-reva` begun at
+commit 400b047 from an empty work folder, with synthesis of the RTL of
+f0d8c62 and sign-off at 47676d7 (runs/r19_reva.rst). Revision B has not yet
+been laid out from the present netlist.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +12.3 ps at SS, hold +2.7 ps at FF (sign-off, r18); scan_en in shift mode: setup 5.1 ns, hold +26.3 ps | not yet laid out |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +10.2 ps at SS, hold +5.1 ps at FF (sign-off, r19); scan_en in shift mode: setup 4.83 ns, hold +17.8 ps | not yet laid out |
 | Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | not yet laid out |
-| Size | about 50,000 cells (estimate), at most 100,000 | 93,141 at synthesis, 99,904 in the final database (r18, counted by checks/vt_share.tcl, taps and fill left out) | not yet laid out |
-| Utilization | 50% at the start of placement (B: about 55%) | 50.01% at the floorplan | not yet laid out |
-| Outline | about 1.6:1; die area at most 33,250 um2 | 239.328 x 151.200 um, 36,186 um2, over the locked limit (pending) | 239.328 x 142.560 um planned, south edge 8.64 um up |
+| Size | about 50,000 cells (estimate), at most 100,000 | 97,025 at synthesis, 103,514 in the final database (r19, counted by checks/vt_share.tcl, taps and fill left out) | not yet laid out |
+| Utilization | 50% at the start of placement (B: about 55%) | 50.00% at the floorplan, 55.67% final | not yet laid out |
+| Outline | about 1.6:1; die area at most 36,370 um2 | 242.352 x 153.360 um, 37,167 um2, over the locked limit (pending) | 242.352 x 144.720 um planned, south edge 8.64 um up |
 | Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed | not yet laid out |
-| SLVT share | at most 25% of cells | 2.13% (r18, final database) | not yet laid out |
-| IR drop | at most 2% per rail | 2.0106% on VDD (r18, FAIL) | not yet laid out |
-| Port registers | within 47.6 ps of the mean clock latency | up to 52.1 ps at SS, 26 of 500 over (r18, FAIL) | not yet laid out |
-| Routing | M1 to M7, no overflow | no overflow, 0 router violations after each of the three detailed routes (r18) | not yet laid out |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (r18): clocks (port-register skew 52.1 ps against 47.6 at SS, clock slew 73.8 ps against 60 at TT), ir (2.0106% against 2%) and crossings (shift mode, since mended in signoff/vsu.toml); die area pending | not run |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.7%; 28 of 30 and 15 of 20 (run b4) | same RTL |
+| SLVT share | at most 25% of cells | 2.17% (r19, final database) | not yet laid out |
+| IR drop | at most 2% per rail | 1.134% on VDD, 1.133% on VSS (r19) | not yet laid out |
+| Port registers | within 47.6 ps of the mean clock latency | 23.5 ps at SS (r19) | not yet laid out |
+| Clock slew | at most 60 ps at TT | 56.3 ps (r19) | not yet laid out |
+| Routing | M1 to M7, no overflow | no overflow, 0 router violations after each of the three detailed routes (r19) | not yet laid out |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (r19): 26 checks passed, die area open (signoff/pending) | not run |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.7%; 28 of 30 and 15 of 20 (r19) | same RTL |
 
 ## Status
 
@@ -39,60 +40,41 @@ The RTL was frozen at commit f839ff6 and changed at commits 429c458 and
 f0d8c62 (doc/plan.rst section 11). The frozen RTL clamped pixel distances
 and saturated the terms of the pair exponent, so a long splat across a tile
 lost its weights, a thin one lit pixels far from its axis, and a far centre
-moved every weight of the tile.
-The first tiles of the bench case `random` fail on that RTL and pass on the
-present one (runs/b3_bench_exponent.rst). The wider products are built from
-carry-save rows (rtl/vsu_multiply.sv), which leave every pipeline stage at
-least as much synthesis slack as the frozen RTL's worst stage had
-(runs/s4_exponent_width.rst). Commit f0d8c62 raised the footprint radius
-limit from 512 to 4,096 pixels, because a wider splat got no footprint in
-tiles more than 512 pixels from its centre. Tiles 3 and 4 of `random` fail
-on the RTL before it and pass on the present one (runs/b4_bench_radius.rst).
-Runs r14 to r18 laid out the RTL before f0d8c62, and no run has yet laid out
-the present RTL.
-Shift mode now times `scan_en` against both clocks at 10 ns.
+moved every weight of the tile (runs/b3_bench_exponent.rst). Before
+f0d8c62 a splat wider than 512 pixels got no footprint in tiles more than
+512 pixels from its centre. Tiles 3 and 4 of the bench case `random` fail on
+the RTL before f0d8c62 and pass on the present one
+(runs/b4_bench_radius.rst). Commit 47676d7 registers the same bits of the
+axis squares by a cast, for Icarus, and sign-off's equivalence check passed
+on it. Shift mode times `scan_en` against both clocks at 10 ns.
 
-The first layouts of the full-width exponent (runs r14 and r15) read setup
--261.8 ps at the routed extraction. The global router had sent long nets,
-and the clock tree's nets across the SRAMs, round long detours: the routed
-clock reached some leaf buffers 106 ps later than the tree's estimate.
-The flow now moves the tree's far taps to their leaf buffers and derates
-M2 and M3 by 0.25 and M4 to M7 by 0.10 at global routing, in place of 0.45
-and 0.35 on M2 and M3 (runs/g2_grt_detours.rst, doc/plan.rst section 6.1).
-Run r18 then read setup +4.4 ps and hold -19.6 ps at the routed extraction,
-and the ECO stage left +12.2 ps and -0.3 ps.
+Run r19 is the first layout of the present RTL. It carries three changes of
+the flow for the misses of run r18 (runs/r18_reva.rst), each traced in
+runs/r19_reva.rst:
 
-Run r18's whole sign-off run passed slack, corners, electrical,
-parasitics, equivalence, LVS, grid, routing, power, gate simulation and
-the bench, among others. It failed ir: 2.0106% of
-static drop on VDD at the third transmittance register file, against 2%,
-not traced. It failed clocks: the depth buffer's port
-registers are clocked up to 52.1 ps from the mean latency at SS (limit
-47.6 ps), and 19 clock pins see 73.8 ps of slew at TT (limit 60 ps). These
-need another layout of revision A and were not traced. It also failed
-crossings: shift mode now times `scan_en` rather than holding it,
-so the tool searched the reset ports' paths in that mode, and no entry
-listed them. Commit 40726af lists them for shift mode (scheme `other`,
-since scan mode passes the resets through), and `signoff run --only
-crossings` on r18's database then passed. The whole run has not been
-repeated with that entry, so revision A of the present RTL is not signed
-off (runs/r18_reva.rst). The own scripts passed on r18's final database:
-scan shift through 16 chains, SLVT share 2.13%, utilization, the floorplan
-check, the four-state run and the reset fan-out check.
+- M7 straps at a 5.4 um pitch, since the register files lay between straps
+  at 10.8 um (drop 2.0106% in r18, 1.134% in r19).
+- Leaf buffers moved to their registers and wide leaves split after the
+  tree, since a leaf stood 76 um from its registers (clock slew 73.8 ps at TT
+  in r18, 56.3 ps in r19).
+- The port registers' leaves balanced again on the routed extraction in the
+  ECO stage, since routed tap wires across the depth SRAMs put them 52.1 ps
+  off the mean in r18 (23.5 ps in r19; the stage found no leaf to move).
 
-The outline follows the 50% starting-utilization rule, and the mended netlist
-needs 36,186 um2, above the locked die-area limit of 33,250 um2, which was
-derived from the earlier netlist. That item stands in signoff/pending, so
-SIGNOFF OPEN is the best verdict either revision can reach until the lock
-is restated.
+Its whole sign-off run gave SIGNOFF OPEN. The only open item is the die
+area: the outline follows the 50% starting-utilization rule, and the present
+netlist needs 37,167 um2, above the locked 36,370 um2, which was derived from
+the netlist before f0d8c62. That item stands in signoff/pending, so SIGNOFF
+OPEN is the best verdict either revision can reach until the lock is
+restated. The own scripts passed on r19's final database: scan shift
+through 16 chains, SLVT share 2.17%, utilization, the floorplan check, the
+four-state run and the reset fan-out check.
 
-Revision A's figures in runs/signoff.csv are run r18's (commit 6495d77,
-SIGNOFF FAIL). The hand-off views (handoff/reva from run r12, handoff/revb
-from run r13), the frozen netlist in netlist/ and revision B's figures in
-runs/signoff.csv (run r13 at 0866a7f) are those of the RTL before 429c458. The frozen netlist is to be written
-from revision A's signed-off run of the present RTL, and revision B laid
-out again from it. None of the ECO scripts was written for one layout, so
-all of them stay in the flow.
+The frozen netlist in netlist/ is r19's (doc/plan.rst section 8.5).
+Revision B has not been laid out from it. Revision B's figures in
+runs/signoff.csv (run r13 at 0866a7f) and the hand-off views in handoff/revb
+(run r13) are of the RTL before 429c458. None of the ECO scripts was written
+for one layout, so all of them stay in the flow.
 
 Known weaknesses:
 
@@ -101,6 +83,10 @@ Known weaknesses:
   (runs/r14_reva.rst, section 3). The flow therefore times `scan_en` against
   `core_clk` only, and does not repair hold from it to the `cfg_clk` scan
   flops.
+- Mutant 31 of the mutant check, which drops carries into bit 46 of a
+  lane's A + C sum, survives. Across the cases and 20,000 random records
+  A + C stays below 2^26 at every pixel of a footprint box, so no case
+  reaches it (runs/b4_bench_radius.rst).
 
 Release 1.0 is not made.
 
