@@ -173,6 +173,8 @@ by unit, and runs/img/vsu_r19_6_final_clock.png its clock trees.
 ===========
 
 The frozen netlist was written from this run's final database (plan
-section 8.5). Revision B of it, its sign-off, equivalence and pin check,
-and revision B's hand-off views are not yet made. The die area stays open:
+section 8.5), and revision A's hand-off views from it (``make handoff
+REV=reva HANDOFF_RUN=r19``, then ``make check-views REV=reva``: VIEWS PASS,
+9 items). Revision B of the frozen netlist, its sign-off, equivalence and
+pin check, and revision B's hand-off views are not yet made. The die area stays open:
 the lock's 36,370 um2 is the outline of the netlist before f0d8c62.

@@ -1,4 +1,4 @@
-# Copied from constraints/vsu_shift.sdc by make handoff REV=reva (flow/handoff/publish.sh), run r12
+# Copied from constraints/vsu_shift.sdc by make handoff REV=reva (flow/handoff/publish.sh), run r19
 # ==============================================================================
 # vsu_shift.sdc: scan shift mode constraints (ps, fF)
 # ==============================================================================
@@ -24,8 +24,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ==============================================================================
 
-# Every scan flop takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
 # Test mode passes the reset ports around their synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -79,6 +77,25 @@ set_input_delay  {*}$cfg_outside -max 3000 $cfg_inputs
 set_input_delay  {*}$cfg_outside -min 0    $cfg_inputs
 set_output_delay {*}$cfg_outside -max 3000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
+
+# ==============================================================================
+# Scan enable
+# ==============================================================================
+
+# ---- scan_en at every SE pin and clock gate, against the clock of each
+set shift_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 3000 $shift_enable
+set_input_delay {*}$core_outside -min 0    $shift_enable
+set_input_delay {*}$cfg_outside  -max 3000 -add_delay $shift_enable
+set_input_delay {*}$cfg_outside  -min 0    -add_delay $shift_enable
+
+# The tester sets scan_en up against the shift edges of both clocks. Launched against one
+# clock, it is bounded to one shift period at the other clock's flops. The crossings below
+# take away its hold relation there.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $shift_enable \
+  -to [get_clocks cfg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -through $shift_enable \
+  -to [get_clocks core_clk]
 
 # ==============================================================================
 # Resets

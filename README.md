@@ -70,10 +70,12 @@ restated. The own scripts passed on r19's final database: scan shift
 through 16 chains, SLVT share 2.17%, utilization, the floorplan check, the
 four-state run and the reset fan-out check.
 
-The frozen netlist in netlist/ is r19's (doc/plan.rst section 8.5).
-Revision B has not been laid out from it. Revision B's figures in
-runs/signoff.csv (run r13 at 0866a7f) and the hand-off views in handoff/revb
-(run r13) are of the RTL before 429c458. None of the ECO scripts was written
+The frozen netlist in netlist/ and the hand-off views in handoff/reva are
+r19's (doc/plan.rst section 8.5; `make handoff REV=reva HANDOFF_RUN=r19`,
+and `make check-views REV=reva` passed on them). Revision B has not been
+laid out from the frozen netlist. Revision B's figures in runs/signoff.csv
+(run r13 at 0866a7f) and the hand-off views in handoff/revb (run r13) are of
+the RTL before 429c458. None of the ECO scripts was written
 for one layout, so all of them stay in the flow.
 
 Known weaknesses:
