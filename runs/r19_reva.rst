@@ -169,12 +169,40 @@ die                                    242.352 x 153.360 um, 37,167 um2
 runs/img/vsu_r19_6_final.png shows the final database with cells coloured
 by unit, and runs/img/vsu_r19_6_final_clock.png its clock trees.
 
-6. Not done
+6. Revision B to global routing
+===============================
+
+Once the sign-off run had ended, ``make revb-grt`` in the same clone at
+769d092 laid out revision B from the frozen netlist, and ``make check-pins
+REVA_STAGE=`` compared its floorplan with r19's final database (the empty
+``REVA_STAGE`` keeps make from rebuilding revision A's stages, whose stamps
+the own checks had changed). The figures below are this partial run's.
+
+==================  ==============================================================
+Stage               Figures
+==================  ==============================================================
+floorplan           die 242.352 x 144.720 um (south edge 8.64 um up), 54.43%
+pin check           pin_check: 0 failed (8 items)
+placement           worst setup +1.1 ps after the placement repair
+clock tree          7 wide leaves split, 10 leaf buffers and 15 taps moved; worst
+                    setup +12.6 ps, hold +6.0 ps; 4,450 hold buffers; 2.20% SLVT
+                    of 97,870 logic cells
+global route        no overflow after 3 extra iterations, 749,964 um. Setup
+                    -35.6 ps, TNS -379.7 ps, hold -4.0 ps on global-route
+                    parasitics
+==================  ==============================================================
+
+Revision A read -23.6 ps at the same point and +4.3 ps on the routed
+extraction. Revision B's detailed route (``make revb-route``) was started
+after this and was still running when this record was written.
+
+7. Not done
 ===========
 
 The frozen netlist was written from this run's final database (plan
 section 8.5), and revision A's hand-off views from it (``make handoff
 REV=reva HANDOFF_RUN=r19``, then ``make check-views REV=reva``: VIEWS PASS,
-9 items). Revision B of the frozen netlist, its sign-off, equivalence and
-pin check, and revision B's hand-off views are not yet made. The die area stays open:
+9 items). Revision B's routing and repair, its sign-off and equivalence,
+its pin check on the final database, and its hand-off views are not yet
+made. The die area stays open:
 the lock's 36,370 um2 is the outline of the netlist before f0d8c62.

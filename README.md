@@ -15,22 +15,23 @@ port and register description.
 
 Revision A's figures come from run r19, `make signoff-reva` begun at
 commit 400b047 from an empty work folder, with synthesis of the RTL of
-f0d8c62 and sign-off at 47676d7 (runs/r19_reva.rst). Revision B has not yet
-been laid out from the present netlist.
+f0d8c62 and sign-off at 47676d7 (runs/r19_reva.rst). Revision B's come from
+run rb3, which laid it out from the present frozen netlist to global routing
+only (runs/r19_reva.rst, section 6).
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +10.2 ps at SS, hold +5.1 ps at FF (sign-off, r19); scan_en in shift mode: setup 4.83 ns, hold +17.8 ps | not yet laid out |
-| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | not yet laid out |
-| Size | about 50,000 cells (estimate), at most 100,000 | 97,025 at synthesis, 103,514 in the final database (r19, counted by checks/vt_share.tcl, taps and fill left out) | not yet laid out |
-| Utilization | 50% at the start of placement (B: about 55%) | 50.00% at the floorplan, 55.67% final | not yet laid out |
-| Outline | about 1.6:1; die area at most 36,370 um2 | 242.352 x 153.360 um, 37,167 um2, over the locked limit (pending) | 242.352 x 144.720 um planned, south edge 8.64 um up |
-| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed | not yet laid out |
-| SLVT share | at most 25% of cells | 2.17% (r19, final database) | not yet laid out |
-| IR drop | at most 2% per rail | 1.134% on VDD, 1.133% on VSS (r19) | not yet laid out |
-| Port registers | within 47.6 ps of the mean clock latency | 23.5 ps at SS (r19) | not yet laid out |
-| Clock slew | at most 60 ps at TT | 56.3 ps (r19) | not yet laid out |
-| Routing | M1 to M7, no overflow | no overflow, 0 router violations after each of the three detailed routes (r19) | not yet laid out |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +10.2 ps at SS, hold +5.1 ps at FF (sign-off, r19); scan_en in shift mode: setup 4.83 ns, hold +17.8 ps | -35.6 ps on global-route parasitics (rb3), not routed |
+| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | same netlist |
+| Size | about 50,000 cells (estimate), at most 100,000 | 97,025 at synthesis, 103,514 in the final database (r19, counted by checks/vt_share.tcl, taps and fill left out) | not yet routed |
+| Utilization | 50% at the start of placement (B: about 55%) | 50.00% at the floorplan, 55.67% final | 54.43% at the floorplan (rb3) |
+| Outline | about 1.6:1; die area at most 36,370 um2 | 242.352 x 153.360 um, 37,167 um2, over the locked limit (pending) | 242.352 x 144.720 um, 35,073 um2, south edge 8.64 um up (rb3 floorplan) |
+| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed | pin check passed on the floorplan (rb3) |
+| SLVT share | at most 25% of cells | 2.17% (r19, final database) | not yet routed |
+| IR drop | at most 2% per rail | 1.134% on VDD, 1.133% on VSS (r19) | not yet routed |
+| Port registers | within 47.6 ps of the mean clock latency | 23.5 ps at SS (r19) | not yet routed |
+| Clock slew | at most 60 ps at TT | 56.3 ps (r19) | not yet routed |
+| Routing | M1 to M7, no overflow | no overflow, 0 router violations after each of the three detailed routes (r19) | no overflow at global routing (rb3) |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (r19): 26 checks passed, die area open (signoff/pending) | not run |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.7%; 28 of 30 and 15 of 20 (r19) | same RTL |
 
@@ -72,8 +73,10 @@ four-state run and the reset fan-out check.
 
 The frozen netlist in netlist/ and the hand-off views in handoff/reva are
 r19's (doc/plan.rst section 8.5; `make handoff REV=reva HANDOFF_RUN=r19`,
-and `make check-views REV=reva` passed on them). Revision B has not been
-laid out from the frozen netlist. Revision B's figures in runs/signoff.csv
+and `make check-views REV=reva` passed on them). Revision B has been laid
+out from the frozen netlist to global routing only (run rb3: no overflow,
+setup -35.6 ps on global-route parasitics, pin check passed on its
+floorplan), so it has no sign-off yet. Revision B's figures in runs/signoff.csv
 (run r13 at 0866a7f) and the hand-off views in handoff/revb (run r13) are of
 the RTL before 429c458. None of the ECO scripts was written
 for one layout, so all of them stay in the flow.
