@@ -67,6 +67,12 @@ branch brought them nearer, so none moved:
    eco: clkbuf_3_1__f_pair_pipe\/u_trans_store\/clk_touched keeps its parent (port registers +39.9 ps)
    eco: 0 leaf buffers of port registers fed from another net
 
+So the ECO stage's balancing changed nothing in this run. The tree stage's
+balancing moved no leaf either (its eight leaves over 37 ps, the same
+``clk_touched`` leaves, kept their parents), so the port skew that sign-off
+read (section 5) is that of this layout's tree. Which of the tree changes,
+or the new placement, brought the north depth registers in was not traced.
+
 The stage buffered the 28 ports, repaired slew (27 buffers, 4 resized), ran
 setup repair (5 Vt swaps) and hold repair (215 hold buffers for 473
 endpoints), and routed every net again on the kept guides in 46 min:
