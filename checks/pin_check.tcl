@@ -276,18 +276,24 @@ proc run_checks {} {
     "[llength $b_order] of [llength $a_order] south pins on revision B's south edge, west to east as in revision A$first"
 
   # ---- revision A's side pins clear of the strip
+  # A pin on the strip's top edge lies on revision B's die edge, where its detailed route could
+  # not reach it (run rb3), so the side pins must start at revision B's core.
+  set floor [expr {$a_bottom + $strip}]
+  if {[dict exists $reva core]} {
+    set floor [expr {[lindex [dict get $reva core] 1] + $strip}]
+  }
   set inside {}
   foreach edge {west east} {
     foreach name [dict get $by_edge $edge] {
       set y [dict get $a_pins $name y]
-      if {$y < $a_bottom + $strip - $::tolerance} {
+      if {$y < $floor - $::tolerance} {
         lappend inside [format "%s:%.3f" $name $y]
       }
     }
   }
   set stray [dict get $by_edge none]
   verdict strip [expr {[llength $inside] == 0 && [llength $stray] == 0}] \
-    [format "no west or east pin of revision A below y = %.3f um%s%s" [expr {$a_bottom + $strip}] \
+    [format "no west or east pin of revision A below revision B's core, y = %.3f um%s%s" $floor \
        [expr {[llength $inside] ? "; inside: [lrange $inside 0 4]" : ""}] \
        [expr {[llength $stray] ? "; off every edge: [lrange $stray 0 4]" : ""}]]
 }

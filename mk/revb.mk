@@ -159,7 +159,25 @@ endef
 $(eval $(call pins_bad_case,pins_west_moved,west))
 $(eval $(call pins_bad_case,pins_south_swapped,south south_order))
 
-check-pins-bad: check-pins_west_moved check-pins_south_swapped
+# A case that edits a copy of revision A's database instead, checked against revision B's own
+check-pins_west_low: $(PIN_CHECK_STAGE) $(REVA_STAGE)
+	@mkdir -p $(PIN_BAD_DIR)
+	@SOURCE_DB=$(abspath $(REVA_DB)) BAD_DB=$(PIN_BAD_DIR)/pins_west_low.odb \
+	  $(REVB_OPENROAD) tests/cases/pins_west_low/edit.tcl > $(PIN_BAD_DIR)/pins_west_low.edit.log 2>&1 \
+	  || { cat $(PIN_BAD_DIR)/pins_west_low.edit.log; exit 1; }
+	@tail -1 $(PIN_BAD_DIR)/pins_west_low.edit.log
+	@PIN_REVA=$(PIN_BAD_DIR)/pins_west_low.odb PIN_REVB=$(PIN_CHECK_DB) \
+	  $(PIN_CHECK) > $(PIN_BAD_DIR)/pins_west_low.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(PIN_BAD_DIR)/pins_west_low.log; \
+	failed=$$(sed -n 's/^FAIL \([a-z_]*\) .*/\1/p' $(PIN_BAD_DIR)/pins_west_low.log | sort | tr '\n' ' '); \
+	if [ $$status -eq 1 ] && [ "$$failed" = "strip west " ] && grep -q '^pin_check: [0-9]* failed' $(PIN_BAD_DIR)/pins_west_low.log; then \
+	  echo "check-pins_west_low: the pin check fails on strip west alone, as it must"; \
+	else \
+	  echo "check-pins_west_low: the pin check did not fail as it must (status $$status, failed: $$failed, expected: strip west)"; \
+	  exit 1; \
+	fi
+
+check-pins-bad: check-pins_west_moved check-pins_south_swapped check-pins_west_low
 
 # Floorplan and pins from the frozen netlist, the pin check with its bad cases against
 # revision A's placed database (REVA_PIN_DB), and the early sign-off run on the floorplan.
