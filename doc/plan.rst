@@ -473,8 +473,11 @@ Revision B strip                    multiple of 2.16 um, at least 5% of the heig
 ==================================  ==============================================
 
 The revision B strip is the smallest multiple of 2.16 um (8 rows and 45 M4
-pitches) that is at least 5% of the die height. It holds no macro and no west
-or east pin in revision A. Rows and tracks start at the die origin in both
+pitches) that is at least 5% of the die height. It holds no macro in
+revision A, and revision A's west and east pins start one core margin above
+it, at revision B's core, because a pin on the strip's top edge lies on
+revision B's die edge and was not reached by its detailed route (run rb3).
+Rows and tracks start at the die origin in both
 revisions, so revision B's north, west and east pins keep revision A's
 coordinates exactly. South pins keep their order and move up by the strip's
 height.
@@ -565,7 +568,7 @@ north        every pin at revision A's coordinates, layer and size
 east         every pin at revision A's coordinates, layer and size
 south        every pin at revision A's x, layer and size, up by the strip
 south_order  south pins from west to east in revision A's order
-strip        no west or east pin of revision A below the strip's top
+strip        no west or east pin of revision A below revision B's core
 ===========  ================================================================
 
 The frozen netlist is netlist/vsu_reva.v.gz, written by ``make

@@ -188,7 +188,7 @@ the own checks had changed). The figures below are this partial run's.
 Stage               Figures
 ==================  ==============================================================
 floorplan           die 242.352 x 144.720 um (south edge 8.64 um up), 54.43%
-pin check           pin_check: 0 failed (8 items)
+pin check           pin_check: 0 failed (8 items), by the strip rule before 67579b8
 placement           worst setup +1.1 ps after the placement repair
 clock tree          7 wide leaves split, 10 leaf buffers and 15 taps moved; worst
                     setup +12.6 ps, hold +6.0 ps; 4,450 hold buffers; 2.20% SLVT
@@ -199,8 +199,31 @@ global route        no overflow after 3 extra iterations, 749,964 um. Setup
 ==================  ==============================================================
 
 Revision A read -23.6 ps at the same point and +4.3 ps on the routed
-extraction. Revision B's detailed route (``make revb-route``) was started
-after this and was still running when this record was written.
+extraction.
+
+``make revb-route`` then stopped in its first pass, after 6 min:
+
+.. code-block:: text
+
+   Failed to find a path between pin sp_data[113] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net sp_data[113] in worker of routeBox ( 0 8640 ) ( 3990 12630 ).
+
+r19's pin placement had put ``sp_data[113]`` at y = 8.640 um, on the top
+edge of the south strip, which is revision B's die edge, and four more west
+pins between it and revision B's core at 9.720 um. flow/scripts/pins.tcl
+started the side pins' range at the strip, and the pin check's strip item
+held them only to the strip, so both passed these pins. Commit 67579b8
+starts the side pins at revision B's core in both, with a bad case
+(tests/cases/pins_west_low). On r19's final database against rb3's
+floorplan the mended check fails:
+
+.. code-block:: text
+
+   FAIL strip        no west or east pin of revision A below revision B's core, y = 9.720 um; inside: {sp_data[113]:8.640} {sp_data[114]:8.736} {sp_data[115]:8.832} {sp_data[116]:8.928} {sp_data[117]:9.024}
+
+Revision B keeps revision A's side pins, so revision A must be laid out
+again from its floorplan before revision B can be routed, and the frozen
+netlist written again from that run.
 
 7. Not done
 ===========
@@ -208,7 +231,8 @@ after this and was still running when this record was written.
 The frozen netlist was written from this run's final database (plan
 section 8.5), and revision A's hand-off views from it (``make handoff
 REV=reva HANDOFF_RUN=r19``, then ``make check-views REV=reva``: VIEWS PASS,
-9 items). Revision B's routing and repair, its sign-off and equivalence,
-its pin check on the final database, and its hand-off views are not yet
-made. The die area stays open:
+9 items). Both were made before the pin fault of section 6 was found, and
+revision A's next layout will replace them. Revision B's routing and repair,
+its sign-off and equivalence, its pin check on the final database, and its
+hand-off views are not made. The die area stays open:
 the lock's 36,370 um2 is the outline of the netlist before f0d8c62.

@@ -79,7 +79,7 @@ r17    6fb0064           global route        -82.3     -846        -24.7     0  
 r18    6495d77           sign-off (FAIL)     +12.3     0           +2.7      0         0        99,904       n/a
 b4     f0d8c62           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
 r19    400b047           sign-off (OPEN)     +10.2     0           +5.1      0         0        103,514      14,369
-rb3    r19 netlist       global route, B     -35.6     -380        -4.0      0         n/a      n/a          n/a
+rb3    r19 netlist       detailed route, B   -35.6     -380        -4.0      0         stop     n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -205,9 +205,9 @@ Run r19 is ``make signoff-reva`` from an empty work folder, the first layout
 of the RTL of f0d8c62 (runs/r19_reva.rst). Its figures are the whole
 sign-off run's, which gave SIGNOFF OPEN with the die area open; its cell
 count is checks/vt_share.tcl's on the final database (taps and fill left
-out). Run rb3 is revision B from r19's frozen netlist to global
-routing, with its figures on global-route parasitics (runs/r19_reva.rst,
-section 6).
+out). Run rb3 is revision B from r19's frozen netlist, with its
+figures on global-route parasitics. Its detailed route stopped at a west pin
+that r19 had placed on revision B's die edge (runs/r19_reva.rst, section 6).
 
 2. Records
 ==========

@@ -16,8 +16,9 @@ port and register description.
 Revision A's figures come from run r19, `make signoff-reva` begun at
 commit 400b047 from an empty work folder, with synthesis of the RTL of
 f0d8c62 and sign-off at 47676d7 (runs/r19_reva.rst). Revision B's come from
-run rb3, which laid it out from the present frozen netlist to global routing
-only (runs/r19_reva.rst, section 6).
+run rb3, which laid it out from r19's frozen netlist to global routing; its
+detailed route stopped at a pin that r19 placed on revision B's die edge
+(runs/r19_reva.rst, section 6).
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
@@ -26,7 +27,7 @@ only (runs/r19_reva.rst, section 6).
 | Size | about 50,000 cells (estimate), at most 100,000 | 97,025 at synthesis, 103,514 in the final database (r19, counted by checks/vt_share.tcl, taps and fill left out) | not yet routed |
 | Utilization | 50% at the start of placement (B: about 55%) | 50.00% at the floorplan, 55.67% final | 54.43% at the floorplan (rb3) |
 | Outline | about 1.6:1; die area at most 36,370 um2 | 242.352 x 153.360 um, 37,167 um2, over the locked limit (pending) | 242.352 x 144.720 um, 35,073 um2, south edge 8.64 um up (rb3 floorplan) |
-| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed | pin check passed on the floorplan (rb3) |
+| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed; five west pins below revision B's core (mended check fails) | rb3's detailed route stopped at sp_data[113] on its die edge |
 | SLVT share | at most 25% of cells | 2.17% (r19, final database) | not yet routed |
 | IR drop | at most 2% per rail | 1.134% on VDD, 1.133% on VSS (r19) | not yet routed |
 | Port registers | within 47.6 ps of the mean clock latency | 23.5 ps at SS (r19) | not yet routed |
@@ -73,10 +74,14 @@ four-state run and the reset fan-out check.
 
 The frozen netlist in netlist/ and the hand-off views in handoff/reva are
 r19's (doc/plan.rst section 8.5; `make handoff REV=reva HANDOFF_RUN=r19`,
-and `make check-views REV=reva` passed on them). Revision B has been laid
-out from the frozen netlist to global routing only (run rb3: no overflow,
-setup -35.6 ps on global-route parasitics, pin check passed on its
-floorplan), so it has no sign-off yet. Revision B's figures in runs/signoff.csv
+and `make check-views REV=reva` passed on them). Revision B was laid out
+from the frozen netlist to global routing (run rb3: no overflow, setup
+-35.6 ps on global-route parasitics), and its detailed route stopped at
+`sp_data[113]`, which r19 had placed on revision B's die edge. Commit 67579b8
+starts revision A's side pins at revision B's core and holds the pin check
+to it, which r19's pins fail. Revision A must therefore be laid out again
+from its floorplan, and the frozen netlist and hand-off views written again,
+before revision B can be routed and signed off. Revision B's figures in runs/signoff.csv
 (run r13 at 0866a7f) and the hand-off views in handoff/revb (run r13) are of
 the RTL before 429c458. None of the ECO scripts was written
 for one layout, so all of them stay in the flow.
