@@ -134,17 +134,19 @@ check-pins: $(PIN_CHECK_STAGE) $(REVA_STAGE)
 	@PIN_REVA=$(abspath $(REVA_DB)) PIN_REVB=$(PIN_CHECK_DB) $(PIN_CHECK) > $(REVB_DIR)/pin_check.log 2>&1; \
 	status=$$?; cat $(REVB_DIR)/pin_check.log; exit $$status
 
-# $(1) case in tests/cases, $(2) the items that must fail. The case edits a copy of revision
-# B's database; the check must fail on exactly those items and pass every other.
+# $(1) case in tests/cases, $(2) the items that must fail, $(3) the revision whose database the
+# case edits a copy of (reva or revb). The check must fail on exactly those items and pass
+# every other.
 define pins_bad_case
 .PHONY: check-$(1)
 check-$(1): $(PIN_CHECK_STAGE) $(REVA_STAGE)
 	@mkdir -p $(PIN_BAD_DIR)
-	@SOURCE_DB=$(PIN_CHECK_DB) BAD_DB=$(PIN_BAD_DIR)/$(1).odb \
+	@SOURCE_DB=$(if $(filter reva,$(3)),$(abspath $(REVA_DB)),$(PIN_CHECK_DB)) BAD_DB=$(PIN_BAD_DIR)/$(1).odb \
 	  $(REVB_OPENROAD) tests/cases/$(1)/edit.tcl > $(PIN_BAD_DIR)/$(1).edit.log 2>&1 \
 	  || { cat $(PIN_BAD_DIR)/$(1).edit.log; exit 1; }
 	@tail -1 $(PIN_BAD_DIR)/$(1).edit.log
-	@PIN_REVA=$(abspath $(REVA_DB)) PIN_REVB=$(PIN_BAD_DIR)/$(1).odb \
+	@PIN_REVA=$(if $(filter reva,$(3)),$(PIN_BAD_DIR)/$(1).odb,$(abspath $(REVA_DB))) \
+	  PIN_REVB=$(if $(filter reva,$(3)),$(PIN_CHECK_DB),$(PIN_BAD_DIR)/$(1).odb) \
 	  $(PIN_CHECK) > $(PIN_BAD_DIR)/$(1).log 2>&1; status=$$$$?; \
 	grep -E '^(PASS|FAIL)' $(PIN_BAD_DIR)/$(1).log; \
 	failed=$$$$(sed -n 's/^FAIL \([a-z_]*\) .*/\1/p' $(PIN_BAD_DIR)/$(1).log | sort | tr '\n' ' '); \
@@ -156,26 +158,9 @@ check-$(1): $(PIN_CHECK_STAGE) $(REVA_STAGE)
 	fi
 endef
 
-$(eval $(call pins_bad_case,pins_west_moved,west))
-$(eval $(call pins_bad_case,pins_south_swapped,south south_order))
-
-# A case that edits a copy of revision A's database instead, checked against revision B's own
-check-pins_west_low: $(PIN_CHECK_STAGE) $(REVA_STAGE)
-	@mkdir -p $(PIN_BAD_DIR)
-	@SOURCE_DB=$(abspath $(REVA_DB)) BAD_DB=$(PIN_BAD_DIR)/pins_west_low.odb \
-	  $(REVB_OPENROAD) tests/cases/pins_west_low/edit.tcl > $(PIN_BAD_DIR)/pins_west_low.edit.log 2>&1 \
-	  || { cat $(PIN_BAD_DIR)/pins_west_low.edit.log; exit 1; }
-	@tail -1 $(PIN_BAD_DIR)/pins_west_low.edit.log
-	@PIN_REVA=$(PIN_BAD_DIR)/pins_west_low.odb PIN_REVB=$(PIN_CHECK_DB) \
-	  $(PIN_CHECK) > $(PIN_BAD_DIR)/pins_west_low.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL)' $(PIN_BAD_DIR)/pins_west_low.log; \
-	failed=$$(sed -n 's/^FAIL \([a-z_]*\) .*/\1/p' $(PIN_BAD_DIR)/pins_west_low.log | sort | tr '\n' ' '); \
-	if [ $$status -eq 1 ] && [ "$$failed" = "strip west " ] && grep -q '^pin_check: [0-9]* failed' $(PIN_BAD_DIR)/pins_west_low.log; then \
-	  echo "check-pins_west_low: the pin check fails on strip west alone, as it must"; \
-	else \
-	  echo "check-pins_west_low: the pin check did not fail as it must (status $$status, failed: $$failed, expected: strip west)"; \
-	  exit 1; \
-	fi
+$(eval $(call pins_bad_case,pins_west_moved,west,revb))
+$(eval $(call pins_bad_case,pins_south_swapped,south south_order,revb))
+$(eval $(call pins_bad_case,pins_west_low,strip west,reva))
 
 check-pins-bad: check-pins_west_moved check-pins_south_swapped check-pins_west_low
 

@@ -2,6 +2,8 @@
 # edit.tcl: two neighbouring south pins swapped
 # ==============================================================================
 
+source [file join [file dirname [file normalize [info script]]] .. pin_shapes.tcl]
+
 set db    [odb::dbDatabase_create]
 set block [[odb::read_db $db $::env(SOURCE_DB)] getChip]
 set block [$block getBlock]
@@ -28,20 +30,6 @@ set first  [lindex $south [expr {$index - 1}] 0]
 set second [lindex $south $index 0]
 
 # ---- each pin on the other's shape
-proc shape_of {bterm} {
-  set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-}
-
-proc reshape {bterm shape} {
-  set bpin   [lindex [$bterm getBPins] 0]
-  set status [$bpin getPlacementStatus]
-  odb::dbBPin_destroy $bpin
-  set bpin [odb::dbBPin_create $bterm]
-  $bpin setPlacementStatus $status
-  odb::dbBox_create $bpin {*}$shape
-}
-
 set first_shape  [shape_of $first]
 set second_shape [shape_of $second]
 reshape $first  $second_shape

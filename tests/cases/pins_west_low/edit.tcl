@@ -2,6 +2,8 @@
 # edit.tcl: revision A's lowest west pin moved down to the strip's top edge
 # ==============================================================================
 
+source [file join [file dirname [file normalize [info script]]] .. pin_shapes.tcl]
+
 set db    [odb::dbDatabase_create]
 set block [[odb::read_db $db $::env(SOURCE_DB)] getChip]
 set block [$block getBlock]
@@ -30,18 +32,9 @@ if {$chosen eq ""} {
 # Run r19 put sp_data[113] there, and revision B's detailed route could not reach it.
 set height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
 set strip  [expr {round(2.16 * ceil(0.05 * $height / 2.16 - 1e-9) * $dbu)}]
-set bpin   [lindex [$chosen getBPins] 0]
-set shape  [lindex [$bpin getBoxes] 0]
-set layer  [$shape getTechLayer]
-set step   [expr {[$die yMin] + $strip - [$shape yMin]}]
-
-set box    [list [$shape xMin] [expr {[$shape yMin] + $step}] [$shape xMax] [expr {[$shape yMax] + $step}]]
-set status [$bpin getPlacementStatus]
-odb::dbBPin_destroy $bpin
-set bpin [odb::dbBPin_create $chosen]
-$bpin setPlacementStatus $status
-odb::dbBox_create $bpin $layer {*}$box
+set step   [expr {[$die yMin] + $strip - $lowest}]
+shift_pin $chosen $step
 
 odb::write_db $db $::env(BAD_DB)
 puts [format "Moved %s by %.3f um to y = %.3f um" [$chosen getName] [expr {$step / double($dbu)}] \
-        [expr {[lindex $box 1] / double($dbu)}]]
+        [expr {([$die yMin] + $strip) / double($dbu)}]]

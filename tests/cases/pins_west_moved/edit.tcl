@@ -2,6 +2,8 @@
 # edit.tcl: one west pin moved up by one track
 # ==============================================================================
 
+source [file join [file dirname [file normalize [info script]]] .. pin_shapes.tcl]
+
 set db    [odb::dbDatabase_create]
 set block [[odb::read_db $db $::env(SOURCE_DB)] getChip]
 set block [$block getBlock]
@@ -44,12 +46,7 @@ if {$track eq ""} {
 }
 set step [expr {$track - $center}]
 
-set box    [list [$shape xMin] [expr {[$shape yMin] + $step}] [$shape xMax] [expr {[$shape yMax] + $step}]]
-set status [$bpin getPlacementStatus]
-odb::dbBPin_destroy $bpin
-set bpin [odb::dbBPin_create $chosen]
-$bpin setPlacementStatus $status
-odb::dbBox_create $bpin $layer {*}$box
+shift_pin $chosen $step
 
 odb::write_db $db $::env(BAD_DB)
 puts [format "Moved %s up by one %s track, %.3f um" [$chosen getName] [$layer getName] \
