@@ -109,6 +109,12 @@ def radius(level):
     return ((256 + level % 256) << (level // 256)) >> 8
 
 
+def align(product, shift):
+    """Return product * 4 >> shift and whether bits were shifted out."""
+    value = product << 2
+    return value >> shift, int(value & ((1 << shift) - 1) != 0)
+
+
 def radii(splat):
     """Return (RX, RY) in 1/16 pixel, or None where the record has no footprint."""
     if splat.opacity < 2:
@@ -117,16 +123,20 @@ def radii(splat):
     mb, eb = decode_fp16(splat.conic_b)
     mc, ec = decode_fp16(splat.conic_c)
 
-    # determinant at the larger exponent
+    # determinant at the larger exponent, two bits below its unit, rounded down
     k = ea + ec
     l = 2 * eb
     e0 = max(k, l)
-    dm = ((ma * mc) >> (e0 - k)) - ((mb * mb) >> (e0 - l))
-    if dm <= 0:
+    p, sticky_p = align(ma * mc, e0 - k)
+    q, sticky_q = align(mb * mb, e0 - l)
+    dm = p - q - sticky_q
+    if dm < 0 or (dm == 0 and not (sticky_p or sticky_q)):
         return None
+    if dm == 0:
+        return 65535, 65535
 
     # log-domain radii
-    base = lg(cutoff(splat.opacity)) - lg(dm)
+    base = lg(cutoff(splat.opacity)) - lg(dm) + 2 * 256
     level_x = ((base + lg(mc) + 256 * (ec + 29 - e0)) >> 1) + 48
     level_y = ((base + lg(ma) + 256 * (ea + 29 - e0)) >> 1) + 48
     return radius(level_x), radius(level_y)

@@ -14,9 +14,9 @@ module vsu_log_table
   // elaboration, and 32 ln op stays at least 6e-6 from an integer, so the
   // floor is exact in double precision.
   function automatic logic [12:0] log2_cutoff(input int op);
-    logic [21:0] cutoff;
+    logic [23:0] cutoff;
     if (op < 2) return '0;
-    cutoff = 22'($rtoi($floor(32.0 * $ln(op))));
+    cutoff = 24'($rtoi($floor(32.0 * $ln(op))));
     return log2_fixed(cutoff);
   endfunction
 

@@ -54,11 +54,11 @@ package vsu_pkg;
   // Base-2 logarithm in units of 1/256
   // --------------------------------------------------------------------------
   // Leading-one position above eight fraction bits taken below it; zero for 0.
-  function automatic logic [12:0] log2_fixed(input logic [21:0] value);
+  function automatic logic [12:0] log2_fixed(input logic [23:0] value);
     logic [4:0] lead;
     lead = '0;
-    for (int i = 0; i < 22; i++) if (value[i]) lead = 5'(i);
-    return {lead, 8'((value << (5'd21 - lead)) >> 13)};
+    for (int i = 0; i < 24; i++) if (value[i]) lead = 5'(i);
+    return {lead, 8'((value << (5'd23 - lead)) >> 15)};
   endfunction
 
   // --------------------------------------------------------------------------

@@ -250,8 +250,8 @@ module vsu_splat_in
     f2_l          <= {f1_eb, 1'b0};
     f2_ea         <= f1_ea;
     f2_ec         <= f1_ec;
-    f2_log_ma     <= log2_fixed({11'd0, f1_ma});
-    f2_log_mc     <= log2_fixed({11'd0, f1_mc});
+    f2_log_ma     <= log2_fixed({13'd0, f1_ma});
+    f2_log_mc     <= log2_fixed({13'd0, f1_mc});
     f2_log_cutoff <= f1_log_cutoff;
     f2_opaque     <= f1_opaque;
     f2_nearer     <= f1_nearer;
@@ -270,8 +270,8 @@ module vsu_splat_in
 
   assign f2_e0 = (f2_k > f2_l) ? f2_k : f2_l;
 
-  // The 96 folds the +48 margin in ahead of the halving, which is exact
-  // because 96 is even.
+  // The 608 folds the +48 margin and the two fraction bits of Dm (2 x 256)
+  // in ahead of the halving, which is exact because 608 is even.
   always_ff @(posedge core_clk) begin
     f3_p       <= 22'(f2_p_low) + {f2_p_high, 6'd0};
     f3_q       <= 22'(f2_q_low) + {f2_q_high, 6'd0};
@@ -279,8 +279,8 @@ module vsu_splat_in
     f3_shift_q <= f2_e0 - f2_l;
     f3_term_x  <= 7'(f2_ec) + 7'd29 - 7'(f2_e0);
     f3_term_y  <= 7'(f2_ea) + 7'd29 - 7'(f2_e0);
-    f3_base_x  <= 16'(f2_log_cutoff) + 16'(f2_log_mc) + 16'd96;
-    f3_base_y  <= 16'(f2_log_cutoff) + 16'(f2_log_ma) + 16'd96;
+    f3_base_x  <= 16'(f2_log_cutoff) + 16'(f2_log_mc) + 16'd608;
+    f3_base_y  <= 16'(f2_log_cutoff) + 16'(f2_log_ma) + 16'd608;
     f3_opaque  <= f2_opaque;
     f3_nearer  <= f2_nearer;
   end
@@ -288,14 +288,28 @@ module vsu_splat_in
   // --------------------------------------------------------------------------
   // F4: aligned products, exponent terms added
   // --------------------------------------------------------------------------
-  logic [21:0] f4_p, f4_q;
+  // Each product keeps two bits below the unit of the larger one. The bits
+  // shifted out below those are kept as a sticky bit, so that the
+  // determinant can be rounded down and its sign is exact.
+  function automatic logic [24:0] align(input logic [21:0] product, input logic [5:0] shift);
+    logic [23:0] value;
+    logic        sticky;
+    value  = {product, 2'b00};
+    sticky = 1'b0;
+    for (int i = 0; i < 24; i++)
+      if (6'(i) < shift && value[i]) sticky = 1'b1;
+    return {(shift >= 6'd24) ? 24'd0 : value >> shift, sticky};
+  endfunction
+
+  logic [23:0] f4_p, f4_q;
+  logic        f4_sticky_p, f4_sticky_q;
   logic [15:0] f4_sum_x, f4_sum_y;
   logic        f4_opaque;
   logic [31:0] f4_nearer;
 
   always_ff @(posedge core_clk) begin
-    f4_p      <= (f3_shift_p >= 6'd22) ? 22'd0 : f3_p >> f3_shift_p;
-    f4_q      <= (f3_shift_q >= 6'd22) ? 22'd0 : f3_q >> f3_shift_q;
+    {f4_p, f4_sticky_p} <= align(f3_p, f3_shift_p);
+    {f4_q, f4_sticky_q} <= align(f3_q, f3_shift_q);
     f4_sum_x  <= f3_base_x + {f3_term_x[6], f3_term_x, 8'd0};
     f4_sum_y  <= f3_base_y + {f3_term_y[6], f3_term_y, 8'd0};
     f4_opaque <= f3_opaque;
@@ -305,17 +319,26 @@ module vsu_splat_in
   // --------------------------------------------------------------------------
   // F5: determinant
   // --------------------------------------------------------------------------
-  logic [22:0] determinant;
-  logic [21:0] f5_dm;
+  // Dm = P' - Q' - sticky(Q') is never above the true determinant in units of
+  // 1/4 of the larger product's unit, and lies below it by less than 1. Only
+  // one product is shifted. The true determinant is positive when Dm > 0, or
+  // when Dm = 0 and bits were shifted out; in the second case it is below
+  // 1/4 and both radii saturate.
+  logic [24:0] determinant;
+  logic        determinant_zero;
+  logic [23:0] f5_dm;
   logic        f5_shape;
+  logic        f5_tiny;
   logic [15:0] f5_sum_x, f5_sum_y;
   logic [31:0] f5_nearer;
 
-  assign determinant = {1'b0, f4_p} - {1'b0, f4_q};
+  assign determinant      = {1'b0, f4_p} - {1'b0, f4_q} - 25'(f4_sticky_q);
+  assign determinant_zero = (determinant == 25'd0);
 
   always_ff @(posedge core_clk) begin
-    f5_dm     <= determinant[21:0];
-    f5_shape  <= f4_opaque & ~determinant[22] & (determinant != 23'd0);
+    f5_dm     <= determinant[23:0];
+    f5_shape  <= f4_opaque & ~determinant[24] & (~determinant_zero | f4_sticky_p | f4_sticky_q);
+    f5_tiny   <= determinant_zero;
     f5_sum_x  <= f4_sum_x;
     f5_sum_y  <= f4_sum_y;
     f5_nearer <= f4_nearer;
@@ -326,12 +349,14 @@ module vsu_splat_in
   // --------------------------------------------------------------------------
   logic [12:0] f6_log_dm;
   logic        f6_shape;
+  logic        f6_tiny;
   logic [15:0] f6_sum_x, f6_sum_y;
   logic [31:0] f6_nearer;
 
   always_ff @(posedge core_clk) begin
     f6_log_dm <= log2_fixed(f5_dm);
     f6_shape  <= f5_shape;
+    f6_tiny   <= f5_tiny;
     f6_sum_x  <= f5_sum_x;
     f6_sum_y  <= f5_sum_y;
     f6_nearer <= f5_nearer;
@@ -353,8 +378,8 @@ module vsu_splat_in
   logic [31:0] f7_nearer;
 
   always_ff @(posedge core_clk) begin
-    f7_radius_x <= radius(f6_sum_x, f6_log_dm);
-    f7_radius_y <= radius(f6_sum_y, f6_log_dm);
+    f7_radius_x <= f6_tiny ? 16'd65535 : radius(f6_sum_x, f6_log_dm);
+    f7_radius_y <= f6_tiny ? 16'd65535 : radius(f6_sum_y, f6_log_dm);
     f7_shape    <= f6_shape;
     f7_nearer   <= f6_nearer;
   end

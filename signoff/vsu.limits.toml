@@ -80,5 +80,5 @@ min    = 95
 # Outline
 
 [[goal]]
-figure = "die_area_um2"          # the 50% starting-utilization outline of the netlist of 429c458,
-max    = 36370                   # 239.328 x 151.200 um = 36,186 um2, with 0.5% for grid rounding
+figure = "die_area_um2"          # the 50% starting-utilization outline of the netlist of f0d8c62,
+max    = 37360                   # 242.352 x 153.360 um = 37,167 um2, with 0.5% for grid rounding
