@@ -4,6 +4,6 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 and up, so it is
-# estimated at M5's 19 ohm/um instead.
+# The platform estimates clock wires at 51 ohm/um. The tree is estimated at M5's 19 ohm/um
+# instead. The router is not held to that layer, and r19's routed tree also uses M3.
 set_wire_rc -clock -layer M5
