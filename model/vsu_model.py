@@ -115,6 +115,16 @@ def align(product, shift):
     return value >> shift, int(value & ((1 << shift) - 1) != 0)
 
 
+def determinant(ma, ea, mb, eb, mc, ec):
+    """Return (Dm, e0, sticky), with ac - b^2 rounded down to Dm in units of 2^(e0 - 52)."""
+    k = ea + ec
+    l = 2 * eb
+    e0 = max(k, l)
+    p, sticky_p = align(ma * mc, e0 - k)
+    q, sticky_q = align(mb * mb, e0 - l)
+    return p - q - sticky_q, e0, sticky_p | sticky_q
+
+
 def radii(splat):
     """Return (RX, RY) in 1/16 pixel, or None where the record has no footprint."""
     if splat.opacity < 2:
@@ -124,13 +134,8 @@ def radii(splat):
     mc, ec = decode_fp16(splat.conic_c)
 
     # determinant at the larger exponent, two bits below its unit, rounded down
-    k = ea + ec
-    l = 2 * eb
-    e0 = max(k, l)
-    p, sticky_p = align(ma * mc, e0 - k)
-    q, sticky_q = align(mb * mb, e0 - l)
-    dm = p - q - sticky_q
-    if dm < 0 or (dm == 0 and not (sticky_p or sticky_q)):
+    dm, e0, sticky = determinant(ma, ea, mb, eb, mc, ec)
+    if dm < 0 or (dm == 0 and not sticky):
         return None
     if dm == 0:
         return 65535, 65535
@@ -142,9 +147,8 @@ def radii(splat):
     return radius(level_x), radius(level_y)
 
 
-def footprint(splat):
-    """Return the subtile box (x0, x1, y0, y1), or None."""
-    extent = radii(splat)
+def subtile_box(splat, extent):
+    """Return the subtile box (x0, x1, y0, y1) of radii `extent` about the centre, or None."""
     if extent is None:
         return None
     rx, ry = extent
@@ -154,6 +158,11 @@ def footprint(splat):
     if not columns or not rows:
         return None
     return columns[0], columns[-1], rows[0], rows[-1]
+
+
+def footprint(splat):
+    """Return the subtile box (x0, x1, y0, y1), or None."""
+    return subtile_box(splat, radii(splat))
 
 
 def footprint_bits(box):
