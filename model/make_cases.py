@@ -9,6 +9,7 @@ import shutil
 import struct
 import sys
 from dataclasses import replace
+from fractions import Fraction
 from functools import lru_cache
 from pathlib import Path
 
@@ -16,7 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from vsu_model import (DEFAULT_BUCKET_SCALE, GAUSS, REG_BUCKET_SCALE, REG_THRESHOLD, SUBTILES,
                        Splat, alphas, box_subtiles, clamp, cutoff, decode_fp16, footprint, lg,
-                       radii, run, scaled, sort_tile, write_folder)
+                       radii, radius, run, scaled, sort_tile, subtile_box, write_folder)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -689,7 +690,7 @@ def make_random():
     cross_rng = random.Random(0x5715)
     case.write(REG_THRESHOLD, 0)
     case.tile(cross_splats(cross_rng, Ids(cross_rng)), [depth_word([FAR] * 8)] * SUBTILES)
-    note = ("long, thin, far and wide splats, carries across joined halves, random records, "
+    note = ("long, thin, far and wide splats, needles, carries across joined halves, random records, "
             "the limits of every field")
     result = save("random", case, note)
 
@@ -1014,6 +1015,14 @@ RADIUS_RECORDS = [
     Splat(0x0f04, 0x000100, 255, 0x002f, 0x0000, 0x002f, -9600, -9600),
 ]
 
+# Needles whose determinant the earlier rule got wrong
+DETERMINANT_RECORDS = [
+    # K = L + 1 and P - Q/2 = 0.5, tip across the tile, 1,210 pixels left of it
+    Splat(0x0f05, 0x000100, 255, 0x4c8d, 0xcfa1, 0x5265, -19370, -11499),
+    # L = K + 1 and P/2 - Q = 0.5, through the tile
+    Splat(0x0f06, 0x000100, 255, 0x44b1, 0xc802, 0x4ad9, 128, 128),
+]
+
 FORMAT_CORNERS = [(-32768, 128), (32767, 100), (128, -32768), (-32768, 32767)]
 FIELD_ENDS     = (-32768, 32767)
 
@@ -1024,12 +1033,14 @@ CARRY_RIPPLE = 10
 BORROW_BITS = range(12, 21)
 LANE_COUNT  = 4
 
-RADIUS_TILE    = len(RANGE_RECORDS)
-CARRY_TILE     = RADIUS_TILE + len(RADIUS_RECORDS) + 1
-CORNER_TILE    = CARRY_TILE + 1
-FIELD_END_TILE = CORNER_TILE + 1
-BORROW_TILE    = FIELD_END_TILE + 1
-EXPONENT_TILES = BORROW_TILE + 1
+RADIUS_TILE      = len(RANGE_RECORDS)
+DETERMINANT_TILE = RADIUS_TILE + len(RADIUS_RECORDS)
+NEEDLE_TILE      = DETERMINANT_TILE + len(DETERMINANT_RECORDS)
+CARRY_TILE       = NEEDLE_TILE + 2
+CORNER_TILE      = CARRY_TILE + 1
+FIELD_END_TILE   = CORNER_TILE + 1
+BORROW_TILE      = FIELD_END_TILE + 1
+EXPONENT_TILES   = BORROW_TILE + 1
 
 
 def clamped_exponents(splat, subtile):
@@ -1245,15 +1256,164 @@ def borrow_splat(rng, ident, bit, lane):
                 return splat
 
 
+# ==============================================================================
+# Determinant
+# ==============================================================================
+
+# Kinds of needle: K - L, the earlier Dm, a subnormal a or c, and a centre aimed
+# past the earlier box. With K > L the earlier Dm lies above the true value, by
+# the most where it is 1, and with L > K it can be 0 for a positive one.
+NEEDLE_KINDS = ([(1, 1, False, True)] * 10 + [(1, 2, False, True)] * 5 + [(1, 3, False, True)] * 3
+                + [(-1, 0, False, True)] * 10 + [(-1, dm, False, False) for dm in (1, 2, 3)]
+                + [(1, dm, True, False) for dm in (1, 2, 3)]
+                + [(2, dm, True, False) for dm in (1, 2, 3, 1, 2)])
+NEEDLES_MISSED = 20
+
+
+def earlier_radii(splat):
+    """radii() before 83e2ef8, which shifted the smaller product's low bits out of Dm."""
+    if splat.opacity < 2:
+        return None
+    ma, ea = decode_fp16(splat.conic_a)
+    mb, eb = decode_fp16(splat.conic_b)
+    mc, ec = decode_fp16(splat.conic_c)
+    k, l = ea + ec, 2 * eb
+    e0 = max(k, l)
+    dm = ((ma * mc) >> (e0 - k)) - ((mb * mb) >> (e0 - l))
+    if dm <= 0:
+        return None
+    base = lg(cutoff(splat.opacity)) - lg(dm)
+    level_x = ((base + lg(mc) + 256 * (ec + 29 - e0)) >> 1) + 48
+    level_y = ((base + lg(ma) + 256 * (ea + 29 - e0)) >> 1) + 48
+    return radius(level_x), radius(level_y)
+
+
+def lit_pixels(splat):
+    """Pixels (x, y) of the whole tile with alpha above zero, inside the box or not."""
+    return {pixel_xy(k, p) for k in range(SUBTILES)
+            for p, alpha in enumerate(alphas(splat, k)) if alpha}
+
+
+def lost_pixels(splat, extent):
+    """Lit pixels outside the box of the radii `extent`."""
+    box = subtile_box(splat, extent)
+    inside = set(box_subtiles(box)) if box else set()
+    return {(x, y) for x, y in lit_pixels(splat) if 4 * (y // 2) + x // 4 not in inside}
+
+
+def conic_value(half):
+    mantissa, exponent = decode_fp16(half)
+    return Fraction(mantissa, 1 << 25) * 2 ** exponent
+
+
+def half_code(mantissa, exponent):
+    return mantissa if mantissa < 1024 else exponent << 10 | (mantissa - 1024)
+
+
+def factor_pair(rng, product, low_a, high_a):
+    """A factor pair (ma, mc) of `product` with ma in low_a to high_a and mc from 1024 to 2047."""
+    start, stop = max(low_a, -(-product // 2047)), min(high_a, product // 1024)
+    pairs = [(ma, product // ma) for ma in range(start, stop + 1) if product % ma == 0]
+    return rng.choice(pairs) if pairs else None
+
+
+def needle_conic(rng, step, earlier, subnormal):
+    """Mantissas and exponents (ma, Ea, mb, Eb, mc, Ec) with K - L = `step` and the earlier Dm.
+
+    With K > L the product Q is not a multiple of 2^step, so the earlier Dm is above the
+    true one. With L = K + 1 the product P is odd and the true value is earlier + 0.5.
+    L = K + 2 gives no positive determinant with a normal b, and K = L + 2 needs a
+    subnormal a or c to bring P below 2^20.
+    """
+    while True:
+        if step > 0:
+            mb = rng.randint(1024 if subnormal or step > 1 else 1449, 2047)
+            if mb * mb % (1 << step) == 0:
+                continue
+            product = (mb * mb >> step) + earlier
+        else:
+            mb = rng.randint(1024, 1447)
+            product = 2 * (mb * mb + earlier) + 1
+        pair = factor_pair(rng, product, 1, 1023) if subnormal else \
+            factor_pair(rng, product, 1024, 2047)
+        if pair is None:
+            continue
+        ma, mc = pair if rng.random() < 0.5 else pair[::-1]
+
+        # the subnormal one at exponent 1, the others for half-lengths of 100 to 3000 pixels
+        while True:
+            if subnormal:
+                eb = rng.randint(8, 15)
+                ea = 1 if ma < 1024 else 2 * eb + step - 1
+            else:
+                eb, ea = rng.randint(16, 23), rng.randint(16, 23)
+            ec = 2 * eb + step - ea
+            if subnormal and max(ea, ec) <= 30 or 16 <= ec <= 23:
+                break
+        return ma, ea, mb, eb, mc, ec
+
+
+def needle_splat(rng, ident, step, earlier, subnormal, aimed):
+    """A needle of needle_conic() that lights the tile.
+
+    The tile's centre is placed on the needle's ridge inside its 1/255 ellipse and inside
+    the reach of alpha above zero. An aimed needle puts it past the box of the earlier
+    radii where that box ends short of the reach.
+    """
+    while True:
+        ma, ea, mb, eb, mc, ec = needle_conic(rng, step, earlier, subnormal)
+        negative, opacity = rng.randrange(2), rng.randint(96, 255)
+        splat = Splat(ident, rng.randrange(0x100000), opacity, half_code(ma, ea),
+                      negative << 15 | half_code(mb, eb), half_code(mc, ec), 0, 0)
+
+        # offset along x from the centre to the end of the reach on the ridge
+        a, b, c = (conic_value(splat.conic_a), conic_value(splat.conic_b),
+                   conic_value(splat.conic_c))
+        b = -b if negative else b
+        slope = float(-b / c)
+        top = max(i for i in range(len(GAUSS)) if GAUSS[i] * opacity >= 256)
+        limit = min((top + 1) / 32, math.log(opacity))
+        reach = math.sqrt(2 * limit * float(c / (a * c - b * b)))
+
+        # fraction of the reach, past the earlier box where aimed
+        fraction = rng.uniform(0.0, 0.97)
+        extent = earlier_radii(splat)
+        if aimed and extent is not None:
+            edge = min(extent[0], extent[1] / abs(slope)) / 16 / reach
+            if edge < 0.97:
+                fraction = rng.uniform(edge, 0.97)
+
+        # centre on the ridge through the tile's centre, moved a little either way
+        along = 8 - fraction * reach * rng.choice([-1, 1]) + rng.uniform(-4.0, 4.0)
+        across = 8 - slope * (8 - along) + rng.uniform(-0.7, 0.7)
+        cx, cy = round(16 * along), round(16 * across)
+        if not all(-32768 <= centre <= 32767 for centre in (cx, cy)):
+            continue
+        splat = replace(splat, center_x=cx, center_y=cy)
+        if lit_pixels(splat):
+            return splat
+
+
+def needle_splats():
+    """One needle of each of NEEDLE_KINDS, in random order."""
+    rng = random.Random(0x5719)
+    ids = Ids(rng)
+    splats = [needle_splat(rng, ids(), *kind) for kind in NEEDLE_KINDS]
+    rng.shuffle(splats)
+    return splats
+
+
 def exponent_tiles(case):
     """The first tiles of the random case, on the exponent's width and the footprint's reach.
 
     The three typed-in exponent records come first, one tile each, then the two typed-in
-    records wider than 512 pixels. A tile of thin splats follows, those of 72 drawn over
-    the half-turn whose alphas change and six whose alphas do not. A tile of carry splats
-    comes next, then a tile of splats with far centres and four records at the corners of
-    the centre fields, and a tile of wide splats centred at the ends of the field. The last
-    tile holds borrow splats, one for each bit of BORROW_BITS in each lane.
+    records wider than 512 pixels, the two typed-in needles whose determinant the earlier
+    rule got wrong and a tile of such needles. A tile of thin splats follows,
+    those of 72 drawn over the half-turn whose alphas change and six whose alphas do
+    not. A tile of carry splats comes next, then a tile of splats with far centres and
+    four records at the corners of the centre fields, and a tile of wide splats centred
+    at the ends of the field. The last tile holds borrow splats, one for each bit of
+    BORROW_BITS in each lane.
     """
     words = [depth_word([FAR] * 8)] * SUBTILES
     for splat in RANGE_RECORDS:
@@ -1262,6 +1422,16 @@ def exponent_tiles(case):
     for splat in RADIUS_RECORDS:
         case.tile([splat], words)
     assert all(lights_the_tile(splat) for splat in RADIUS_RECORDS)
+
+    # needles whose determinant the earlier rule got wrong, from their own generator
+    for splat in DETERMINANT_RECORDS:
+        case.tile([splat], words)
+    needles = needle_splats()
+    case.tile(needles, words)
+    missed = [bool(lost_pixels(splat, earlier_radii(splat))) for splat in needles]
+    assert all(lost_pixels(splat, earlier_radii(splat)) for splat in DETERMINANT_RECORDS)
+    assert sum(missed) >= NEEDLES_MISSED
+    assert not any(lost_pixels(splat, radii(splat)) for splat in DETERMINANT_RECORDS + needles)
 
     # thin splats over the half-turn
     rng = random.Random(0x570f)
