@@ -1262,11 +1262,14 @@ def borrow_splat(rng, ident, bit, lane):
 
 # Kinds of needle: K - L, the earlier Dm, a subnormal a or c, and a centre aimed
 # past the earlier box. With K > L the earlier Dm lies above the true value, by
-# the most where it is 1, and with L > K it can be 0 for a positive one.
+# the most where it is 1, and with L > K it can be 0 for a positive one. The
+# needles with K = L + 5 have a true value below 1/4, so Dm is 0 with the
+# sticky bit set and both radii saturate.
 NEEDLE_KINDS = ([(1, 1, False, True)] * 10 + [(1, 2, False, True)] * 5 + [(1, 3, False, True)] * 3
                 + [(-1, 0, False, True)] * 10 + [(-1, dm, False, False) for dm in (1, 2, 3)]
                 + [(1, dm, True, False) for dm in (1, 2, 3)]
-                + [(2, dm, True, False) for dm in (1, 2, 3, 1, 2)])
+                + [(2, dm, True, False) for dm in (1, 2, 3, 1, 2)]
+                + [(5, 1, True, False)] * 4)
 NEEDLES_MISSED = 20
 
 
@@ -1323,12 +1326,14 @@ def needle_conic(rng, step, earlier, subnormal):
     With K > L the product Q is not a multiple of 2^step, so the earlier Dm is above the
     true one. With L = K + 1 the product P is odd and the true value is earlier + 0.5.
     L = K + 2 gives no positive determinant with a normal b, and K = L + 2 needs a
-    subnormal a or c to bring P below 2^20.
+    subnormal a or c to bring P below 2^20. From K = L + 3 on, Q mod 2^step is kept
+    above 3/4 of 2^step, which for a square takes a step of 5 or more.
     """
     while True:
         if step > 0:
             mb = rng.randint(1024 if subnormal or step > 1 else 1449, 2047)
-            if mb * mb % (1 << step) == 0:
+            rest = mb * mb % (1 << step)
+            if rest == 0 or step >= 3 and 4 * rest <= 3 << step:
                 continue
             product = (mb * mb >> step) + earlier
         else:
