@@ -7,6 +7,7 @@ import random
 import struct
 import sys
 from dataclasses import replace
+from fractions import Fraction
 from pathlib import Path
 
 import pytest
@@ -15,7 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from vsu_model import (GAUSS, RECORDS_PER_TILE, Registers, Splat, Status, alphas,  # noqa: E402
-                       box_subtiles, check_case, cutoff, decode_fp16,
+                       box_subtiles, check_case, cutoff, decode_fp16, determinant,
                        exponents, footprint, footprint_bits, frame_depth, lg, main, radii,
                        radius, read_north, read_west, run, scaled, sort_tile, unpack12,
                        write_folder)
@@ -531,6 +532,192 @@ def test_earlier_radius_limit_loses_lit_pixels(monkeypatch):
     missed = [splat for splat in splats if lit_outside(splat)]
     assert len(missed) >= 100
     assert set(case_tiles("random")[make_cases.FIELD_END_TILE][1]) <= set(missed)
+
+
+# ==============================================================================
+# Determinant
+# ==============================================================================
+
+# K, L, P and Q, a pixel's (DX, DY, A, C, B, q), its alpha, and the lit pixels, with T = 4095
+DETERMINANT_RECORDS = [
+    # needle whose tip crosses the tile, P - Q/2 = 0.5
+    (Splat(0x0f05, 0x000100, 255, 0x4c8d, 0xcfa1, 0x5265, -19370, -11499),
+     (39, 38, 1907105, 3814209), (8, 8), (19506, 11635, 3462999233, 3462593270, 6925591584, 919), 6,
+     {(1, 4): 63, (3, 5): 95, (6, 7): 47, (8, 8): 95, (10, 9): 15, (11, 10): 47, (13, 11): 95,
+      (15, 12): 15}),
+    # needle through the tile, P/2 - Q = 0.5
+    (Splat(0x0f06, 0x000100, 255, 0x44b1, 0xc802, 0x4ad9, 128, 128),
+     (35, 36, 2105353, 1052676), (0, 3), (-120, -72, 33778, 35498, 69255, 21), 239, None),
+]
+
+
+def decoded(splat):
+    return (*decode_fp16(splat.conic_a), *decode_fp16(splat.conic_b), *decode_fp16(splat.conic_c))
+
+
+def true_determinant(splat):
+    """ac - b^2 of the decoded conic in units of 2^(e0 - 50), as an exact fraction."""
+    ma, ea, mb, eb, mc, ec = decoded(splat)
+    e0 = max(ea + ec, 2 * eb)
+    return Fraction(ma * mc << (ea + ec), 1 << e0) - Fraction(mb * mb << (2 * eb), 1 << e0)
+
+
+def half_widths(splat):
+    """Half-widths in x and y of the 1/255 ellipse in 1/16 pixel, in real arithmetic."""
+    ma, ea, mb, eb, mc, ec = decoded(splat)
+    a, b, c = (Fraction(m) * Fraction(2) ** (e - 25) for m, e in [(ma, ea), (mb, eb), (mc, ec)])
+    scale = 2 * math.log(splat.opacity) / float(a * c - b * b)
+    return 16 * math.sqrt(scale * float(c)), 16 * math.sqrt(scale * float(a))
+
+
+@pytest.mark.parametrize("splat, products, pixel, terms, alpha, lit", DETERMINANT_RECORDS)
+def test_determinant_records_by_whole_products(splat, products, pixel, terms, alpha, lit):
+    ma, ea, mb, eb, mc, ec = decoded(splat)
+    assert (ea + ec, 2 * eb, ma * mc, mb * mb) == products
+    assert true_determinant(splat) == Fraction(1, 2)
+    assert determinant(ma, ea, mb, eb, mc, ec) == (2, max(products[:2]), 0)
+
+    # the listed pixel, then every pixel of the tile
+    assert exact_terms(splat, *pixel) == terms
+    assert exact_alpha(splat, *pixel) == alpha
+    result = run(west([splat]), north(depth_tile()))
+    weights = tile_weights(result)
+    assert weights[pixel] == (4095 * alpha) >> 8
+    expected = {(x, y): exact_weight(splat, x, y) for x in range(16) for y in range(16)}
+    assert weights == {pixel: weight for pixel, weight in expected.items() if weight}
+    if lit is not None:
+        assert weights == lit
+    assert result.status.culled == 0
+
+
+def test_needle_through_the_tile_lights_28_pixels():
+    splat = DETERMINANT_RECORDS[1][0]
+    weights = tile_weights(run(west([splat]), north(depth_tile())))
+    assert len(weights) == 28 and min(weights.values()) == 15 and max(weights.values()) == 4063
+    assert weights[(0, 3)] == 3823 and weights[(15, 12)] == 3823
+
+
+def test_random_case_holds_the_needles():
+    import make_cases
+    tiles, results = case_tiles("random"), tile_results("random")
+    for number, (splat, *_) in enumerate(DETERMINANT_RECORDS, make_cases.DETERMINANT_TILE):
+        assert tiles[number] == (depth_tile(), [splat])
+        assert results[number].beats == run(west([splat]), north(depth_tile())).beats
+    assert tiles[make_cases.NEEDLE_TILE] == (depth_tile(), make_cases.needle_splats())
+    assert results[make_cases.NEEDLE_TILE].culled == 0
+
+
+def test_earlier_determinant_culls_the_needle_records(monkeypatch):
+    import make_cases
+    import vsu_model
+    monkeypatch.setattr(vsu_model, "radii", make_cases.earlier_radii)
+    for splat, *_ in DETERMINANT_RECORDS:
+        result = run(west([splat]), north(depth_tile()))
+        assert result.status.culled == 1 and tile_weights(result) == {}
+
+
+def nearly_singular_splat(rng):
+    """A record with ac - b^2 within 4 units of zero at the larger exponent, any field included.
+
+    The exponents come first, with K - L from -3 to 12. Then either mb is drawn and every
+    ma is tried, or a is the largest value of the format and every mb is tried, each with
+    the mc nearest to a zero determinant. Half of the records take the least positive
+    determinant found, the others any within 4 units.
+    """
+    low = {exponent: 0 if exponent == 1 else 1024 for exponent in range(1, 31)}
+    while True:
+        step = rng.randint(-3, 3) if rng.random() < 0.6 else rng.randint(3, 12)
+        eb, ea = (rng.choice([1, 30, rng.randint(1, 30)]) for _ in range(2))
+        ec = 2 * eb + step - ea
+        if not 1 <= ec <= 30:
+            continue
+        k, l = ea + ec, 2 * eb
+        unit = 1 << max(k, l)
+
+        # every ma for a drawn mb, or every mb for the largest a, in units of 2^-50
+        if ea == 30 and rng.random() < 0.5:
+            pairs = [(2047, mb) for mb in range(low[eb], 2048)]
+        else:
+            mb = rng.randint(low[eb], 2047)
+            pairs = [(ma, mb) for ma in range(max(1, low[ea]), 2048)]
+        near = []
+        for ma, mb in pairs:
+            square = mb * mb << l
+            mc = min(2047, max(low[ec], (2 * square + (ma << k)) // (2 * ma << k)))
+            excess = (ma * mc << k) - square
+            if abs(excess) < 4 * unit:
+                near.append((excess, ma, mb, mc))
+        if not near:
+            continue
+        positive = [entry for entry in near if entry[0] > 0]
+        _, ma, mb, mc = min(positive) if positive and rng.random() < 0.5 else rng.choice(near)
+
+        # field 31 for half of the largest values, signs at random
+        halves = []
+        for mantissa, exponent in [(ma, ea), (mb, eb), (mc, ec)]:
+            half = mantissa if mantissa < 1024 else exponent << 10 | (mantissa - 1024)
+            if half == 0x7bff and rng.random() < 0.5:
+                half = 0x7c00 | rng.getrandbits(10)
+            halves.append(half | rng.getrandbits(1) << 15)
+        a, b, c = halves if rng.random() < 0.5 else halves[::-1]
+        return Splat(1, 0, rng.randint(2, 255), a, b, c, 136, 136)
+
+
+def test_footprint_exactly_where_the_determinant_is_positive():
+    rng = random.Random(23)
+    splats = [nearly_singular_splat(rng) for _ in range(2000)]
+    splats += [replace(Splat.from_bits(rng.getrandbits(128)), opacity=rng.randint(2, 255),
+                       center_x=136, center_y=136) for _ in range(5000)]
+    seen = {"negative": 0, "zero": 0, "below 1/4": 0, "below 4": 0, "subnormal": 0, "field 31": 0}
+    for splat in splats:
+        exact = true_determinant(splat)
+        dm, _, _ = determinant(*decoded(splat))
+        assert exact - Fraction(1, 4) < Fraction(dm, 4) <= exact, splat
+        assert (footprint(splat) is not None) == (exact > 0), splat
+        if 0 < exact < Fraction(1, 4):
+            assert radii(splat) == (65535, 65535)
+        seen["negative"] += exact < 0
+        seen["zero"] += exact == 0
+        seen["below 1/4"] += 0 < exact < Fraction(1, 4)
+        seen["below 4"] += Fraction(1, 4) <= exact < 4
+        fields = [half >> 10 & 0x1f for half in (splat.conic_a, splat.conic_b, splat.conic_c)]
+        seen["subnormal"] += 0 in fields and 0 < exact < 4
+        seen["field 31"] += 31 in fields and 0 < exact < 4
+    assert min(seen.values()) >= 20, seen
+
+
+def needles():
+    import make_cases
+    return [splat for splat, *_ in DETERMINANT_RECORDS] + make_cases.needle_splats()
+
+
+def test_needle_radii_reach_the_ellipse():
+    for splat in needles():
+        for reach, width in zip(radii(splat), half_widths(splat)):
+            assert reach >= width or reach == 65535, splat
+        assert lit_outside(splat) == [], splat
+
+
+def test_needles_below_a_quarter_saturate():
+    tiny = [splat for splat in needles() if 0 < true_determinant(splat) < Fraction(1, 4)]
+    assert len(tiny) == 4
+    for splat in tiny:
+        assert determinant(*decoded(splat))[::2] == (0, 1)
+        assert radii(splat) == (65535, 65535) and footprint(splat) == (0, 3, 0, 7)
+
+
+def test_earlier_determinant_loses_needle_pixels(monkeypatch):
+    import make_cases
+    import vsu_model
+    splats = needles()
+    short = [splat for splat in splats if make_cases.earlier_radii(splat) and any(
+        reach < width and reach != 65535
+        for reach, width in zip(make_cases.earlier_radii(splat), half_widths(splat)))]
+    assert len(short) >= 20
+    monkeypatch.setattr(vsu_model, "radii", make_cases.earlier_radii)
+    missed = [splat for splat in splats if lit_outside(splat)]
+    assert len(missed) >= make_cases.NEEDLES_MISSED + 2
+    assert set(splats[:2]) <= set(missed)
 
 
 # ==============================================================================
