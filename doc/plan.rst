@@ -126,29 +126,38 @@ or 1 has no footprint.
 
    TT(op)   = floor(32 * ln(op))                 op = 2 to 255, 22 to 177
 
-The determinant of the conic is formed with the larger exponent as the
-reference.
+The determinant of the conic is formed at the larger exponent with two
+fraction bits. Each product is multiplied by 4 and shifted to that
+exponent, so only the product with the smaller exponent sum is shifted. A
+product's sticky bit is set when its shift drops a one.
 
 .. code-block:: text
 
    P   = ma * mc              K = Ea + Ec
    Q   = mb * mb              L = 2 * Eb
    e0  = max(K, L)
-   Dm  = (P >> (e0 - K)) - (Q >> (e0 - L))     shifts of 22 or more give 0
+   P'  = (4 * P) >> (e0 - K)  sP = 1 where the shift drops a one
+   Q'  = (4 * Q) >> (e0 - L)  sQ = 1 where the shift drops a one
+   Dm  = P' - Q' - sQ
 
-A record with Dm <= 0 has no footprint. Otherwise the radii follow from the
-log function lg, which gives log2 of a positive integer in units of 1/256.
-For an integer v with its leading one at bit n:
+Dm is ac - b^2 rounded down in units of 2^(e0 - 52). A record has a
+footprint when Dm > 0, or when Dm = 0 and sP or sQ is set. In the second
+case the true determinant is positive but below one unit, and both radii are
+65535. A record with Dm < 0, or with Dm = 0 and neither sticky bit set, has
+no footprint. Otherwise the radii follow from the log function lg, which
+gives log2 of a positive integer below 2^24 in units of 1/256. For an
+integer v with its leading one at bit n:
 
 .. code-block:: text
 
    lg(v) = 256 * n + floor((v - 2^n) * 256 / 2^n)
 
-   LX = ((lg(TT) + lg(mc) - lg(Dm) + 256 * (Ec + 29 - e0)) >>> 1) + 48
-   LY = ((lg(TT) + lg(ma) - lg(Dm) + 256 * (Ea + 29 - e0)) >>> 1) + 48
+   LX = ((lg(TT) + lg(mc) - lg(Dm) + 512 + 256 * (Ec + 29 - e0)) >>> 1) + 48
+   LY = ((lg(TT) + lg(ma) - lg(Dm) + 512 + 256 * (Ea + 29 - e0)) >>> 1) + 48
 
-Here >>> is an arithmetic shift of a signed value. The radius RX in 1/16
-pixel follows from LX (and RY from LY alike).
+The 512 takes out the two fraction bits of Dm, and >>> is an arithmetic
+shift of a signed value. The radius RX in 1/16 pixel follows from LX (and RY
+from LY alike).
 
 .. code-block:: text
 
@@ -156,12 +165,13 @@ pixel follows from LX (and RY from LY alike).
    LX >= 16 * 256    RX = 65535
    otherwise         RX = ((256 + (LX mod 256)) << (LX div 256)) >> 8
 
+Dm lies below the true determinant by less than one unit and is never above
+it, so its rounding only widens the box and the margin need not cover it.
 The margin of 48/256 in log2 covers the error of lg and of the inverse, so
 RX is at least the true half-width of the ellipse. RX = 65535 (4,096 pixels)
-spans the whole centre field, so the saturated radius reaches every tile from
-every centre. Subtile column sx
-(0 to 3) and subtile row sy (0 to 7) belong to the footprint when these hold,
-with cx and cy the record's centre.
+spans the whole centre field, so the saturated radius reaches every tile
+from every centre. Subtile column sx (0 to 3) and subtile row sy (0 to 7)
+belong to the footprint when these hold, with cx and cy the record's centre.
 
 .. code-block:: text
 
@@ -623,7 +633,7 @@ uncertainty, and hold at SS and FF with 10 ps.
 
 The RTL was frozen at commit 856541e, the RTL of runs p6 and c2 in runs/.
 From the freeze on, an RTL change needs a reason from a report, a review or
-a failing test. Four changes followed. Commit 260c7dc sets LANES to 4, the
+a failing test. Five changes followed. Commit 260c7dc sets LANES to 4, the
 size nearest the cell estimate after the trial synthesis (run s3). Commit
 f839ff6 opens the pair pipeline's control gate from flops, after the
 gate's enable missed setup by 49 ps in run c5. The third change keeps the
@@ -638,7 +648,13 @@ Commit f0d8c62 raises the radius limit to 65535 and keeps 16 bits of the
 pixel distances (sections 3.3 and 3.6), because a splat wider than 512
 pixels got no footprint in tiles more than 512 pixels from its centre. On
 the earlier RTL two records of the bench case random, each a tile of its
-own, were culled and sent no pair beat (run b4). The reason is written in
-the commit message of each change and in the run record that follows it.
-Timing that the flow can still reach by sizing, buffering, clock-tree work
-or placement is not a reason.
+own, were culled and sent no pair beat (run b4). Commit 83e2ef8 forms the
+footprint determinant with two fraction bits and a sticky bit (section 3.3),
+because the shift to the larger exponent dropped the low bits of the other
+product. A needle with K = L + 1 got a box that ended short of its tip, and
+one with L = K + 1 and a positive determinant was culled. On the earlier RTL
+both needle records of the bench case random were culled, and tile 5 of that
+case failed at its first beat (run b5). The reason is written in the commit
+message of each change and in the run record that follows it. Timing that
+the flow can still reach by sizing, buffering, clock-tree work or placement
+is not a reason.
