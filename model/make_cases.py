@@ -16,8 +16,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from vsu_model import (DEFAULT_BUCKET_SCALE, GAUSS, REG_BUCKET_SCALE, REG_THRESHOLD, SUBTILES,
-                       Splat, alphas, box_subtiles, clamp, cutoff, decode_fp16, footprint, lg,
-                       radii, radius, run, scaled, sort_tile, subtile_box, write_folder)
+                       Splat, alphas, box_subtiles, clamp, cutoff, decode_fp16, determinant,
+                       footprint, lg, radii, radius, run, scaled, sort_tile, subtile_box,
+                       write_folder)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -687,6 +688,7 @@ def make_random():
     # own generator, so the tiles above stay as they were
     far_rng = random.Random(0x5714)
     case.tile(far_axis_splats(far_rng, Ids(far_rng), 24), [depth_word([FAR] * 8)] * SUBTILES)
+    case.tile(occluded_needles(), occluder_words())
     cross_rng = random.Random(0x5715)
     case.write(REG_THRESHOLD, 0)
     case.tile(cross_splats(cross_rng, Ids(cross_rng)), [depth_word([FAR] * 8)] * SUBTILES)
@@ -698,6 +700,16 @@ def make_random():
     assert all(tile.culled == 0 for tile in result.tiles[:EXPONENT_TILES])
     ends = result.tiles[FIELD_END_TILE]
     assert len({beat.ident for beat in ends.beats if not beat.residual}) == len(ends.kept)
+
+    # Every occluded needle culled. Between them their products Q set every bit that a
+    # square can set, all of bits 0 to 21 but bit 1.
+    occluded = result.tiles[-2]
+    squares = [decode_fp16(splat.conic_b)[0] ** 2 for splat in occluded_needles()]
+    assert occluded.culled == len(squares) and occluded.pairs == 0
+    bits = 0
+    for square in squares:
+        bits |= square
+    assert bits == (1 << 22) - 1 - 2
     return result
 
 
@@ -1271,6 +1283,17 @@ NEEDLE_KINDS = ([(1, 1, False, True)] * 10 + [(1, 2, False, True)] * 5 + [(1, 3,
                 + [(2, dm, True, False) for dm in (1, 2, 3, 1, 2)]
                 + [(5, 1, True, False)] * 4)
 NEEDLES_MISSED = 20
+OCCLUDER_DEPTH = 0x000400
+
+
+def log_radii(splat, dm, e0, fraction_bits):
+    """The radii of plan 3.3 from a given Dm with `fraction_bits` bits below its unit."""
+    ma, ea = decode_fp16(splat.conic_a)
+    mc, ec = decode_fp16(splat.conic_c)
+    base = lg(cutoff(splat.opacity)) - lg(dm) + 256 * fraction_bits
+    level_x = ((base + lg(mc) + 256 * (ec + 29 - e0)) >> 1) + 48
+    level_y = ((base + lg(ma) + 256 * (ea + 29 - e0)) >> 1) + 48
+    return radius(level_x), radius(level_y)
 
 
 def earlier_radii(splat):
@@ -1283,12 +1306,15 @@ def earlier_radii(splat):
     k, l = ea + ec, 2 * eb
     e0 = max(k, l)
     dm = ((ma * mc) >> (e0 - k)) - ((mb * mb) >> (e0 - l))
-    if dm <= 0:
-        return None
-    base = lg(cutoff(splat.opacity)) - lg(dm)
-    level_x = ((base + lg(mc) + 256 * (ec + 29 - e0)) >> 1) + 48
-    level_y = ((base + lg(ma) + 256 * (ea + 29 - e0)) >> 1) + 48
-    return radius(level_x), radius(level_y)
+    return log_radii(splat, dm, e0, 0) if dm > 0 else None
+
+
+def lowered_radii(splat):
+    """radii() with Dm one unit lower, for a record whose shifts drop no one."""
+    dm, e0, sticky = determinant(*decode_fp16(splat.conic_a), *decode_fp16(splat.conic_b),
+                                 *decode_fp16(splat.conic_c))
+    assert dm > 0 and not sticky
+    return log_radii(splat, dm - 1, e0, 2) if dm > 1 else (65535, 65535)
 
 
 def lit_pixels(splat):
@@ -1327,13 +1353,14 @@ def needle_conic(rng, step, earlier, subnormal):
     true one. With L = K + 1 the product P is odd and the true value is earlier + 0.5.
     L = K + 2 gives no positive determinant with a normal b, and K = L + 2 needs a
     subnormal a or c to bring P below 2^20. From K = L + 3 on, Q mod 2^step is kept
-    above 3/4 of 2^step, which for a square takes a step of 5 or more.
+    above 3/4 of 2^step, which for a square takes a step of 5 or more. With K = L the
+    true value is the earlier Dm.
     """
     while True:
-        if step > 0:
-            mb = rng.randint(1024 if subnormal or step > 1 else 1449, 2047)
+        if step >= 0:
+            mb = rng.randint(1449 if step == 1 and not subnormal else 1024, 2047)
             rest = mb * mb % (1 << step)
-            if rest == 0 or step >= 3 and 4 * rest <= 3 << step:
+            if step and (rest == 0 or step >= 3 and 4 * rest <= 3 << step):
                 continue
             product = (mb * mb >> step) + earlier
         else:
@@ -1397,6 +1424,41 @@ def needle_splat(rng, ident, step, earlier, subnormal, aimed):
         splat = replace(splat, center_x=cx, center_y=cy)
         if lit_pixels(splat):
             return splat
+
+
+def occluder_words():
+    """Subtile columns 0 to 2 at OCCLUDER_DEPTH, column 3 at FAR."""
+    return [depth_word([FAR if k % 4 == 3 else OCCLUDER_DEPTH] * 8) for k in range(SUBTILES)]
+
+
+def occluded_needle(rng, ident, step):
+    """A needle whose shifts drop no one, with Dm = 2 or 4, culled behind occluder_words().
+
+    Its box ends in column 2, and the box of lowered_radii() reaches column 3.
+    """
+    far = far_of(occluder_words())
+    while True:
+        ma, ea, mb, eb, mc, ec = needle_conic(rng, step, 1 if step >= 0 else 0, False)
+        splat = Splat(ident, OCCLUDER_DEPTH + rng.randint(1, 0x400), rng.randint(96, 255),
+                      half_code(ma, ea), rng.randrange(2) << 15 | half_code(mb, eb),
+                      half_code(mc, ec), 0, 128)
+        reach, wider = radii(splat)[0], lowered_radii(splat)[0]
+        if wider - reach < 2:
+            continue
+        splat = replace(splat, center_x=200 - reach - rng.randint(1, min(64, wider - reach - 1)))
+        if splat.center_x < -32768:
+            continue
+        box = footprint(splat)
+        if box and box[1] == 2 and is_culled(splat, far) and \
+                subtile_box(splat, lowered_radii(splat))[1] == 3:
+            return splat
+
+
+def occluded_needles():
+    """Four needles of occluded_needle() for each of K = L + 1, L = K + 1 and K = L."""
+    rng = random.Random(0x571a)
+    ids = Ids(rng)
+    return [occluded_needle(rng, ids(), step) for step in (1, -1, 0) * 4]
 
 
 def needle_splats():

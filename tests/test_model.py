@@ -720,6 +720,21 @@ def test_earlier_determinant_loses_needle_pixels(monkeypatch):
     assert set(splats[:2]) <= set(missed)
 
 
+def test_occluded_needles_are_kept_with_one_unit_less_of_dm(monkeypatch):
+    import make_cases
+    import vsu_model
+    words, records = case_tiles("random")[-2]
+    assert (words, records) == (make_cases.occluder_words(), make_cases.occluded_needles())
+    assert all(determinant(*decoded(splat))[::2] in [(2, 0), (4, 0)] for splat in records)
+    assert run(west(records), north(words)).status.culled == len(records)
+
+    # Dm one unit low, as where a sticky bit of Q is set with no one dropped
+    exact = vsu_model.determinant
+    monkeypatch.setattr(vsu_model, "determinant",
+                        lambda *fields: (exact(*fields)[0] - 1, *exact(*fields)[1:]))
+    assert run(west(records), north(words)).status.culled == 0
+
+
 # ==============================================================================
 # Depth framing
 # ==============================================================================
