@@ -80,6 +80,7 @@ r18    6495d77           sign-off (FAIL)     +12.3     0           +2.7      0  
 b4     f0d8c62           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
 r19    400b047           sign-off (OPEN)     +10.2     0           +5.1      0         0        103,514      14,369
 rb3    r19 netlist       detailed route, B   -35.6     -380        -4.0      0         stop     n/a          n/a
+b5     83e2ef8           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -208,6 +209,9 @@ count is checks/vt_share.tcl's on the final database (taps and fill left
 out). Run rb3 is revision B from r19's frozen netlist, with its
 figures on global-route parasitics. Its detailed route stopped at a west pin
 that r19 had placed on revision B's die edge (runs/r19_reva.rst, section 6).
+Run b5 is the bench of the cases of 08bbca4 on the RTL of 83e2ef8 and on
+that of 9b55c78, and the coverage and mutant checks on 83e2ef8
+(runs/b5_bench_determinant.rst).
 
 2. Records
 ==========
@@ -250,6 +254,9 @@ that r19 had placed on revision B's die edge (runs/r19_reva.rst, section 6).
 * r19_reva.rst: revision A of the mended radius from an empty work folder
   to SIGNOFF OPEN, with the flow's changes for r18's drop, clock slew and
   port-register misses.
+* b5_bench_determinant.rst: the random case's needles whose determinant
+  the RTL before 83e2ef8 got wrong, their failures on it, and the occluded
+  needles for the mutant of the sticky bit.
 * g2_grt_detours.rst: the routed tree's late leaves traced to detoured
   routes, the tap moves of r16, and the global-routing trials behind the
   present layer shares.

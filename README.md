@@ -94,9 +94,10 @@ Known weaknesses:
   `core_clk` only, and does not repair hold from it to the `cfg_clk` scan
   flops.
 - Mutant 31 of the mutant check, which drops carries into bit 46 of a
-  lane's A + C sum, survives. Across the cases and 20,000 random records
-  A + C stays below 2^26 at every pixel of a footprint box, so no case
-  reaches it (runs/b4_bench_radius.rst).
+  lane's A + C sum, survives. At every pixel of a footprint box A + C stays
+  below 2^34 over the cases (8,726,923,118 at a needle of the random case)
+  and below 2^26 over 20,000 random records, so no case reaches it
+  (runs/b4_bench_radius.rst, runs/b5_bench_determinant.rst).
 
 Release 1.0 is not made.
 
