@@ -1474,8 +1474,8 @@ def exponent_tiles(case):
     """The first tiles of the random case, on the exponent's width and the footprint's reach.
 
     The three typed-in exponent records come first, one tile each, then the two typed-in
-    records wider than 512 pixels, the two typed-in needles whose determinant the earlier
-    rule got wrong and a tile of such needles. A tile of thin splats follows,
+    records wider than 512 pixels, the two typed-in needles whose determinant the
+    earlier rule got wrong and a tile of such needles. A tile of thin splats follows,
     those of 72 drawn over the half-turn whose alphas change and six whose alphas do
     not. A tile of carry splats comes next, then a tile of splats with far centres and
     four records at the corners of the centre fields, and a tile of wide splats centred
@@ -1495,9 +1495,8 @@ def exponent_tiles(case):
         case.tile([splat], words)
     needles = needle_splats()
     case.tile(needles, words)
-    missed = [bool(lost_pixels(splat, earlier_radii(splat))) for splat in needles]
     assert all(lost_pixels(splat, earlier_radii(splat)) for splat in DETERMINANT_RECORDS)
-    assert sum(missed) >= NEEDLES_MISSED
+    assert sum(bool(lost_pixels(splat, earlier_radii(splat))) for splat in needles) >= NEEDLES_MISSED
     assert not any(lost_pixels(splat, radii(splat)) for splat in DETERMINANT_RECORDS + needles)
 
     # thin splats over the half-turn
