@@ -476,7 +476,7 @@ area plus twice the cell area. The 13 macros take 10,441 um2.
 Quantity                            Value
 ==================================  ==============================================
 Macro area                          10,441 um2
-Cell area after the scan swap       12,423 um2 (run r14, section 8.4)
+Cell area after the scan swap       12,912 um2 (run r20, section 8.4)
 Core area at 50%                    macro area + 2 x cell area
 Aspect ratio (width to height)      1.6
 Revision B strip                    multiple of 2.16 um, at least 5% of the height
@@ -519,17 +519,17 @@ the ``bl_`` flops on the east edge.
 -----------------
 
 The outline script derives the die from the synthesized netlist at the
-floorplan, after the scan swap. The figures below are those of run r14, the
-layout of the full-width exponent of section 3.6 (runs/r14_reva.rst).
+floorplan, after the scan swap. The figures below are those of run r20, the
+layout of the present RTL (runs/r20_reva.rst).
 
 ==================================  ==============================================
-Quantity                            Run r14
+Quantity                            Run r20
 ==================================  ==============================================
-Cell area after the scan swap       12,423 um2
-Core area                           35,283 um2 (macros 10,441 um2)
-Utilization at the floorplan        50.01%
-Die                                 239.328 x 151.200 um, aspect 1.583
-Revision B strip                    8.64 um (5% of the height is 7.56 um)
+Cell area after the scan swap       12,912 um2
+Core area                           36,252 um2 (macros 10,441 um2)
+Utilization at the floorplan        50.03%
+Die                                 242.352 x 153.360 um (37,167 um2), aspect 1.580
+Revision B strip                    8.64 um (5% of the height is 7.67 um)
 ==================================  ==============================================
 
 8.5 Revision B
@@ -555,11 +555,12 @@ rows and tracks coincide. The outlines compare as follows.
 ==============================  ==============================  ==============================
 Quantity                        Revision A                      Revision B
 ==============================  ==============================  ==============================
-Die                             0, 0 to 239.328, 151.200 um     0, 8.640 to 239.328, 151.200 um
-Core                            1.296, 1.080 to 238.032,        1.296, 9.720 to 238.032,
-                                150.120 um                      150.120 um
-Core area                       35,283 um2                      33,238 um2
-Utilization at the floorplan    50.01% (run r14)                not yet laid out
+Die                             0, 0 to 242.352, 153.360 um     0, 8.640 to 242.352, 153.360 um
+Core                            1.296, 1.080 to 241.056,        1.296, 9.720 to 241.056,
+                                152.280 um                      152.280 um
+Core area                       36,252 um2                      34,180 um2
+Die area                        37,167 um2                      35,073 um2
+Utilization at the floorplan    50.03% (run r20)                not yet laid out
 ==============================  ==============================  ==============================
 
 Revision B's pins are placed from revision A's pin file. North, west and

@@ -79,7 +79,7 @@ Tile 5 gives 63, 95, 47, 95, 15, 47, 95 and 15 at pixels (1,4), (3,5),
 2. RTL before 83e2ef8
 =====================
 
-The bench ran on a copy of the clone at 08bbca4 whose rtl/ was that of
+The bench ran on a copy of the clone at 5330936 whose rtl/ was that of
 commit 9b55c78, with ``signoff run signoff/vsu.toml --only
 lock,design,bench -j 6``. The ``random`` run stopped at the first beat of
 tile 5, where the RTL culled the record and sent the residuals alone:
@@ -105,7 +105,7 @@ lacked the pair of needle 0x1F8D (L = K + 1, culled):
 3. Mended RTL
 =============
 
-On the RTL of 83e2ef8 with the cases of 08bbca4 all twelve runs pass, with
+On the RTL of 83e2ef8 with the cases of 5330936 all twelve runs pass, with
 ``bench_pair_rate_pct`` 97. The ``random`` run compares 4,622 beats over 21
 tiles.
 
@@ -121,7 +121,7 @@ other eleven runs               PASS                       PASS
 4. Model tests
 ==============
 
-``python3 -m pytest -q tests`` passes 99 tests at 08bbca4. The new ones
+``python3 -m pytest -q tests`` passes 99 tests at 5330936. The new ones
 check the two records above by whole products, a footprint exactly where
 the exact ac - b^2 of the decoded conic is positive, Dm/4 within
 (true - 1/4, true], and needle radii of at least the half-widths of the
@@ -140,7 +140,7 @@ the present box fires.
 5. Coverage and mutants
 =======================
 
-``make function FUNCTION_JOBS=6`` on 984d5b9 passed with 28 of 30 mutants
+``make function FUNCTION_JOBS=6`` on a76c9a7 passed with 28 of 30 mutants
 caught over all modules and 14 of 20 in control, the least the bar allows.
 Two survivors lay in the new code of rtl/vsu_splat_in.sv (line 300).
 
@@ -163,7 +163,7 @@ Survivor 98 clears the sticky bit of P. No record reaches it. The bit can
 be set only when P is shifted by 3 or more (L >= K + 3), because the two
 bits appended below P are zero. Then Eb >= 3, so b is normal and
 4Q >= 2^22, while P' = 4P >> (L - K) < 2^21. Dm is negative and the record
-is culled with the bit set or clear. The same command on 08bbca4 passed:
+is culled with the bit set or clear. The same command on 5330936 passed:
 
 .. code-block:: text
 
@@ -172,7 +172,7 @@ is culled with the bit set or clear. The same command on 08bbca4 passed:
    PASS  mutants      2 of 2 items passed, 309 s
 
 =========================  ======================  ======================
-Figure                     984d5b9                 08bbca4
+Figure                     a76c9a7                 5330936
 =========================  ======================  ======================
 Lines                      passed, not kept        99.804% (1017 of 1019)
 Branches                   passed, not kept        98.682% (524 of 531)

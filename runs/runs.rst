@@ -209,7 +209,7 @@ count is checks/vt_share.tcl's on the final database (taps and fill left
 out). Run rb3 is revision B from r19's frozen netlist, with its
 figures on global-route parasitics. Its detailed route stopped at a west pin
 that r19 had placed on revision B's die edge (runs/r19_reva.rst, section 6).
-Run b5 is the bench of the cases of 08bbca4 on the RTL of 83e2ef8 and on
+Run b5 is the bench of the cases of 5330936 on the RTL of 83e2ef8 and on
 that of 9b55c78, and the coverage and mutant checks on 83e2ef8
 (runs/b5_bench_determinant.rst).
 
