@@ -583,14 +583,13 @@ strip        no west or east pin of revision A below revision B's core
 ===========  ================================================================
 
 The frozen netlist is netlist/vsu_reva.v.gz, written by ``make
-frozen-netlist`` at commit 47676d7 from the final database of run r19,
-whose whole sign-off run gave SIGNOFF OPEN with the die area as its only
-open item (runs/r19_reva.rst). It is the netlist of the present RTL. Its
-SHA-256 is given below.
+frozen-netlist`` at commit f0d0130 from the final database of run r20,
+whose whole sign-off run gave SIGNOFF PASS (runs/r20_reva.rst). It is the
+netlist of the present RTL. Its SHA-256 is given below.
 
 .. code-block:: text
 
-   8ef883ae801ea94a4ead90a5b620ac153a6cbb5df07cf35540dcf13ac2555755  netlist/vsu_reva.v.gz
+   009b0f17f6616f974939800afa92441b6cce8bc8290840de2891122cbb1468c3  netlist/vsu_reva.v.gz
 
 9. Power
 ========

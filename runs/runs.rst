@@ -81,6 +81,8 @@ b4     f0d8c62           bench, mutants      n/a       n/a         n/a       n/a
 r19    400b047           sign-off (OPEN)     +10.2     0           +5.1      0         0        103,514      14,369
 rb3    r19 netlist       detailed route, B   -35.6     -380        -4.0      0         stop     n/a          n/a
 b5     83e2ef8           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
+r20    f0d0130           sign-off (PASS)     +11.9     0           +1.8      0         0        103,531      14,358
+rb4    r20 netlist       global route, B     -21.7     -157        -2.0      0         n/a      n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -212,6 +214,12 @@ that r19 had placed on revision B's die edge (runs/r19_reva.rst, section 6).
 Run b5 is the bench of the cases of 5330936 on the RTL of 83e2ef8 and on
 that of 9b55c78, and the coverage and mutant checks on 83e2ef8
 (runs/b5_bench_determinant.rst).
+Run r20 is ``make signoff-reva`` from an empty work folder, the layout of
+the RTL of 83e2ef8 (runs/r20_reva.rst). Its figures are the whole sign-off
+run's, which gave SIGNOFF PASS. Its hold figure is the run's worst, from
+``scan_en`` in shift mode at FF (+5.2 ps in mode func), and its cell count
+is checks/vt_share.tcl's on the final database. Run rb4 is revision B from r20's frozen netlist; its
+figures are on global-route parasitics, taken while its detailed route ran.
 
 2. Records
 ==========
@@ -254,6 +262,8 @@ that of 9b55c78, and the coverage and mutant checks on 83e2ef8
 * r19_reva.rst: revision A of the mended radius from an empty work folder
   to SIGNOFF OPEN, with the flow's changes for r18's drop, clock slew and
   port-register misses.
+* r20_reva.rst: revision A of the mended determinant from an empty work
+  folder to SIGNOFF PASS, the frozen netlist and revision A's views.
 * b5_bench_determinant.rst: the random case's needles whose determinant
   the RTL before 83e2ef8 got wrong, their failures on it, and the occluded
   needles for the mutant of the sticky bit.

@@ -1,4 +1,4 @@
-# Copied from constraints/vsu_func.sdc by make handoff REV=reva (flow/handoff/publish.sh), run r19
+# Copied from constraints/vsu_func.sdc by make handoff REV=reva (flow/handoff/publish.sh), run r20
 # ==============================================================================
 # vsu_func.sdc: functional mode constraints (ps, fF)
 # ==============================================================================

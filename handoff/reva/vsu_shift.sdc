@@ -1,4 +1,4 @@
-# Copied from constraints/vsu_shift.sdc by make handoff REV=reva (flow/handoff/publish.sh), run r19
+# Copied from constraints/vsu_shift.sdc by make handoff REV=reva (flow/handoff/publish.sh), run r20
 # ==============================================================================
 # vsu_shift.sdc: scan shift mode constraints (ps, fF)
 # ==============================================================================
