@@ -10,12 +10,9 @@ render slices. Its top module is ``vsu``. Revision A and revision B have the
 same ports and the same function. Revision B is 8.64 um shorter at the south
 edge, with every north, west and east pin at revision A's coordinates.
 
-The layout figures of this document come from runs r12 and r13, which laid
-out the RTL before the full-width pair exponent (implementation plan, section
-3.6). With that change revision A's outline grows to 239.328 x 151.200 um
-(run r14) and revision B's to 239.328 x 142.560 um. The other figures and
-the hand-off files are to be made again from the signed-off layouts of the
-present RTL.
+The layout figures of this document come from run r20, the signed-off
+layout of revision A of the present RTL. Revision B of the same netlist is
+not yet signed off, so its figures and hand-off files are not given here.
 
 2. Clocks and resets
 ====================
@@ -81,21 +78,19 @@ Prefix     Budget        Outside the partition
 
 The clock arrival at the port registers, which the budgets count from, was
 measured by sign-off's clocks check on revision A's routed database in run
-r12 (figures ``clock_arrival_*`` and ``port_skew_ns`` of its report). It is
+r20 (figures ``clock_arrival_*`` and ``port_skew_ns`` of its report). It is
 the mean arrival over the registers that the ports reach, from the clock pin
 of the partition, with the partition's own tree propagated.
 
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
 =============  ==========  ==========  ==========
-core_clk       378.0 ps    291.7 ps    245.3 ps
-cfg_clk        74.3 ps     55.7 ps     45.9 ps
+core_clk       379.7 ps    293.1 ps    246.6 ps
+cfg_clk        66.7 ps     50.0 ps     41.1 ps
 =============  ==========  ==========  ==========
 
-Every port register lies within 42.3 ps of its clock's mean arrival, against
-the specification's 5% of the period (47.6 ps). Revision B's figures in run
-r13 are 367.3, 283.5 and 238.4 ps for ``core_clk`` and 69.9, 53.1 and
-44.3 ps for ``cfg_clk`` at SS, TT and FF, within 32.8 ps. The top's clock tree delivers
+Every port register lies within 29.0 ps of its clock's mean arrival, against
+the specification's 5% of the period (47.6 ps). The top's clock tree delivers
 ``core_clk`` to the partition pin as for any other leaf. The timing models of
 section 6 carry the arrival inside their arcs, so a top-level timing run with
 the models adds nothing for it.
@@ -116,10 +111,10 @@ revision A.
 Item            Value
 ==============  ==========================================================
 Width           0.544 um
-Pitch           10.8 um for each net, VSS 0.864 um west of VDD
+Pitch           5.4 um for each net, VSS 0.864 um west of VDD
 First straps    VSS at x = 3.724 um, VDD at x = 4.588 um (left edges)
-Extent in y     1.071 to 143.649 um
-Count           22 VDD and 22 VSS
+Extent in y     1.071 to 152.289 um
+Count           44 VDD and 44 VSS
 ==============  ==========================================================
 
 M8 and M9 over the partition belong to the top, whose M8 straps must cross
@@ -132,7 +127,7 @@ The LEF abstract blocks M1 to M7 over the whole partition. The top routes
 over it on M8 and M9 only, and no top cell may be placed inside it.
 
 Power at the workload is sign-off's power check on revision A's routed
-database in run r12: the TT corner (0.70 V, 25 C) with the extracted
+database in run r20: the TT corner (0.70 V, 25 C) with the extracted
 parasitics and the switching activity of the gate-level run of the workload
 bench (tests/cases/workload, seven scene tiles), 38,577 ns of simulated
 time. The groups below are those of the check's report.
@@ -140,17 +135,16 @@ time. The groups below are those of the check's report.
 ====================  ====================
 Group                 Power
 ====================  ====================
-SRAM macros           72.0 mW (estimate)
-Clock network         15.3 mW
-Registers             11.7 mW
-Combinational cells   6.0 mW
-Total                 104.9 mW (estimate)
+SRAM macros           71.9 mW (estimate)
+Clock network         16.0 mW
+Registers             12.3 mW
+Combinational cells   6.4 mW
+Total                 106.6 mW (estimate)
 ====================  ====================
 
 The macro figure and so the total are estimates: they rest on the
 platform's fakeram views, which are abstract models with a typical corner
-only. Leakage is 1.9 mW of the total. The workload's energy is 4,048 nJ.
-Revision B's total in run r13 is 104.5 mW (estimate).
+only. Leakage is 1.9 mW of the total. The workload's energy is 4,114 nJ.
 
 5. Test
 =======
@@ -218,18 +212,17 @@ Ports that hold a constant or drive nothing carry no arc. The supply pins
 capacitance, since ``write_timing_model`` writes no ``pg_pin``. Their supply
 connection comes from the LEF abstract.
 
-The figures below are read from the models of run r12 for revision A and
-run r13 for revision B (``min_clock_tree_path`` and ``max_clock_tree_path``,
-rising edge).
+The figures below are read from revision A's models of run r20
+(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge).
 
-===================================  ===================  ===================
-Figure                               Revision A           Revision B
-===================================  ===================  ===================
-core_clk insertion delay, SS         292.4 to 409.0 ps    290.5 to 461.6 ps
-core_clk insertion delay, FF         198.6 to 281.5 ps    194.4 to 333.1 ps
-cfg_clk insertion delay, SS          53.2 to 65.7 ps      53.0 to 62.0 ps
-cfg_clk insertion delay, FF          34.4 to 44.7 ps      35.5 to 42.9 ps
-===================================  ===================  ===================
+===================================  ===================
+Figure                               Revision A
+===================================  ===================
+core_clk insertion delay, SS         315.3 to 397.1 ps
+core_clk insertion delay, FF         209.0 to 265.1 ps
+cfg_clk insertion delay, SS          50.9 to 56.9 ps
+cfg_clk insertion delay, FF          33.5 to 37.8 ps
+===================================  ===================
 
 7. Pin file
 ===========
@@ -296,7 +289,7 @@ vsu_ff.spef         manifest         Parasitics for the FF corner
 ==================  ===============  ===============================================
 
 ASAP7 has one set of extraction rules, so vsu_ss.spef and vsu_ff.spef hold
-the same RC. In revision A's hand-off (run r8) the two files differ only in
+the same RC. In revision A's hand-off (run r20) the two files differ only in
 their ``*DATE`` lines, so their hashes in the manifest differ. The two
 SDC files source the sign-off command's sdc.tcl for the mean clock arrival at
 the port registers, so they are read with that file present. They are the
@@ -317,13 +310,13 @@ die starts 8.64 um above the origin. The revisions differ as follows.
 Item                               Revision A                  Revision B
 =================================  ==========================  ==========================
 Die in the database frame (um)     (0, 0) to                   (0, 8.64) to
-                                   (228.528, 144.720)          (228.528, 144.720)
-LEF SIZE (um)                      228.528 BY 144.720          228.528 BY 136.080
-Source of the figures above        run r12, make check-views   run r13, make check-views
+                                   (242.352, 153.360)          (242.352, 153.360)
+LEF SIZE (um)                      242.352 BY 153.360          242.352 BY 144.720
+Source of the figures above        run r20, make check-views   run rb4, floorplan
 North, west and east pins          database coordinates        revision A's coordinates
 South pins                         on y = 0                    on y = 8.64, in revision
                                                                A's order
-Utilization at the floorplan       50.02% (run r12)            55.05% (run r13)
+Utilization at the floorplan       50.03% (run r20)            54.50% (run rb4)
 =================================  ==========================  ==========================
 
 ``write_abstract_lef`` keeps the database's frame, so for revision B the
