@@ -152,6 +152,21 @@ check-views REV=reva`` passed on them.
 7. Not done
 ===========
 
-Revision B's routing and repair, its sign-off and equivalence, its pin
-check on the final database and its hand-off views belong to run rb4, which
-had reached detailed routing when this record was written.
+Revision B's repair, its sign-off and equivalence, its pin check on the
+final database and its hand-off views belong to run rb4, which had reached
+its ECO stage when this record was written. Its stages so far read as
+follows.
+
+==================  ==============================================================
+Stage               Figures
+==================  ==============================================================
+floorplan           die 242.352 x 144.720 um (south edge 8.64 um up), 54.50%
+placement           worst setup +0.9 ps after the placement repair
+clock tree          worst setup +9.3 ps, hold +2.1 ps on placement parasitics
+global route        no overflow, 755,686 um. Setup -21.7 ps, TNS -157.3 ps, hold
+                    -2.0 ps on global-route parasitics
+detailed route      0 violations, 80 min, 32.0 GB peak
+routed extraction   setup +4.3 ps, TNS 0.0, hold -5.6 ps, 138 slew and
+                    capacitance misses, 16 ports without a buffer, no port leaf
+                    over 35 ps from the mean (ECO stage, before its repairs)
+==================  ==============================================================

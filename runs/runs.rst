@@ -82,7 +82,7 @@ r19    400b047           sign-off (OPEN)     +10.2     0           +5.1      0  
 rb3    r19 netlist       detailed route, B   -35.6     -380        -4.0      0         stop     n/a          n/a
 b5     83e2ef8           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
 r20    f0d0130           sign-off (PASS)     +11.9     0           +1.8      0         0        103,531      14,358
-rb4    r20 netlist       global route, B     -21.7     -157        -2.0      0         n/a      n/a          n/a
+rb4    r20 netlist       detailed route, B   +4.3      0           -5.6      0         0        n/a          n/a
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -218,8 +218,9 @@ Run r20 is ``make signoff-reva`` from an empty work folder, the layout of
 the RTL of 83e2ef8 (runs/r20_reva.rst). Its figures are the whole sign-off
 run's, which gave SIGNOFF PASS. Its hold figure is the run's worst, from
 ``scan_en`` in shift mode at FF (+5.2 ps in mode func), and its cell count
-is checks/vt_share.tcl's on the final database. Run rb4 is revision B from r20's frozen netlist; its
-figures are on global-route parasitics, taken while its detailed route ran.
+is checks/vt_share.tcl's on the final database. Run rb4 is revision B from r20's frozen netlist. Its figures are the ECO
+stage's extraction of its routed database before repair (global route:
+-21.7 ps, TNS -157 ps, hold -2.0 ps), taken while that stage ran.
 
 2. Records
 ==========

@@ -17,11 +17,11 @@ Revision A's figures come from run r20, `make signoff-reva` at commit
 f0d0130 from an empty work folder, the layout of the present RTL (that of
 83e2ef8) and its whole sign-off run (runs/r20_reva.rst). Revision B is laid
 out from r20's frozen netlist in run rb4, which has not ended, so its
-column gives only what is known at its global route.
+column gives only what is known after its first detailed route.
 
 | Target | Specification | Revision A (r20) | Revision B |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +11.9 ps at SS, hold +5.2 ps at FF; `scan_en` in shift mode: setup 4.67 ns, hold +1.8 ps | -21.7 ps on global-route parasitics (rb4), not yet routed |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +11.9 ps at SS, hold +5.2 ps at FF; `scan_en` in shift mode: setup 4.67 ns, hold +1.8 ps | setup +4.3 ps, hold -5.6 ps on the routed extraction before its ECO stage (rb4); not signed off |
 | Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | same netlist |
 | Size | about 50,000 cells (estimate), at most 100,000 | 97,168 at synthesis, 103,531 in the final database (counted by checks/vt_share.tcl, taps and fill left out) | not yet routed |
 | Utilization | 50% at the start of placement (B: about 55%) | 50.08% at the floorplan, 55.63% final | 54.50% at the floorplan (rb4) |
@@ -31,7 +31,7 @@ column gives only what is known at its global route.
 | IR drop | at most 2% per rail | 1.133% on VDD, 1.133% on VSS | not yet routed |
 | Port registers | within 47.6 ps of the mean clock latency | 29.0 ps at SS | not yet routed |
 | Clock slew | at most 60 ps at TT | 55.9 ps | not yet routed |
-| Routing | M1 to M7, no overflow | no overflow, 0 router violations after both detailed routes | not yet routed |
+| Routing | M1 to M7, no overflow | no overflow, 0 router violations after both detailed routes | no overflow, 0 router violations after the first detailed route (rb4) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | not run |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.7%; 28 of 30 and 14 of 20 on the cases of f0d0130, 15 of 20 with the cases of run b5 | same RTL |
 
@@ -41,8 +41,8 @@ The present RTL is that of commit 83e2ef8. doc/plan.rst section 11 lists
 each change since the RTL freeze with its reason. Revision A of it is
 signed off (SIGNOFF PASS, run r20), and the frozen netlist in netlist/ and
 the hand-off views in handoff/reva are r20's (doc/plan.rst section 8.5).
-Revision B is not yet routed or signed off, and its hand-off views are not
-written. None of the ECO scripts was written for one layout, so all of them
+Revision B is routed but not yet repaired or signed off, and its hand-off
+views are not written. None of the ECO scripts was written for one layout, so all of them
 stay in the flow.
 
 Known weaknesses:
