@@ -170,3 +170,7 @@ routed extraction   setup +4.3 ps, TNS 0.0, hold -5.6 ps, 138 slew and
                     capacitance misses, 16 ports without a buffer, no port leaf
                     over 35 ps from the mean (ECO stage, before its repairs)
 ==================  ==============================================================
+
+Its ECO stage buffered the 16 ports, repaired slew (14 buffers, 2 resized),
+ran setup repair (2 cells resized) and hold repair (281 hold buffers for
+278 endpoints), and was routing every net again on the kept guides.
