@@ -153,8 +153,9 @@ check-views REV=reva`` passed on them.
 ===========
 
 Revision B's repair, its sign-off and equivalence, its pin check on the
-final database and its hand-off views belong to run rb4, which had reached
-its ECO stage when this record was written. Its stages so far read as
+final database and its hand-off views belong to run rb4, ``make
+signoff-revb`` in the same clone at f0d0130. The run was cut off in its ECO
+stage's route, so none of them is made. Its stages up to then read as
 follows.
 
 ==================  ==============================================================
@@ -173,4 +174,11 @@ routed extraction   setup +4.3 ps, TNS 0.0, hold -5.6 ps, 138 slew and
 
 Its ECO stage buffered the 16 ports, repaired slew (14 buffers, 2 resized),
 ran setup repair (2 cells resized) and hold repair (281 hold buffers for
-278 endpoints), and was routing every net again on the kept guides.
+278 endpoints), and was routing every net again on the kept guides when the run was cut
+off, with 65 violations left after its last finished iteration.
+
+.. code-block:: text
+
+   eco routed: worst setup 4.3 ps, setup TNS 0.0 ps, worst hold -5.6 ps
+   eco routed: 0 leaf buffers with port registers over 35 ps from the mean
+   [INFO RSZ-0032] Inserted 281 hold buffers.

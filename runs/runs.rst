@@ -218,9 +218,11 @@ Run r20 is ``make signoff-reva`` from an empty work folder, the layout of
 the RTL of 83e2ef8 (runs/r20_reva.rst). Its figures are the whole sign-off
 run's, which gave SIGNOFF PASS. Its hold figure is the run's worst, from
 ``scan_en`` in shift mode at FF (+5.2 ps in mode func), and its cell count
-is checks/vt_share.tcl's on the final database. Run rb4 is revision B from r20's frozen netlist. Its figures are the ECO
-stage's extraction of its routed database before repair (global route:
--21.7 ps, TNS -157 ps, hold -2.0 ps), taken while that stage ran.
+is checks/vt_share.tcl's on the final database. Run rb4 is revision B from
+r20's frozen netlist, in the same clone. Its figures are the ECO stage's
+extraction of its routed database before repair (global route: -21.7 ps,
+TNS -157 ps, hold -2.0 ps). The run was cut off during the ECO stage's
+route.
 
 2. Records
 ==========

@@ -15,17 +15,19 @@ port and register description.
 
 Revision A's figures come from run r20, `make signoff-reva` at commit
 f0d0130 from an empty work folder, the layout of the present RTL (that of
-83e2ef8) and its whole sign-off run (runs/r20_reva.rst). Revision B is laid
-out from r20's frozen netlist in run rb4, which has not ended, so its
-column gives only what is known after its first detailed route.
+83e2ef8) and its whole sign-off run (runs/r20_reva.rst). Revision B's come
+from run rb4, `make signoff-revb` in the same clone at f0d0130 from r20's
+frozen netlist. That run was cut off in its ECO stage, so its column gives
+only what is known after its first detailed route (runs/r20_reva.rst,
+section 7).
 
 | Target | Specification | Revision A (r20) | Revision B |
 |---|---|---|---|
 | Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +11.9 ps at SS, hold +5.2 ps at FF; `scan_en` in shift mode: setup 4.67 ns, hold +1.8 ps | setup +4.3 ps, hold -5.6 ps on the routed extraction before its ECO stage (rb4); not signed off |
 | Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | same netlist |
-| Size | about 50,000 cells (estimate), at most 100,000 | 97,168 at synthesis, 103,531 in the final database (counted by checks/vt_share.tcl, taps and fill left out) | not yet routed |
+| Size | about 50,000 cells (estimate), at most 100,000 | 97,168 at synthesis by sign-off's count, 103,531 in the final database (counted by checks/vt_share.tcl, taps and fill left out) | not yet routed |
 | Utilization | 50% at the start of placement (B: about 55%) | 50.08% at the floorplan, 55.63% final | 54.50% at the floorplan (rb4) |
-| Outline | about 1.6:1; die area at most 37,360 um2 | 242.352 x 153.360 um, 37,167 um2 | 242.352 x 144.720 um, 35,073 um2, south edge 8.64 um up |
+| Outline | about 1.6:1; die area at most 37,360 um2 | 242.352 x 153.360 um, 37,167 um2 | 242.352 x 144.720 um, 35,073 um2, south edge 8.64 um up (rb4) |
 | Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed, side pins from revision B's core up | pin check not yet run on the final database |
 | SLVT share | at most 25% of cells | 2.05% | not yet routed |
 | IR drop | at most 2% per rail | 1.133% on VDD, 1.133% on VSS | not yet routed |
@@ -42,8 +44,8 @@ each change since the RTL freeze with its reason. Revision A of it is
 signed off (SIGNOFF PASS, run r20), and the frozen netlist in netlist/ and
 the hand-off views in handoff/reva are r20's (doc/plan.rst section 8.5).
 Revision B is routed but not yet repaired or signed off, and its hand-off
-views are not written. None of the ECO scripts was written for one layout, so all of them
-stay in the flow.
+views are not written. None of the ECO scripts was written for one layout,
+so all of them stay in the flow.
 
 Known weaknesses:
 
