@@ -144,7 +144,8 @@ by unit, and runs/img/vsu_r20_6_final_clock.png its clock trees.
 
 ``make frozen-netlist FROZEN_RUN=r20`` at f0d0130 wrote
 netlist/vsu_reva.v.gz from the final database (SHA-256 009b0f17..., plan
-section 8.5). Revision B is laid out from it in run rb4.
+section 8.5). Revision B is laid out from it in run rb4, which was cut off,
+and in run rb5 (runs/rb5_revb.rst).
 ``make handoff REV=reva HANDOFF_RUN=r20`` wrote revision A's views into
 handoff/reva, each timing view in a session of its own corner, and ``make
 check-views REV=reva`` passed on them.
@@ -155,8 +156,8 @@ check-views REV=reva`` passed on them.
 Revision B's repair, its sign-off and equivalence, its pin check on the
 final database and its hand-off views belong to run rb4, ``make
 signoff-revb`` in the same clone at f0d0130. The run was cut off in its ECO
-stage's route, so none of them is made. Its stages up to then read as
-follows.
+stage's route, so it made none of them; run rb5 (runs/rb5_revb.rst) made
+them from the same netlist. Its stages up to then read as follows.
 
 ==================  ==============================================================
 Stage               Figures

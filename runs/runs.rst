@@ -83,6 +83,7 @@ rb3    r19 netlist       detailed route, B   -35.6     -380        -4.0      0  
 b5     83e2ef8           bench, mutants      n/a       n/a         n/a       n/a       n/a      n/a          n/a
 r20    f0d0130           sign-off (PASS)     +11.9     0           +1.8      0         0        103,531      14,358
 rb4    r20 netlist       detailed route, B   +4.3      0           -5.6      0         0        n/a          n/a
+rb5    r20 netlist       sign-off (PASS), B  +10.5     0           +6.3      0         0        102,870      14,186
 =====  ================  ==================  ========  ==========  ========  ========  =======  ===========  ===============
 
 Cell counts include the 13 macros. The placed counts include the scan swap
@@ -223,6 +224,10 @@ r20's frozen netlist, in the same clone. Its figures are the ECO stage's
 extraction of its routed database before repair (global route: -21.7 ps,
 TNS -157 ps, hold -2.0 ps). The run was cut off during the ECO stage's
 route.
+Run rb5 is revision B from r20's frozen netlist again, from an empty
+work folder at c7036f2 (runs/rb5_revb.rst). Its figures are the whole
+sign-off run's, which gave SIGNOFF PASS, and its cell count is
+checks/vt_share.tcl's on the final database.
 
 2. Records
 ==========
@@ -267,6 +272,8 @@ route.
   port-register misses.
 * r20_reva.rst: revision A of the mended determinant from an empty work
   folder to SIGNOFF PASS, the frozen netlist and revision A's views.
+* rb5_revb.rst: revision B of r20's frozen netlist from an empty work
+  folder to SIGNOFF PASS, its pin check and revision B's views.
 * b5_bench_determinant.rst: the random case's needles whose determinant
   the RTL before 83e2ef8 got wrong, their failures on it, and the occluded
   needles for the mutant of the sticky bit.
