@@ -10,9 +10,8 @@ render slices. Its top module is ``vsu``. Revision A and revision B have the
 same ports and the same function. Revision B is 8.64 um shorter at the south
 edge, with every north, west and east pin at revision A's coordinates.
 
-The layout figures of this document come from run r20, the signed-off
-layout of revision A of the present RTL. Revision B of the same netlist is
-not yet signed off, so its figures and hand-off files are not given here.
+The layout figures of this document come from the signed-off layouts of
+the present RTL: run r20 for revision A and run rb5 for revision B.
 
 2. Clocks and resets
 ====================
@@ -77,20 +76,24 @@ Prefix     Budget        Outside the partition
 =========  ============  =============================================
 
 The clock arrival at the port registers, which the budgets count from, was
-measured by sign-off's clocks check on revision A's routed database in run
-r20 (figures ``clock_arrival_*`` and ``port_skew_ns`` of its report). It is
+measured by sign-off's clocks check on each revision's routed database,
+run r20 for revision A and run rb5 for revision B (figures
+``clock_arrival_*`` and the ``port_skew`` items of its report). It is
 the mean arrival over the registers that the ports reach, from the clock pin
 of the partition, with the partition's own tree propagated.
 
-=============  ==========  ==========  ==========
-Clock          SS          TT          FF
-=============  ==========  ==========  ==========
-core_clk       379.7 ps    293.1 ps    246.6 ps
-cfg_clk        66.7 ps     50.0 ps     41.1 ps
-=============  ==========  ==========  ==========
+=============  ========  ==========  ==========  ==========
+Clock          Revision  SS          TT          FF
+=============  ========  ==========  ==========  ==========
+core_clk       A         379.7 ps    293.1 ps    246.6 ps
+cfg_clk        A         66.7 ps     50.0 ps     41.1 ps
+core_clk       B         368.9 ps    284.1 ps    238.6 ps
+cfg_clk        B         65.4 ps     49.2 ps     40.7 ps
+=============  ========  ==========  ==========  ==========
 
-Every port register lies within 29.0 ps of its clock's mean arrival, against
-the specification's 5% of the period (47.6 ps). The top's clock tree delivers
+Every port register lies within 29.0 ps (revision A) and 33.4 ps
+(revision B) of its clock's mean arrival, against the specification's 5%
+of the period (47.6 ps). The top's clock tree delivers
 ``core_clk`` to the partition pin as for any other leaf. The timing models of
 section 6 carry the arrival inside their arcs, so a top-level timing run with
 the models adds nothing for it.
@@ -145,6 +148,8 @@ Total                 106.6 mW (estimate)
 The macro figure and so the total are estimates: they rest on the
 platform's fakeram views, which are abstract models with a typical corner
 only. Leakage is 1.9 mW of the total. The workload's energy is 4,114 nJ.
+Revision B's total in run rb5 is 106.4 mW (estimate), with 15.7 mW in the
+clock network and 4,104 nJ for the workload.
 
 5. Test
 =======
@@ -212,17 +217,18 @@ Ports that hold a constant or drive nothing carry no arc. The supply pins
 capacitance, since ``write_timing_model`` writes no ``pg_pin``. Their supply
 connection comes from the LEF abstract.
 
-The figures below are read from revision A's models of run r20
-(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge).
+The figures below are read from the models of run r20 for revision A and
+run rb5 for revision B (``min_clock_tree_path`` and
+``max_clock_tree_path``, rising edge).
 
-===================================  ===================
-Figure                               Revision A
-===================================  ===================
-core_clk insertion delay, SS         315.3 to 397.1 ps
-core_clk insertion delay, FF         209.0 to 265.1 ps
-cfg_clk insertion delay, SS          50.9 to 56.9 ps
-cfg_clk insertion delay, FF          33.5 to 37.8 ps
-===================================  ===================
+===================================  ===================  ===================
+Figure                               Revision A           Revision B
+===================================  ===================  ===================
+core_clk insertion delay, SS         315.3 to 397.1 ps    270.2 to 379.7 ps
+core_clk insertion delay, FF         209.0 to 265.1 ps    185.0 to 252.0 ps
+cfg_clk insertion delay, SS          50.9 to 56.9 ps      49.8 to 57.4 ps
+cfg_clk insertion delay, FF          33.5 to 37.8 ps      33.0 to 38.5 ps
+===================================  ===================  ===================
 
 7. Pin file
 ===========
@@ -289,7 +295,7 @@ vsu_ff.spef         manifest         Parasitics for the FF corner
 ==================  ===============  ===============================================
 
 ASAP7 has one set of extraction rules, so vsu_ss.spef and vsu_ff.spef hold
-the same RC. In revision A's hand-off (run r20) the two files differ only in
+the same RC. In both hand-offs (runs r20 and rb5) the two files differ only in
 their ``*DATE`` lines, so their hashes in the manifest differ. The two
 SDC files source the sign-off command's sdc.tcl for the mean clock arrival at
 the port registers, so they are read with that file present. They are the
@@ -312,11 +318,11 @@ Item                               Revision A                  Revision B
 Die in the database frame (um)     (0, 0) to                   (0, 8.64) to
                                    (242.352, 153.360)          (242.352, 153.360)
 LEF SIZE (um)                      242.352 BY 153.360          242.352 BY 144.720
-Source of the figures above        run r20, make check-views   run rb4, floorplan
+Source of the figures above        run r20, make check-views   run rb5, make check-views
 North, west and east pins          database coordinates        revision A's coordinates
 South pins                         on y = 0                    on y = 8.64, in revision
                                                                A's order
-Utilization at the floorplan       50.03% (run r20)            54.50% (run rb4)
+Utilization at the floorplan       50.03% (run r20)            54.50% (run rb5)
 =================================  ==========================  ==========================
 
 ``write_abstract_lef`` keeps the database's frame, so for revision B the

@@ -560,7 +560,7 @@ Core                            1.296, 1.080 to 241.056,        1.296, 9.720 to 
                                 152.280 um                      152.280 um
 Core area                       36,252 um2                      34,180 um2
 Die area                        37,167 um2                      35,073 um2
-Utilization at the floorplan    50.03% (run r20)                not yet laid out
+Utilization at the floorplan    50.03% (run r20)                54.50% (run rb5)
 ==============================  ==============================  ==============================
 
 Revision B's pins are placed from revision A's pin file. North, west and

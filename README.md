@@ -16,26 +16,25 @@ port and register description.
 Revision A's figures come from run r20, `make signoff-reva` at commit
 f0d0130 from an empty work folder, the layout of the present RTL (that of
 83e2ef8) and its whole sign-off run (runs/r20_reva.rst). Revision B's come
-from run rb4, `make signoff-revb` in the same clone at f0d0130 from r20's
-frozen netlist. That run was cut off in its ECO stage, so its column gives
-only what is known after its first detailed route (runs/r20_reva.rst,
-section 7).
+from run rb5, revision B of r20's frozen netlist from an empty work folder
+in a clean clone at commit c7036f2, with its own whole sign-off run
+(runs/rb5_revb.rst).
 
-| Target | Specification | Revision A (r20) | Revision B |
+| Target | Specification | Revision A (r20) | Revision B (rb5) |
 |---|---|---|---|
-| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +11.9 ps at SS, hold +5.2 ps at FF; `scan_en` in shift mode: setup 4.67 ns, hold +1.8 ps | setup +4.3 ps, hold -5.6 ps on the routed extraction before its ECO stage (rb4); not signed off |
-| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | same netlist |
-| Size | about 50,000 cells (estimate), at most 100,000 | 97,168 at synthesis by sign-off's count, 103,531 in the final database (counted by checks/vt_share.tcl, taps and fill left out) | not yet routed |
-| Utilization | 50% at the start of placement (B: about 55%) | 50.08% at the floorplan, 55.63% final | 54.50% at the floorplan (rb4) |
-| Outline | about 1.6:1; die area at most 37,360 um2 | 242.352 x 153.360 um, 37,167 um2 | 242.352 x 144.720 um, 35,073 um2, south edge 8.64 um up (rb4) |
-| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed, side pins from revision B's core up | pin check not yet run on the final database |
-| SLVT share | at most 25% of cells | 2.05% | not yet routed |
-| IR drop | at most 2% per rail | 1.133% on VDD, 1.133% on VSS | not yet routed |
-| Port registers | within 47.6 ps of the mean clock latency | 29.0 ps at SS | not yet routed |
-| Clock slew | at most 60 ps at TT | 55.9 ps | not yet routed |
-| Routing | M1 to M7, no overflow | no overflow, 0 router violations after both detailed routes | no overflow, 0 router violations after the first detailed route (rb4) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | not run |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.7%; 28 of 30 and 14 of 20 on the cases of f0d0130, 15 of 20 with the cases of run b5 | same RTL |
+| Clock | core_clk 952 ps at SS, 0.63 V, 100 C | setup +11.9 ps at SS, hold +5.2 ps at FF; `scan_en` in shift mode: setup 4.67 ns, hold +1.8 ps | setup +10.5 ps at SS, hold +6.3 ps at FF; `scan_en` in shift mode: setup 6.18 ns, hold +17.2 ps |
+| Throughput | pair_rate_pct at least 95, scaled to 8 lanes | 97 | 97 |
+| Size | about 50,000 cells (estimate), at most 100,000 | 97,168 at synthesis by sign-off's count, 103,531 in the final database (counted by checks/vt_share.tcl, taps and fill left out) | 103,531 in the frozen netlist by sign-off's count, 102,870 in the final database |
+| Utilization | 50% at the start of placement (B: about 55%) | 50.08% at the floorplan, 55.63% final | 54.50% at the floorplan, 59.76% final |
+| Outline | about 1.6:1; die area at most 37,360 um2 | 242.352 x 153.360 um, 37,167 um2 | 242.352 x 144.720 um, 35,073 um2, south edge 8.64 um up |
+| Pins | B: north, west, east at A's coordinates, south in A's order | 556 pins, floorplan check passed, side pins from revision B's core up | pin check passed on the final database: 447 north, west and east pins at A's coordinates, 109 south pins in A's order |
+| SLVT share | at most 25% of cells | 2.05% | 2.13% |
+| IR drop | at most 2% per rail | 1.133% on VDD, 1.133% on VSS | 1.168% on VDD, 1.238% on VSS |
+| Port registers | within 47.6 ps of the mean clock latency | 29.0 ps at SS | 33.4 ps at SS |
+| Clock slew | at most 60 ps at TT | 55.9 ps | 48.7 ps |
+| Routing | M1 to M7, no overflow | no overflow, 0 router violations after both detailed routes | no overflow, 0 router violations after both detailed routes |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed, equivalence to the RTL of 83e2ef8 proved |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.7%; 28 of 30 and 14 of 20 on the cases of f0d0130, 15 of 20 with the cases of run b5 | 99.8% and 98.7%; 28 of 30 and 15 of 20 on the cases of c7036f2 |
 
 ## Status
 
@@ -43,9 +42,9 @@ The present RTL is that of commit 83e2ef8. doc/plan.rst section 11 lists
 each change since the RTL freeze with its reason. Revision A of it is
 signed off (SIGNOFF PASS, run r20), and the frozen netlist in netlist/ and
 the hand-off views in handoff/reva are r20's (doc/plan.rst section 8.5).
-Revision B is routed but not yet repaired or signed off, and its hand-off
-views are not written. None of the ECO scripts was written for one layout,
-so all of them stay in the flow.
+Revision B of that netlist is signed off too (SIGNOFF PASS, run rb5), and
+the hand-off views in handoff/revb are rb5's. None of the ECO scripts was
+written for one layout, so all of them stay in the flow.
 
 Known weaknesses:
 
@@ -53,7 +52,7 @@ Known weaknesses:
   clocks with reference pins and the SDC is read again after the tree
   (runs/r14_reva.rst, section 3). The flow therefore times `scan_en` against
   `core_clk` only, and does not repair hold from it to the `cfg_clk` scan
-  flops. In r20 that hold slack is +1.8 ps at FF.
+  flops. That hold slack is +1.8 ps at FF in r20 and +17.2 ps in rb5.
 - Mutant 31 of the mutant check, which drops carries into bit 46 of a
   lane's A + C sum, survives. At every pixel of a footprint box A + C stays
   below 2^34 over the cases (8,726,923,118 at a needle of the random case)
