@@ -122,14 +122,20 @@ signoff/vsu.limits.toml is the locked file of commit 83e2ef8.
    PASS  slack        42 of 42 items passed, 756 s
    PASS  ir           2 of 2 items passed, 1310 s
    PASS  clocks       16 of 16 items passed, 1429 s
+   PASS  rtl          7 of 7 items passed, 1580 s
    PASS  gatesim      24 of 24 items passed, 1706 s
    PASS  drc          3 of 3 items passed, 1882 s
    SIGNOFF PASS vsu_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 The frozen check found 0 changes of logic and ports against the frozen
-netlist. The equivalence check proved 171 outputs and 12,765 registers'
-next states, clocks and resets equal to the synthesised netlist, and
-``rtl`` and ``design`` read the RTL of 83e2ef8. The gate-level check ran
+netlist, which is revision B's synthesised netlist. The equivalence check
+proved 171 outputs and 12,765 registers' next states, clocks and resets of
+the final netlist equal to it. The ``rtl`` check compared that netlist with
+the RTL of 83e2ef8, with ``scan_en`` and ``scan_mode`` at 0: 155 of 155
+outputs and 12,809 of 12,819 registers' next states proved equal, and 0
+differences in 64 random runs of 20,000 cycles. It is not a full proof: 10
+of its 40,094 compare points, among them the ``u_digit_double[4]``
+registers of the lanes, rest on the random cycles alone. The gate-level check ran
 the twelve bench tests, among them ``+test=random +seed=7`` with the
 exponent, wide-splat and needle tiles of runs b3, b4 and b5, on the
 synthesised and the final netlist, each from four initial states, and all

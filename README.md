@@ -33,7 +33,7 @@ in a clean clone at commit c7036f2, with its own whole sign-off run
 | Port registers | within 47.6 ps of the mean clock latency | 29.0 ps at SS | 33.4 ps at SS |
 | Clock slew | at most 60 ps at TT | 55.9 ps | 48.7 ps |
 | Routing | M1 to M7, no overflow | no overflow, 0 router violations after both detailed routes | no overflow, 0 router violations after both detailed routes |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed, equivalence to the RTL of 83e2ef8 proved |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 98.7%; 28 of 30 and 14 of 20 on the cases of f0d0130, 15 of 20 with the cases of run b5 | 99.8% and 98.7%; 28 of 30 and 15 of 20 on the cases of c7036f2 |
 
 ## Status
@@ -53,6 +53,11 @@ Known weaknesses:
   (runs/r14_reva.rst, section 3). The flow therefore times `scan_en` against
   `core_clk` only, and does not repair hold from it to the `cfg_clk` scan
   flops. That hold slack is +1.8 ps at FF in r20 and +17.2 ps in rb5.
+- Sign-off's check of the netlist against the RTL is not a full proof. In
+  rb5, 10 of its 40,094 compare points (the `u_digit_double[4]` registers
+  of the lanes and others that it names) rest on 20,000 random cycles,
+  which showed no difference, and it compares with `scan_en` and
+  `scan_mode` at 0 (runs/rb5_revb.rst, section 5).
 - Mutant 31 of the mutant check, which drops carries into bit 46 of a
   lane's A + C sum, survives. At every pixel of a footprint box A + C stays
   below 2^34 over the cases (8,726,923,118 at a needle of the random case)
