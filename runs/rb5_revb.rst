@@ -8,7 +8,8 @@ Run rb5: revision B of the mended determinant
 Run rb5 is revision B of r20's frozen netlist (netlist/vsu_reva.v.gz,
 SHA-256 009b0f17..., the RTL of 83e2ef8), laid out from an empty work
 folder in a clean clone at commit c7036f2, on the 15-core machine at 8
-threads (12 for the detailed route and the ECO stage). The flow files,
+threads (12 for global and detailed routing, the ECO stage and the
+settling round, the flow's ROUTE_CORES). The flow files,
 the constraints and the netlist of c7036f2 are those of run rb4 (f0d0130
 with r20's netlist), whose ECO stage was cut off (runs/r20_reva.rst,
 section 7). No file of the clone changed during the run.
@@ -135,8 +136,8 @@ the RTL of 83e2ef8, with ``scan_en`` and ``scan_mode`` at 0: 155 of 155
 outputs and 12,809 of 12,819 registers' next states proved equal, and 0
 differences in 64 random runs of 20,000 cycles. It is not a full proof: 10
 of its 40,094 compare points, among them the ``u_digit_double[4]``
-registers of the lanes, rest on the random cycles alone. The gate-level check ran
-the twelve bench tests, among them ``+test=random +seed=7`` with the
+registers of the lanes, rest on the random cycles alone. The gate-level
+check ran the twelve bench tests, among them ``+test=random +seed=7`` with the
 exponent, wide-splat and needle tiles of runs b3, b4 and b5, on the
 synthesised and the final netlist, each from four initial states, and all
 passed.
